@@ -1,0 +1,29 @@
+# Cathode LCT segment finder, sector partition: the specification's limits
+
+kind = "block"
+kit  = "sky130hd"
+
+# Twice the 17,000-cell estimate of one sector
+cells = 34000
+
+[limits]
+# 3% static drop per rail, shared between the levels: 2.0% top, 1.0% partition
+ir_drop_pct = 1.0
+
+[routing]
+top_layer        = "met4"
+top_supply_layer = "met4"
+
+# Clock: main 80.16 MHz in function, 25 MHz in scan shift
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 12.475
+uncertainty_ns = [0.05, 0.37]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.37]
