@@ -93,7 +93,7 @@ Address        Name        Access  Reset         Content
 0x014          ERR_SECTOR  RW      0             bits 3:0, sectors whose next word is flipped
 0x018          APB_STATUS  R/W1C   0             bit 0 CLK_RESET, ``pclk`` domain
 0x020-0x034    THRESHOLD   RW      16            bits 9:0, threshold of layer (address - 0x20) / 4
-0x040          TRUNCATED   R/WC    0             BXs with a truncation flag, all sectors
+0x040          TRUNCATED   R/WC    0             sector segments with the truncation flag
 0x044          CORRECTED   R/WC    0             words read with status corrected
 0x048          FAILED      R/WC    0             words read with status uncorrectable
 0x04C          DROPPED     R/WC    0             accepts that found the FIFO full or an accept pending

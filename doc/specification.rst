@@ -303,7 +303,8 @@ Mask    n    A1     A2     B1     B2
 -----------------------
 
 A fit is eligible when its combination is a candidate, it passes the cut and
-its mid-plane position lies on the sector's own strips, ``16 <= a < 256``.
+its mid-plane position lies on the sector's own strips, ``16 <= a < 272``
+(from the lower edge of local strip 0 to the upper edge of local strip 7).
 The position test is made on every fit before the fits are compared, so a
 neighbour's track can never displace the sector's own. Among the eligible
 fits the one with the most layers wins, then the smallest ``chi2``, then the
@@ -351,7 +352,10 @@ and the pedestal register holds zero charge.
 
 The sorter takes the four sector segments of one BX. Two valid segments of
 adjacent sectors ``k`` and ``k+1`` are boundary duplicates when their
-positions differ by at most 8 (1/4 strip) and their slopes by at most 16. Of
+positions differ by at most 24 (3/4 strip) and their slopes by at most 16.
+The position window is that wide because a steep track that crosses a
+boundary is fitted by each sector with only one overlap strip, so the two fits
+can lie up to about 0.7 strip apart. Of
 a duplicate pair the lower-ranked segment is dropped. Every pair is judged on
 the segments as they come from the sectors. Segments are ranked by layers,
 then by smaller quality field, then by lower sector. The best two remaining

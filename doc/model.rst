@@ -1,0 +1,168 @@
+..
+   ===========================================================================
+   model.rst : reference model and generated test cases
+   ===========================================================================
+
+=====================================================
+Cathode LCT Segment Finder: Reference Model and Cases
+=====================================================
+
+1. Design
+=========
+
+The reference model (``model/clct_model.py``) states the segment finder's
+data path in plain Python 3 with the standard library only. It is bit-exact
+at the four sector segments and the trigger pair of every bunch crossing
+(BX), and it was written from the specification without reference to the
+RTL. It has no notion of clocks, so latency, resets and the APB handshake are
+left to the testbench. The generator (``model/gen_cases.py``) builds the test
+stimulus, runs it through the model and writes the expected outputs in the
+case files read by the testbench.
+
+The model's functions follow the units of the design, as listed in the
+following table.
+
+==================================  =============================================
+Function                            Unit
+==================================  =============================================
+``subtract_pedestals``              pedestal subtraction, clamped at 0
+``sector_strips``                   sector partition with the overlap strips
+``find_cluster_centres``            peak finder and edge clusters
+``select_clusters``                 two largest centres of a layer
+``gatti_position``                  Gatti interpolation through ``GATTI_TABLE``
+``issue_combinations``              seeds, roads, candidates, budget, truncation
+``fit_positions``                   fit engine with ``FIT_WEIGHTS``
+``select_best``                     own-strip window and best-segment select
+``segment_from_fit``                26-bit segment packing
+``sector_detail``                   whole sector, with its intermediate results
+``sort_segments``                   sorter with the boundary-duplicate rule
+``hsiao_encode``, ``hsiao_decode``  (32,26) SEC-DED code with ``HSIAO_COLUMNS``
+``process_bx``                      one BX: raw charges in, segments and pair out
+==================================  =============================================
+
+``process_bx`` takes the six layers' raw charges, the pedestals, the six
+thresholds, the chi-square cut, the enable bits and FIT_ENGINES, and returns
+the four sector segments and the pair (best, second) as integers.
+
+2. Tables
+=========
+
+The three fixed tables are typed in as the specification gives them and are
+derived again by the model, and the tests require both to agree. The
+derivations are listed in the following table.
+
+==================  ============================  =====================================
+Table               Derivation                    Method
+==================  ============================  =====================================
+``GATTI_TABLE``     ``derive_gatti_table``        Mathieson neighbour-to-peak ratio,
+                                                  solved by bisection for each bin
+``FIT_WEIGHTS``     ``derive_fit_weights``        least-squares weights in exact
+                                                  fractions, halves away from zero
+``HSIAO_COLUMNS``   ``derive_hsiao_columns``      weight-3 values, then weight-5
+                                                  values, each in rising order
+==================  ============================  =====================================
+
+3. Reading of the rules
+=======================
+
+The model follows the specification. Where its text leaves a choice, the
+model takes the reading below.
+
+- A fit is on the sector's own strips when ``16 <= a < 272``, which runs from
+  the lower edge of local strip 0 to the upper edge of local strip 7. The
+  two sectors at a boundary then meet without a gap.
+- When overlap strip 8 and strip 7 carry equal charge above threshold, strip
+  7 is a peak and strip 8 is an edge cluster, so the layer holds both.
+- The seed number counts only the seeds that exist. Numbering by fixed slot
+  gives the same order and so the same result.
+- The sorter ranks more layers first and compares slopes as signed values.
+  A dropped duplicate still takes part in the judgement of its other pair.
+- A disabled sector gives 0 in every bit, including the truncation flag.
+
+4. Case files
+=============
+
+Each case ``NAME`` is a set of files in ``tests/cases/``, read with
+``$readmemh``. Every file starts with one ``//`` comment line. The files are
+given in the following table.
+
+=====================  ==========================================================
+File                   Content
+=====================  ==========================================================
+``NAME.count.hex``     number of BXs N, one line
+``NAME.strips.hex``    N lines of 480 digits, {beat 1, beat 0} of ``strip_charge``
+``NAME.config.hex``    APB writes {addr[11:0], data[31:0]}, ended by address 0xFFF
+``NAME.expect.hex``    N lines of 39 digits, {second, best, seg3, seg2, seg1, seg0}
+``fit_engines.txt``    FIT_ENGINES of the expected outputs, one line
+=====================  ==========================================================
+
+Registers that a case does not write keep their reset values. Every
+configuration write is applied before the first BX.
+
+5. Cases
+========
+
+The cases and what each one exercises are given in the following table.
+Positions are chip strips with strip centres on integers.
+
+========================  ===================================================================
+Case                      Exercises
+========================  ===================================================================
+workload                  1,500 BXs of 0 to 3 tracks with slopes up to 1.5 strip per layer,
+                          Mathieson sharing, charge fluctuation, 1.5 counts rms noise, missed
+                          layers, noise clusters and close track pairs, over random pedestals
+                          and thresholds with a cut of 48
+dr1_two_tracks            tracks at local strips 1 and 5 with the larger charge alternating by
+                          layer, and swapped; both are fitted, and with equal charge sums the
+                          swap moves the reported segment to the other track
+dr2_boundary              six-layer tracks across each boundary, split after every layer, in
+                          both directions; each is sent exactly once with six layers
+dr3_noise                 five-layer tracks with noise three strips away in the missed layer,
+                          and six-layer tracks with one hit displaced by 2 strips
+key_layer_noise           track at local strip 3 without hits in layer 2 (or 3), with noise at
+                          strip 6 in that layer; the pair (1, 4) seeds a five-layer segment
+neighbour_track           six-layer neighbour track on an overlap strip beside the sector's own
+                          five-layer track; each sector reports its own, at every boundary
+boundary_inclined         track with slope 0.34 and mid-plane within 0.1 strip of a boundary,
+                          and a five-layer track in an outer sector; the boundary track is the
+                          best and the other the second
+thresholds_pedestals      per-strip pedestals and per-layer thresholds, peaks at threshold
+                          minus 1, at threshold and plus 1, background below its pedestal
+sector_enable             sectors 1 and 3 disabled, tracks in every sector
+========================  ===================================================================
+
+The generator prints one line per case, which for FIT_ENGINES = 2 gives the
+figures in the following table. Truncated counts the sector segments with
+the truncation flag set, and dropped counts the segments that the sorter
+removed as boundary duplicates.
+
+========================  =====  =====================  =========  =======
+Case                      BXs    Valid by sector        Truncated  Dropped
+========================  =====  =====================  =========  =======
+workload                  1500   474 / 591 / 568 / 474  48         169
+dr1_two_tracks            24     6 / 6 / 6 / 6          0          0
+dr2_boundary              30     4 / 10 / 10 / 6        0          0
+dr3_noise                 48     12 / 12 / 12 / 12      0          0
+key_layer_noise           32     8 / 8 / 8 / 8          0          0
+neighbour_track           36     12 / 24 / 24 / 12      0          0
+boundary_inclined         48     28 / 28 / 28 / 48      0          36
+thresholds_pedestals      28     4 / 4 / 4 / 4          0          0
+sector_enable             12     12 / 0 / 12 / 0        0          0
+========================  =====  =====================  =========  =======
+
+Every directed BX also carries its physical intent (which sector reports
+which track with how many layers), and the generator checks the model's
+output against it. It exits with an error when an intent is not met.
+
+6. Use
+======
+
+The cases are rebuilt with ``python3 model/gen_cases.py``, optionally with
+``--fit-engines N`` (1 to 3, default 2). The generator is seeded, so a rerun
+gives identical files. The model's own tests run with
+``python3 -m pytest -q model/test_model.py``. They check the three tables
+against their derivations, every single-bit error of random words for
+correction and every double error for detection, the unit rules on small
+hand-made inputs, the intents of every directed case for 1, 2 and 3 fit
+engines, and that the committed case files equal a fresh run. Three of them
+corrupt a table on purpose and require the check to fail.

@@ -1,0 +1,338 @@
+# =============================================================================
+# test_model.py : checks of the segment finder reference model
+# =============================================================================
+
+import filecmp
+import os
+import random
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import clct_model as model
+import gen_cases
+
+# =============================================================================
+# Table checks
+# =============================================================================
+
+
+def check_gatti_table(table):
+    derived = model.derive_gatti_table()
+    wrong = [k for k in range(32) if table[k] != derived[k]]
+    assert not wrong, "Gatti table differs at k = %s" % wrong
+
+
+def check_fit_weights(weights):
+    derived = model.derive_fit_weights()
+    assert sorted(weights) == sorted(derived)
+    wrong = [hex(mask) for mask in derived if weights[mask] != derived[mask]]
+    assert not wrong, "fit weights differ for masks %s" % wrong
+
+
+def check_single_errors(words, columns):
+    for data in words:
+        word = model.hsiao_encode(data, columns)
+        for bit in range(32):
+            corrected, status = model.hsiao_decode(word ^ (1 << bit), columns)
+            assert status == model.STATUS_CORRECTED, "bit %d of %07x" % (bit, data)
+            assert corrected == data, "bit %d of %07x" % (bit, data)
+
+
+def check_double_errors(words, columns):
+    for data in words:
+        word = model.hsiao_encode(data, columns)
+        for first in range(32):
+            for second in range(first + 1, 32):
+                _, status = model.hsiao_decode(word ^ (1 << first) ^ (1 << second), columns)
+                assert status == model.STATUS_UNCORRECTABLE, "bits %d, %d of %07x" % (first, second, data)
+
+
+def random_words(count, seed):
+    rng = random.Random(seed)
+    return [rng.getrandbits(model.SEGMENT_BITS) for _ in range(count)] + [0, model.SEGMENT_MASK]
+
+
+def test_gatti_table_matches_mathieson():
+    check_gatti_table(model.GATTI_TABLE)
+
+
+def test_fit_weights_match_least_squares():
+    check_fit_weights(model.FIT_WEIGHTS)
+    assert len(model.FIT_WEIGHTS) == 22
+
+
+def test_hsiao_columns_match_construction():
+    assert model.HSIAO_COLUMNS == model.derive_hsiao_columns()
+    assert len(set(model.HSIAO_COLUMNS)) == 26
+    assert all(model.bit_weight(column) % 2 == 1 for column in model.HSIAO_COLUMNS)
+
+
+def test_hsiao_clean_words():
+    for data in random_words(200, 1):
+        assert model.hsiao_decode(model.hsiao_encode(data)) == (data, model.STATUS_CLEAN)
+
+
+def test_hsiao_corrects_every_single_error():
+    check_single_errors(random_words(200, 2), model.HSIAO_COLUMNS)
+
+
+def test_hsiao_flags_every_double_error():
+    check_double_errors(random_words(50, 3), model.HSIAO_COLUMNS)
+
+# -----------------------------------------------------------------------------
+# Checks that must catch a bad input
+# -----------------------------------------------------------------------------
+
+
+def test_corrupted_gatti_table_is_caught():
+    corrupted = list(model.GATTI_TABLE)
+    corrupted[9] += 1
+    with pytest.raises(AssertionError):
+        check_gatti_table(corrupted)
+
+
+def test_corrupted_fit_weight_is_caught():
+    corrupted = dict(model.FIT_WEIGHTS)
+    a1, a2, b1, b2 = corrupted[0x2b]
+    corrupted[0x2b] = (a1, a2, b1, b2 + 1)
+    with pytest.raises(AssertionError):
+        check_fit_weights(corrupted)
+
+
+def test_repeated_hsiao_column_is_caught():
+    # data bit 25 given the column of data bit 0
+    corrupted = model.HSIAO_COLUMNS[:25] + (model.HSIAO_COLUMNS[0],)
+    with pytest.raises(AssertionError):
+        check_single_errors(random_words(4, 4), corrupted)
+
+# =============================================================================
+# Unit behaviour
+# =============================================================================
+
+
+def layer_of(charges):
+    # local strips -1 to 8
+    assert len(charges) == 10
+    return list(charges)
+
+
+def test_pedestal_subtraction_clamps_at_zero():
+    raw = [[30, 50, 1023] + [0] * 29 for _ in range(model.LAYERS)]
+    pedestals = [[40, 50, 3] + [0] * 29 for _ in range(model.LAYERS)]
+    charges = model.subtract_pedestals(raw, pedestals)
+    assert charges[0][:3] == [0, 0, 1020]
+
+
+def test_overlap_strips_at_chip_edges_are_zero():
+    charges = [[100 + strip for strip in range(32)] for _ in range(model.LAYERS)]
+    assert model.sector_strips(charges, 0)[0][0] == 0
+    assert model.sector_strips(charges, 3)[0][9] == 0
+    assert model.sector_strips(charges, 1)[0] == [107 + strip for strip in range(10)]
+
+
+def test_plateau_gives_lowest_strip():
+    q = layer_of([0, 0, 50, 80, 80, 80, 20, 0, 0, 0])
+    assert model.find_cluster_centres(q, 16) == [2]
+
+
+def test_edge_clusters():
+    q = layer_of([90, 90, 0, 0, 0, 0, 0, 40, 50, 60])
+    assert model.find_cluster_centres(q, 16) == [-1, 8]
+
+
+def test_plateau_across_strips_7_and_8_gives_two_centres():
+    q = layer_of([0, 0, 0, 0, 0, 0, 0, 10, 60, 60])
+    assert model.find_cluster_centres(q, 16) == [7, 8]
+
+
+def test_threshold_is_exclusive():
+    q = layer_of([0, 0, 0, 40, 0, 0, 0, 0, 0, 0])
+    assert model.find_cluster_centres(q, 40) == []
+    assert model.find_cluster_centres(q, 39) == [2]
+
+
+def test_cluster_select_keeps_two_largest():
+    q = layer_of([0, 50, 0, 90, 0, 50, 0, 70, 0, 0])
+    assert model.select_clusters(q, model.find_cluster_centres(q, 16)) == [2, 6]
+
+
+def test_gatti_positions():
+    q = layer_of([0, 0, 30, 100, 50, 0, 0, 0, 0, 0])
+    assert model.gatti_position(q, 2) == 96 + model.GATTI_TABLE[16]
+    q = layer_of([0, 0, 50, 100, 30, 0, 0, 0, 0, 0])
+    assert model.gatti_position(q, 2) == 96 - model.GATTI_TABLE[16]
+    q = layer_of([0, 0, 40, 100, 40, 0, 0, 0, 0, 0])
+    assert model.gatti_position(q, 2) == 96
+    q = layer_of([200, 200, 0, 0, 0, 0, 0, 0, 0, 0])
+    assert model.gatti_position(q, -1) == 16
+    q = layer_of([0, 0, 0, 0, 0, 0, 0, 0, 100, 300])
+    assert model.gatti_position(q, 8) == 288 - model.GATTI_TABLE[10]
+
+
+@pytest.mark.parametrize("mask", sorted(model.FIT_WEIGHTS))
+def test_fit_recovers_straight_lines(mask):
+    for a, b in ((16, 0), (140, 6), (255, -20), (60, 40)):
+        positions = {layer: a + b * (2 * layer - 5) // 2 for layer in model.layer_set(mask)}
+        fit = model.fit_positions(positions)
+        assert fit.layers == len(positions)
+        assert abs(fit.a - a) <= 1
+        assert abs(fit.b - b) <= 1
+        assert fit.chi2 <= 1
+
+
+def test_fit_clamps_residuals_and_chi2():
+    fit = model.fit_positions({0: 0, 1: 288, 2: 0, 3: 288, 4: 0, 5: 288})
+    assert fit.chi2 == 255
+
+
+def test_enumerator_truncates_past_the_budget():
+    clusters = [[model.Cluster(1, 64, 300 - layer), model.Cluster(2, 80, 200 + layer)]
+                for layer in range(model.LAYERS)]
+    ranked = model.enumerate_candidates(clusters)
+    issued, truncated = model.issue_combinations(clusters, 1)
+    assert len(ranked) > 2
+    assert issued == ranked[:2]
+    assert truncated
+    assert [item.charge for item in ranked] == sorted((item.charge for item in ranked), reverse=True)
+
+
+def test_invalid_segment_keeps_only_the_truncation_flag():
+    case = gen_cases.build_workload(count=400)
+    charges_list = [model.subtract_pedestals(raw, case.config.pedestals) for raw in case.bxs]
+    seen = 0
+    for charges in charges_list:
+        for index in range(model.SECTORS):
+            strips = model.sector_strips(charges, index)
+            detail = model.sector_detail(strips, case.config.thresholds, -1, 1, index, 2)
+            if detail.truncated:
+                assert detail.segment == 1
+                assert model.sector_segment(strips, case.config.thresholds, -1, 0, index, 2) == 0
+                seen += 1
+    assert seen > 0
+
+
+def make_segment(position, slope, layers, quality):
+    return model.pack_segment(1, position, slope, layers - 4, quality, 0)
+
+
+def test_sorter_ranks_layers_then_quality_then_sector():
+    segments = [make_segment(100, 0, 5, 2),
+                make_segment(400, 0, 6, 9),
+                make_segment(600, 0, 5, 1),
+                make_segment(900, 0, 5, 1)]
+    best, second, dropped = model.sort_segments(segments)
+    assert (best, second, dropped) == (segments[1], segments[2], [])
+
+
+def test_sorter_judges_every_pair_on_the_sector_segments():
+    # sector 1 loses to sector 0 and still removes sector 2
+    segments = [make_segment(250, 4, 6, 0),
+                make_segment(256, 8, 6, 1),
+                make_segment(262, 12, 6, 2),
+                0]
+    best, second, dropped = model.sort_segments(segments)
+    assert dropped == [1, 2]
+    assert (best, second) == (segments[0], 0)
+
+
+def test_sorter_duplicate_limits():
+    base = make_segment(255, 10, 6, 1)
+    assert model.boundary_duplicates(base, make_segment(279, -6, 6, 0))
+    assert not model.boundary_duplicates(base, make_segment(280, 10, 6, 0))
+    assert not model.boundary_duplicates(base, make_segment(256, -7, 6, 0))
+    assert not model.boundary_duplicates(base, make_segment(256, 10, 6, 0) & ~(1 << 25))
+
+
+def test_segment_fields_round_trip():
+    fit = model.Fit(0x3f, 6, 271, -80, 200)
+    fields = model.unpack_segment(model.segment_from_fit(fit, 3, 1))
+    assert fields == model.SegmentFields(1, 1023, -64, 6, 25, 1)
+
+# =============================================================================
+# Directed physics cases
+# =============================================================================
+
+DIRECTED = (
+    gen_cases.build_dr1_two_tracks,
+    gen_cases.build_dr2_boundary,
+    gen_cases.build_dr3_noise,
+    gen_cases.build_key_layer_noise,
+    gen_cases.build_neighbour_track,
+    gen_cases.build_boundary_inclined,
+    gen_cases.build_thresholds_pedestals,
+    gen_cases.build_sector_enable,
+)
+
+
+@pytest.mark.parametrize("fit_engines", (1, 2, 3))
+@pytest.mark.parametrize("build", DIRECTED, ids=lambda build: build.__name__[6:])
+def test_directed_case(build, fit_engines):
+    case = build()
+    assert case.bxs
+    assert gen_cases.check_intents(case, fit_engines) == []
+
+
+def test_intent_check_catches_a_wrong_expectation():
+    case = gen_cases.build_dr1_two_tracks()
+    case.intents[0] = {"sectors": {0: ([3.0], 6)}}
+    assert len(gen_cases.check_intents(case, 2)) == 1
+
+
+def test_workload_exercises_every_feature():
+    case = gen_cases.build_workload()
+    results = case.evaluate(2)
+    valid = [sum(segments[sector] >> 25 & 1 for segments, _ in results) for sector in range(model.SECTORS)]
+    truncated = sum(segment & 1 for segments, _ in results for segment in segments)
+    dropped = sum(len(model.sort_segments(segments)[2]) for segments, _ in results)
+    assert 1000 <= len(case.bxs) <= 2000
+    assert min(valid) > 100
+    assert truncated > 0
+    assert dropped > 0
+
+# =============================================================================
+# Generated files
+# =============================================================================
+
+CASES = os.path.join(gen_cases.REPOSITORY, "tests", "cases")
+
+
+def generate(directory, fit_engines):
+    saved = sys.argv
+    sys.argv = ["gen_cases.py", "--output", str(directory), "--fit-engines", str(fit_engines)]
+    try:
+        return gen_cases.main()
+    finally:
+        sys.argv = saved
+
+
+def test_case_files_are_current(tmp_path):
+    with open(os.path.join(CASES, "fit_engines.txt")) as handle:
+        fit_engines = int(handle.read())
+    assert generate(tmp_path, fit_engines) == 0
+    names = sorted(os.listdir(tmp_path))
+    assert names == sorted(name for name in os.listdir(CASES) if not name.startswith("."))
+    match, mismatch, errors = filecmp.cmpfiles(tmp_path, CASES, names, shallow=False)
+    assert mismatch == [] and errors == []
+
+
+def test_case_file_format():
+    for name in os.listdir(CASES):
+        if not name.endswith(".count.hex"):
+            continue
+        stem = os.path.join(CASES, name[:-len(".count.hex")])
+        lines = {}
+        for kind in ("count", "strips", "config", "expect"):
+            with open("%s.%s.hex" % (stem, kind)) as handle:
+                text = handle.read().splitlines()
+            assert text[0] == gen_cases.HEADER
+            lines[kind] = text[1:]
+        count = int(lines["count"][0], 16)
+        assert len(lines["strips"]) == count
+        assert len(lines["expect"]) == count
+        assert all(len(line) == 480 for line in lines["strips"])
+        assert all(len(line) == 39 for line in lines["expect"])
+        assert all(len(line) == 11 for line in lines["config"])
+        assert lines["config"][-1] == "fff00000000"
