@@ -76,7 +76,8 @@ sec_scan_out[3:0]      out    N     scan chain outputs
 ===================
 
 The APB port follows the AMBA APB protocol without ``pprot`` and ``pstrb``.
-``paddr[1:0]`` is ignored. Every access takes at least one wait state. An
+``paddr[1:0]`` is ignored. Every access that is executed takes at least one
+wait state, and a refused access completes in its first access cycle. An
 access to an address that is not in the map, a write to a read-only register
 and a write of ``L1A_OFFSET`` outside 2 to 511 complete with ``pslverr`` and
 change nothing, and a read of an unmapped address returns 0. The registers are
@@ -93,7 +94,7 @@ Address        Name        Access  Reset         Content
 0x014          ERR_SECTOR  RW      0             bits 3:0, sectors whose next word is flipped
 0x018          APB_STATUS  R/W1C   0             bit 0 CLK_RESET, ``pclk`` domain
 0x020-0x034    THRESHOLD   RW      16            bits 9:0, threshold of layer (address - 0x20) / 4
-0x040          TRUNCATED   R/WC    0             sector segments with the truncation flag
+0x040          TRUNCATED   R/WC    0             BXs in which a sector set its truncation flag
 0x044          CORRECTED   R/WC    0             words read with status corrected
 0x048          FAILED      R/WC    0             words read with status uncorrectable
 0x04C          DROPPED     R/WC    0             accepts that found the FIFO full or an accept pending
@@ -105,7 +106,11 @@ a counter (R/WC) clears it. A bit of ``ERR_SECTOR`` clears itself when the
 next word of that sector has been written with ``ERR_MASK`` XORed into it.
 ``APB_STATUS`` is served on the ``pclk`` side without the handshake, so it
 answers also while the ``clk`` domain is in reset. Writing 1 to ``CLK_RESET``
-clears it.
+clears it. Since the ``clk`` domain is reset at power-up, ``CLK_RESET`` reads
+1 after power-up unless ``presetn`` is released more than 16 ``clk`` cycles
+after ``rst_n``. The event field of the readout words counts every accept
+sampled since reset from 0, including dropped accepts and those that reach
+back before the reset.
 
 4. Requests that meet
 =====================
@@ -128,7 +133,8 @@ L1 accept while accepts are pending           the accept is pending too, so even
 Two L1 accepts in one BX                      impossible: ``l1a`` is sampled once per BX
 L1 accept and reset                           ignored while the ``clk`` domain is in reset
 L1 accept reaching before the reset           four "no data" words, not decoded, no counter changed
-``rst_n`` during an APB access                completes with ``pslverr``, never executed later; CLK_RESET set
+``rst_n`` during an APB access                completes with ``pslverr`` and is never executed later, or, if it
+                                              was executed before the reset, completes normally; CLK_RESET set
 ``presetn`` during an APB access              executed once or not at all; the master abandons it
 APB access in the first cycle after a reset   held with ``pready`` low until the handshake is idle
 ============================================  ==============================================================

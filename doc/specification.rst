@@ -111,13 +111,14 @@ Cycle    Station                   Level      Content
 1        Strip input register      top        raw charges, ``strip_beat``
 2        Pedestal register         top        charge minus pedestal, clamped at 0
 3        Sector input register     sector     3 layers by 10 strips
-4        Peak register             sector     peak and edge-cluster flags
+4        Peak register             sector     best two cluster centres of each half layer
 5        Cluster register          sector     two clusters per layer, charge-ranked
 6 to 8   Gatti pipeline            sector     ratio index, table offset, position
-9        Layer alignment           sector     beat 0 layers held for beat 1
-10       Road register             sector     12 seeds with their roads
-11       Combination register      sector     ranked combinations, first group issued
+9        Road register             sector     beat 0 clusters held, roads of all 12 seeds
+10       Candidate register        sector     combinations, duplicates removed, charges
+11       Combination register      sector     ranked combinations, truncation flag
 12 to 15 Fit pipeline              sector     sums, products, residuals, chi-square
+16       Group register            sector     best fit of the first group
 17       Best-segment register     sector     best of 2 x FIT_ENGINES fits
 18       Sector output register    sector     26-bit segment on ``sec_segment``
 19       Sorter register           top        best two of four, boundary duplicates dropped
@@ -125,11 +126,13 @@ Cycle    Station                   Level      Content
 21       Trigger link register     top        second segment on ``trig_data``
 =======  ========================  =========  ==========================================
 
-The first group of FIT_ENGINES combinations enters the fit pipeline in cycle 12
-and leaves it in cycle 15. The second group follows one cycle later and leaves
-in cycle 16. The latency is therefore 20 clocks, with 2 in reserve. The SRAM
-write register holds the encoded words in cycle 19, and the words are written
-at the end of that cycle.
+The roads of beat 1 layers are formed from the last Gatti stage of beat 0 and
+the one before it of beat 1, so the road register already holds all six
+layers in cycle 9. The first group of FIT_ENGINES combinations enters the fit
+pipeline in cycle 12 and leaves it in cycle 15. The second group follows one
+cycle later and leaves in cycle 16. The latency is therefore 20 clocks, with 2
+in reserve. The SRAM write register holds the encoded words in cycle 19, and
+the words are written at the end of that cycle.
 
 The anode latency, from the launch flop outside the block to the capture flop
 of the serializer, is exactly 3 clocks. The block holds exactly two anode
