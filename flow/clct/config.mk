@@ -1,0 +1,80 @@
+# ==============================================================================
+# config.mk
+# Top-level settings for OpenROAD-flow-scripts
+# ==============================================================================
+
+export DESIGN_NAME     = clct
+export DESIGN_NICKNAME = clct
+export PLATFORM        = sky130hd
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# SYNTH_NETLIST_FILES, OPENROAD_EXE, SRAM_LIB, SRAM_LEF and PARTITION_VIEWS
+# come from flow.mk.
+export SDC_FILE      = $(CLCT_ROOT)/constraints/clct.sdc
+export CLCT_SDC      = $(SDC_FILE)
+export CLCT_SDC_MODE = flow
+
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(PARTITION_VIEWS)/clct_sector.lef
+
+# The SRAM has a typical view only, which serves at both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                        $(SRAM_LIB) $(PARTITION_VIEWS)/clct_sector_ss_100C_1v60.lib
+export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+                        $(SRAM_LIB) $(PARTITION_VIEWS)/clct_sector_ff_n40C_1v95.lib
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Width from the SRAM row, height from the bands, the partition row and the
+# SRAM row (Floorplan, section 3).
+export DIE_AREA  = 0 0 2960.10 1700.00
+export CORE_AREA = 9.66 8.16 2950.44 1691.84
+
+export FOOTPRINT_TCL       = $(CLCT_FLOW_DIR)/clct/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(CLCT_FLOW_DIR)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(CLCT_FLOW_DIR)/clct/macros.tcl
+export PDN_TCL             = $(CLCT_FLOW_DIR)/clct/pdn.tcl
+export POST_PDN_TCL        = $(CLCT_FLOW_DIR)/clct/pdn_corridor.tcl
+
+# Rows stop 2 um beside and 4 um above and below each macro, which leaves
+# rows of 16 um in the partition channels and keeps most of the 80 um north
+# channel for the encoders and the sorter.
+export MACRO_PLACE_HALO = 2 4
+export TAPCELL_TCL      = $(CLCT_FLOW_DIR)/clct/tapcell.tcl
+
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met5
+export MIN_CLK_ROUTING_LAYER = met3
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Chains 0 to 15 belong to the partitions; the top stitches its own.
+export CLCT_SCAN_ENABLE     = scan_en
+export CLCT_SCAN_SYNC_FIRST = */stage1$$*
+export CLCT_SCAN_CHAINS     = {scan_in[16] scan_out[16] clk} \
+                              {scan_in[17] scan_out[17] clk} \
+                              {scan_in[18] scan_out[18] clk} \
+                              {scan_in[19] scan_out[19] clk} \
+                              {scan_in[20] scan_out[20] pclk}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CLCT_FLOW_DIR)/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(CLCT_FLOW_DIR)/common/place_padding.tcl
+export PRE_DETAIL_PLACE_TCL          = $(CLCT_FLOW_DIR)/common/place_padding.tcl
+
+# The strip input unit fills about half of the south band's rows, so the
+# target density must allow that much locally, or the unit spills into the
+# margins and its pedestal read path spans the die.
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,61 @@
+# ==============================================================================
+# config.mk
+# Sector partition settings for OpenROAD-flow-scripts
+# ==============================================================================
+
+export DESIGN_NAME     = clct_sector
+export DESIGN_NICKNAME = clct_sector
+export PLATFORM        = sky130hd
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# SYNTH_NETLIST_FILES and OPENROAD_EXE come from flow.mk.
+export SDC_FILE      = $(CLCT_ROOT)/constraints/clct_sector.sdc
+export CLCT_SDC      = $(SDC_FILE)
+export CLCT_SDC_MODE = flow
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# 2:3 outline on the 0.46 um site and 2.72 um row grids, sized for 50%
+# utilization of the final partition (Floorplan, section 2).
+export DIE_AREA  = 0 0 628.36 943.84
+export CORE_AREA = 4.60 5.44 623.76 938.40
+
+export FOOTPRINT_TCL      = $(CLCT_FLOW_DIR)/clct_sector/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(CLCT_FLOW_DIR)/common/scan_swap.tcl
+export PDN_TCL            = $(CLCT_FLOW_DIR)/clct_sector/pdn.tcl
+
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+export CLCT_SCAN_ENABLE     = sec_scan_en
+export CLCT_SCAN_SYNC_FIRST = */stage1$$*
+export CLCT_SCAN_CHAINS     = {sec_scan_in[0] sec_scan_out[0] clk} \
+                              {sec_scan_in[1] sec_scan_out[1] clk} \
+                              {sec_scan_in[2] sec_scan_out[2] clk} \
+                              {sec_scan_in[3] sec_scan_out[3] clk}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CLCT_FLOW_DIR)/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(CLCT_FLOW_DIR)/common/place_padding.tcl
+export PRE_DETAIL_PLACE_TCL          = $(CLCT_FLOW_DIR)/common/place_padding.tcl
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,248 @@
+# ==============================================================================
+# flow.mk
+# Synthesis to global placement, by level and stage
+# ==============================================================================
+
+FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CLCT_ROOT := $(abspath $(FLOW_DIR)/..)
+include $(CLCT_ROOT)/tools/tools.mk
+
+FLOW_BUILD ?= $(CLCT_ROOT)/build
+FLOW_CORES ?= 8
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON3    ?= python3
+
+FLOW_LEVELS = clct_sector clct
+
+# ------------------------------------------------------------------------------
+# Inputs by level
+# ------------------------------------------------------------------------------
+
+RTL_FILES = $(sort $(wildcard $(CLCT_ROOT)/rtl/*.v))
+
+SRAM_NAME  = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEWS = $(FLOW_BUILD)/sram
+SRAM_LIB   = $(SRAM_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
+SRAM_LEF   = $(SRAM_VIEWS)/$(SRAM_NAME).lef
+
+PARTITION_VIEWS = $(FLOW_BUILD)/clct_sector/views
+VIEW_CORNERS    = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+clct_sector_LIBS   =
+clct_sector_LEFS   =
+clct_sector_PARAMS = $(if $(FIT_ENGINES),FIT_ENGINES=$(FIT_ENGINES))
+clct_sector_BOXES  =
+clct_LIBS          = $(SRAM_LIB) $(PARTITION_VIEWS)/clct_sector_ss_100C_1v60.lib
+clct_LEFS          = $(SRAM_LEF) $(PARTITION_VIEWS)/clct_sector.lef
+clct_PARAMS        =
+clct_BOXES         = clct_sector
+clct_VIEWS         = $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/clct_sector_$(corner).lib)
+
+level_sdc    = $(CLCT_ROOT)/constraints/$(1).sdc
+level_config = $(FLOW_DIR)/$(1)/config.mk
+
+synth_inputs = $(RTL_FILES) $(call level_sdc,$(1)) $(TOOLS_DIR)/synth.tcl \
+               $($(1)_LIBS) $($(1)_LEFS)
+floorplan_inputs = $(FLOW_BUILD)/$(1)/synth/$(1).v $(call level_sdc,$(1)) $($(1)_LEFS) $($(1)_VIEWS) \
+                   $(call level_config,$(1)) $(FLOW_DIR)/$(1)/floorplan.tcl \
+                   $(FLOW_DIR)/common/pins.tcl $(FLOW_DIR)/common/scan_swap.tcl \
+                   $(wildcard $(FLOW_DIR)/$(1)/macros.tcl $(FLOW_DIR)/$(1)/geometry.tcl \
+                              $(FLOW_DIR)/$(1)/tapcell.tcl)
+pdn_inputs   = $(FLOW_BUILD)/$(1)/floorplan.hash $(FLOW_DIR)/$(1)/pdn.tcl \
+               $(wildcard $(FLOW_DIR)/$(1)/pdn_corridor.tcl)
+place_inputs = $(FLOW_BUILD)/$(1)/pdn.hash $(FLOW_DIR)/common/scan_stitch.tcl \
+               $(FLOW_DIR)/common/place_padding.tcl $(FLOW_DIR)/common/write_def.tcl
+legal_inputs = $(FLOW_BUILD)/$(1)/place.hash
+
+# ------------------------------------------------------------------------------
+# Content hashes
+# ------------------------------------------------------------------------------
+
+# A stage's hash file is rewritten only when the sums of its inputs differ,
+# so its time stamp moves with their content and not with their dates. The
+# layout stages count the hash of the stage before them among their inputs.
+define update_hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) && echo "$(2)"; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_BUILD)/%/synth.hash: FORCE
+	$(call update_hash,$(call synth_inputs,$*),$($*_PARAMS) $($*_BOXES))
+
+$(FLOW_BUILD)/%/floorplan.hash: $(FLOW_BUILD)/%/synth.done FORCE
+	$(call update_hash,$(call floorplan_inputs,$*),$(FLOW_CORES))
+
+$(FLOW_BUILD)/%/pdn.hash: $(FLOW_BUILD)/%/floorplan.done FORCE
+	$(call update_hash,$(call pdn_inputs,$*))
+
+$(FLOW_BUILD)/%/place.hash: $(FLOW_BUILD)/%/pdn.done FORCE
+	$(call update_hash,$(call place_inputs,$*))
+
+$(FLOW_BUILD)/%/legal.hash: $(FLOW_BUILD)/%/place.done FORCE
+	$(call update_hash,$(call legal_inputs,$*))
+
+$(SRAM_VIEWS)/views.hash: FORCE
+	$(call update_hash,$(FLOW_DIR)/make_sram_views.sh)
+
+# ------------------------------------------------------------------------------
+# SRAM views
+# ------------------------------------------------------------------------------
+
+$(SRAM_LIB) $(SRAM_LEF) &: $(SRAM_VIEWS)/views.hash
+	$(FLOW_DIR)/make_sram_views.sh $(SRAM_VIEWS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(FLOW_BUILD)/%/synth.done: $(FLOW_BUILD)/%/synth.hash
+	rm -rf $(@D)/synth
+	$(SYNTH_RUN) top $* out $(@D)/synth sdc $(call level_sdc,$*) \
+	    rtl "$(RTL_FILES)" libs "$($*_LIBS)" lefs "$($*_LEFS)" params "$($*_PARAMS)" \
+	    blackboxes "$($*_BOXES)" \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+orfs_work    = $(FLOW_BUILD)/$(1)/orfs
+orfs_results = $(call orfs_work,$(1))/results/sky130hd/$(1)/base
+orfs_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(call level_config,$(1)) \
+               WORK_HOME=$(call orfs_work,$(1)) FLOW_VARIANT=base \
+               OPENROAD_EXE=$(PNR_OPENROAD) NUM_CORES=$(FLOW_CORES) \
+               SYNTH_NETLIST_FILES=$(FLOW_BUILD)/$(1)/synth/$(1).v \
+               CLCT_ROOT=$(CLCT_ROOT) CLCT_FLOW_DIR=$(FLOW_DIR) \
+               SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) PARTITION_VIEWS=$(PARTITION_VIEWS)
+# Steps that are done are named with -o, or the flow's make would run them
+# again from the netlist.
+orfs_done    = $(foreach step,$(2),-o $(call orfs_results,$(1))/$(step))
+orfs_synth   = 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc
+
+$(FLOW_BUILD)/%/floorplan.done: $(FLOW_BUILD)/%/floorplan.hash
+	rm -rf $(call orfs_work,$*)
+	$(call orfs_make,$*) $(call orfs_results,$*)/2_3_floorplan_tapcell.odb \
+	    > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
+	touch $@
+
+$(FLOW_BUILD)/%/pdn.done: $(FLOW_BUILD)/%/pdn.hash
+	rm -f $(call orfs_results,$*)/2_4_* $(call orfs_results,$*)/2_floorplan.* $(call orfs_results,$*)/3_*
+	$(call orfs_make,$*) $(call orfs_done,$*,$(orfs_synth) 2_1_floorplan.odb 2_1_floorplan.sdc \
+	        2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb) \
+	    $(call orfs_results,$*)/2_floorplan.odb $(call orfs_results,$*)/2_floorplan.sdc \
+	    > $(@D)/pdn.log 2>&1 || { tail -30 $(@D)/pdn.log; exit 1; }
+	touch $@
+
+$(FLOW_BUILD)/%/place.done: $(FLOW_BUILD)/%/place.hash
+	rm -f $(call orfs_results,$*)/3_*
+	$(call orfs_make,$*) $(call orfs_done,$*,$(orfs_synth) 2_1_floorplan.odb 2_1_floorplan.sdc \
+	        2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb \
+	        2_floorplan.odb 2_floorplan.sdc) \
+	    $(call orfs_results,$*)/3_3_place_gp.odb \
+	    > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
+	CLCT_ODB=$(call orfs_results,$*)/3_3_place_gp.odb CLCT_DEF=$(@D)/placed.def \
+	    $(PNR_RUN) $(FLOW_DIR)/common/write_def.tcl > $(@D)/write_def.log 2>&1
+	touch $@
+
+# Port buffers are sized and the placement made legal, so that the floorplan
+# check sees cells on their rows.
+$(FLOW_BUILD)/%/legal.done: $(FLOW_BUILD)/%/legal.hash
+	rm -f $(call orfs_results,$*)/3_4_* $(call orfs_results,$*)/3_5_* $(call orfs_results,$*)/3_place.*
+	$(call orfs_make,$*) $(call orfs_done,$*,$(orfs_synth) 2_1_floorplan.odb 2_1_floorplan.sdc \
+	        2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb \
+	        2_floorplan.odb 2_floorplan.sdc 3_1_place_gp_skip_io.odb 3_2_place_iop.odb \
+	        3_3_place_gp.odb) \
+	    $(call orfs_results,$*)/3_place.odb $(call orfs_results,$*)/3_place.sdc \
+	    > $(@D)/legal.log 2>&1 || { tail -30 $(@D)/legal.log; exit 1; }
+	CLCT_ODB=$(call orfs_results,$*)/3_place.odb CLCT_DEF=$(@D)/legal.def \
+	    $(PNR_RUN) $(FLOW_DIR)/common/write_def.tcl > $(@D)/write_def.log 2>&1
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Partition views
+# ------------------------------------------------------------------------------
+
+$(FLOW_BUILD)/%/views.done: $(FLOW_BUILD)/%/place.done $(FLOW_DIR)/common/write_views.tcl
+	mkdir -p $(@D)/views
+	for corner in $(VIEW_CORNERS); do \
+	    CLCT_LEVEL=$* CLCT_CORNER=$$corner CLCT_VIEWS=$(@D)/views \
+	    CLCT_ODB=$(call orfs_results,$*)/3_3_place_gp.odb CLCT_SDC=$(call level_sdc,$*) \
+	        $(PNR_RUN) $(FLOW_DIR)/common/write_views.tcl > $(@D)/views/$$corner.log 2>&1 \
+	        || { tail -20 $(@D)/views/$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Reports and checks
+# ------------------------------------------------------------------------------
+
+# Setup at the slow corner after global placement (timing) and after the
+# legal placement with its port buffers and repairs (timing_legal).
+report_timing = mkdir -p $(@D)/$(2) && \
+	CLCT_ODB=$(call orfs_results,$(1))/$(3) CLCT_SDC=$(call level_sdc,$(1)) \
+	CLCT_REPORTS=$(@D)/$(2) CLCT_EXTRA_LIBS="$($(1)_LIBS)" \
+	    $(PNR_RUN) $(FLOW_DIR)/common/report_timing.tcl > $(@D)/$(2).log 2>&1 \
+	    || { tail -30 $(@D)/$(2).log; exit 1; }; \
+	cat $(@D)/$(2)/summary.txt
+
+$(FLOW_BUILD)/%/timing.done: $(FLOW_BUILD)/%/place.done $(FLOW_DIR)/common/report_timing.tcl
+	$(call report_timing,$*,timing,3_3_place_gp.odb)
+	touch $@
+
+$(FLOW_BUILD)/%/timing_legal.done: $(FLOW_BUILD)/%/legal.done $(FLOW_DIR)/common/report_timing.tcl
+	$(call report_timing,$*,timing_legal,3_place.odb)
+	touch $@
+
+# Each mode's constraints match and time everything, every supply pin is
+# joined and every macro is legal.
+$(FLOW_BUILD)/%/verify.done: $(FLOW_BUILD)/%/legal.done $(FLOW_DIR)/common/check_stage.tcl
+	for mode in func shift; do \
+	    CLCT_SDC_MODE=$$mode CLCT_ODB=$(call orfs_results,$*)/3_place.odb \
+	    CLCT_SDC=$(call level_sdc,$*) CLCT_EXTRA_LIBS="$($*_LIBS)" \
+	        $(PNR_RUN) $(FLOW_DIR)/common/check_stage.tcl > $(@D)/verify_$$mode.log 2>&1 \
+	        || { grep FAIL $(@D)/verify_$$mode.log; exit 1; }; \
+	    tail -1 $(@D)/verify_$$mode.log; \
+	done
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+define level_targets
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-legal $(1)-views $(1)-timing \
+        $(1)-timing-legal $(1)-verify $(1)-check $(1)-early
+$(1)-synth:     $(FLOW_BUILD)/$(1)/synth.done
+$(1)-floorplan: $(FLOW_BUILD)/$(1)/floorplan.done
+$(1)-pdn:       $(FLOW_BUILD)/$(1)/pdn.done
+$(1)-place:     $(FLOW_BUILD)/$(1)/place.done
+$(1)-legal:     $(FLOW_BUILD)/$(1)/legal.done
+$(1)-views:     $(FLOW_BUILD)/$(1)/views.done
+$(1)-timing:    $(FLOW_BUILD)/$(1)/timing.done
+$(1)-timing-legal: $(FLOW_BUILD)/$(1)/timing_legal.done
+$(1)-verify:    $(FLOW_BUILD)/$(1)/verify.done
+
+$(1)-check: $(FLOW_BUILD)/$(1)/legal.done
+	$(PYTHON3) $(CLCT_ROOT)/scripts/check_floorplan.py --level $(1) \
+	    --def $(FLOW_BUILD)/$(1)/legal.def --config $(call level_config,$(1)) \
+	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $($(1)_LEFS)
+
+$(1)-early: $(FLOW_BUILD)/$(1)/place.done
+	cd $(CLCT_ROOT) && signoff run signoff/$(1).toml \
+	    --early $(FLOW_BUILD)/$(1)/placed.def --out $(FLOW_BUILD)/$(1)/early
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_targets,$(level))))
+
+# The top takes the SRAM views and the partition's abstract and timing views.
+$(FLOW_BUILD)/clct/synth.hash: $(SRAM_LIB) $(SRAM_LEF) $(FLOW_BUILD)/clct_sector/views.done
+
+FLOW_STAGES = synth floorplan pdn place legal
+.SECONDARY: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES), \
+                $(FLOW_BUILD)/$(level)/$(stage).hash $(FLOW_BUILD)/$(level)/$(stage).done))
