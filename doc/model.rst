@@ -131,7 +131,7 @@ thresholds_pedestals      per-strip pedestals and per-layer thresholds, peaks at
 sector_enable             sectors 1 and 3 disabled, tracks in every sector
 ========================  ===================================================================
 
-The generator prints one line per case, which for FIT_ENGINES = 2 gives the
+The generator prints one line per case, which for FIT_ENGINES = 1 gives the
 figures in the following table. Truncated counts the sector segments with
 the truncation flag set, and dropped counts the segments that the sorter
 removed as boundary duplicates.
@@ -139,7 +139,7 @@ removed as boundary duplicates.
 ========================  =====  =====================  =========  =======
 Case                      BXs    Valid by sector        Truncated  Dropped
 ========================  =====  =====================  =========  =======
-workload                  1500   474 / 591 / 568 / 474  48         169
+workload                  1500   474 / 588 / 566 / 470  321        167
 dr1_two_tracks            24     6 / 6 / 6 / 6          0          0
 dr2_boundary              30     4 / 10 / 10 / 6        0          0
 dr3_noise                 48     12 / 12 / 12 / 12      0          0

@@ -144,7 +144,11 @@ register stations, which have no reset.
 The partition is hardened once and placed four times in the same orientation.
 ``sec_index`` is tied at the top to the sector's index. FIT_ENGINES (1 to 3)
 sets the number of fit engines; the combination budget per BX is
-2 x FIT_ENGINES. Every partition input and output is registered at the
+2 x FIT_ENGINES. The block is built with FIT_ENGINES = 1, the value whose
+synthesized sector comes nearest the planned 17,000 cells (19,269 cells,
+against 22,357 with two engines and 25,919 with three). On the workload case
+the budget of two combinations truncates 5% of the sector BXs but loses
+under 1% of the segments found with a budget of four. Every partition input and output is registered at the
 partition boundary. In this section a charge ``q[s]`` is the pedestal-subtracted
 10-bit charge of local strip ``s`` of one layer.
 

@@ -489,7 +489,7 @@ def readout_word(event, status, sector, segment):
 # =============================================================================
 
 
-def process_bx(raw, pedestals, thresholds, chi2_cut, enables, fit_engines=2):
+def process_bx(raw, pedestals, thresholds, chi2_cut, enables, fit_engines=1):
     # returns the four sector segments and the trigger pair (best, second)
     charges = subtract_pedestals(raw, pedestals)
     segments = [sector_segment(sector_strips(charges, index),

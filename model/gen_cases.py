@@ -495,7 +495,7 @@ def build_cases():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--fit-engines", type=int, default=2, choices=(1, 2, 3))
+    parser.add_argument("--fit-engines", type=int, default=1, choices=(1, 2, 3))
     parser.add_argument("--output", default=DEFAULT_OUTPUT)
     arguments = parser.parse_args()
 

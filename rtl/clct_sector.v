@@ -3,7 +3,7 @@
 // ============================================================================
 
 module clct_sector #(
-  parameter FIT_ENGINES = 2
+  parameter FIT_ENGINES = 1
 ) (
   input  wire         clk,
   input  wire         rst_n,

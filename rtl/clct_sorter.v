@@ -76,7 +76,7 @@ module clct_sorter (
       assign slope_gap    = slope[i] - slope[i+1];
 
       assign duplicate[i] = valid[i] & valid[i+1]
-                          & (position_gap <= 11'sd8) & (position_gap >= -11'sd8)
+                          & (position_gap <= 11'sd24) & (position_gap >= -11'sd24)
                           & (slope_gap <= 8'sd16) & (slope_gap >= -8'sd16);
     end
   endgenerate
