@@ -1,0 +1,101 @@
+{
+  "top": "clct",
+  "files": [
+    "rtl/clct_sync.v",
+    "rtl/clct_reset_sync.v",
+    "rtl/clct_clock_gate.v",
+    "rtl/clct_peak_finder.v",
+    "rtl/clct_cluster_select.v",
+    "rtl/clct_gatti.v",
+    "rtl/clct_layer_align.v",
+    "rtl/clct_enumerator.v",
+    "rtl/clct_fit_weights.v",
+    "rtl/clct_csa_tree.v",
+    "rtl/clct_fit_product.v",
+    "rtl/clct_fit_engine.v",
+    "rtl/clct_best_select.v",
+    "rtl/clct_sector.v",
+    "rtl/clct_strip_input.v",
+    "rtl/clct_sorter.v",
+    "rtl/clct_trigger_link.v",
+    "rtl/clct_secded_parity.v",
+    "rtl/clct_secded_encoder.v",
+    "rtl/clct_secded_decoder.v",
+    "rtl/clct_sram_512x32.v",
+    "rtl/clct_bx_counter.v",
+    "rtl/clct_readout.v",
+    "rtl/clct_apb_slave.v",
+    "rtl/clct_config.v",
+    "rtl/clct_anode_station.v",
+    "rtl/clct.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.475,
+      "target_ns": 12.475
+    },
+    {
+      "port": "pclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "clct_tb",
+    "files": [
+      "tb/clct_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 11,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=cases +cases=dr1_two_tracks,dr2_boundary,dr3_noise,key_layer_noise",
+      "+test=cases +cases=neighbour_track,boundary_inclined,thresholds_pedestals,sector_enable",
+      "+test=clk_reset",
+      "+test=apb_reset",
+      "+test=handshake_reset",
+      "+test=l1a_burst",
+      "+test=l1a_after_reset",
+      "+test=secded",
+      "+test=registers",
+      "+test=anode_reset",
+      "+test=l1a_beat"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/clct_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "clct_sector"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/clct/config.mk",
+    "sdc": [
+      "constraints/clct.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
