@@ -32,18 +32,19 @@ The derivation is given in the following table.
 ==========================================  ============  =========================================
 Quantity                                    Value         Source
 ==========================================  ============  =========================================
-Synthesized cells                           22,420        first synthesis, 2,759 of them registers
-Synthesized cell area                       218,630 um2   first synthesis, slow-corner library
-Scan flops over plain flops                 17,260 um2    6.26 um2 for each of the 2,759 flops
+Synthesized cells                           18,977        synthesis with one fit engine, 2,458 of
+                                                          them registers
+Synthesized cell area                       187,743 um2   same synthesis, slow-corner library
+Scan flops over plain flops                 15,387 um2    6.26 um2 for each of the 2,458 flops
 Taps, clock tree and repair                 9 points      1.6 points of taps, measured, and 7.4
 Cell area over core at placement            41%           50% less the 9 points
-Core area needed                            575,341 um2   (218,630 + 17,260) / 0.41
-Outline (width x height)                    628.36 x      1,366 sites by 347 rows, height over
-                                            943.84        width 1.5021
+Core area needed                            495,439 um2   (187,743 + 15,387) / 0.41
+Outline (width x height)                    584.20 x      1,270 sites by 322 rows, height over
+                                            875.84        width 1.4992
 Core                                        (4.60, 5.44)  10 sites and 2 rows inside the outline
-                                            to (623.76,
-                                            938.40)
-Core area                                   577,652 um2   0.4% over the need
+                                            to (579.60,
+                                            870.40)
+Core area                                   497,352 um2   0.4% over the need
 ==========================================  ============  =========================================
 
 The width is also a multiple of 0.92 um, so that with a spacing of a multiple

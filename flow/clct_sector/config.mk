@@ -26,8 +26,8 @@ export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_
 
 # 2:3 outline on the 0.46 um site and 2.72 um row grids, sized for 50%
 # utilization of the final partition (Floorplan, section 2).
-export DIE_AREA  = 0 0 628.36 943.84
-export CORE_AREA = 4.60 5.44 623.76 938.40
+export DIE_AREA  = 0 0 584.20 875.84
+export CORE_AREA = 4.60 5.44 579.60 870.40
 
 export FOOTPRINT_TCL      = $(CLCT_FLOW_DIR)/clct_sector/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(CLCT_FLOW_DIR)/common/scan_swap.tcl
