@@ -93,19 +93,19 @@ module clct_config (
     end
   end
 
-  // step[0] executes, step[3] returns the response after the pedestal round trip
-  reg  [3:0] step;
+  // step[0] executes, step[4] returns the response after the pedestal round trip
+  reg  [4:0] step;
   wire       start;
 
-  assign start = request_seen & ~acknowledge & ~reset_flag & ~wait_idle & (step == 4'd0);
+  assign start = request_seen & ~acknowledge & ~reset_flag & ~wait_idle & (step == 5'd0);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step        <= 4'd0;
+      step        <= 5'd0;
       acknowledge <= 1'b0;
     end else begin
-      step <= {step[2:0], start};
-      if (step[3]) begin
+      step <= {step[3:0], start};
+      if (step[4]) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
@@ -421,7 +421,7 @@ module clct_config (
 
   // response hold register
   always @(posedge clk) begin
-    if (step[3]) begin
+    if (step[4]) begin
       response_data  <= command_write ? 32'd0 : read_value;
       response_error <= refused;
     end

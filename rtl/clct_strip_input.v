@@ -118,8 +118,22 @@ module clct_strip_input (
     end
   endgenerate
 
+  // The read back takes two clocks, first within each sector slice and then
+  // across the slices, because one 192-way selection spans the whole band.
+  reg [9:0] slice_read_data [0:3];
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_slice_read
+      localparam [1:0] SLICE = k;
+
+      always @(posedge clk) begin
+        slice_read_data[k] <= pedestal_word[{station_index[7:5], SLICE, station_index[2:0]}];
+      end
+    end
+  endgenerate
+
   always @(posedge clk) begin
-    pedestal_read_data <= pedestal_word[station_index];
+    pedestal_read_data <= slice_read_data[station_index[4:3]];
   end
 
   // ==========================================================================
