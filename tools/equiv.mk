@@ -1,0 +1,147 @@
+# ==============================================================================
+# equiv.mk
+# eqcheck of the last placed netlist against the RTL
+# ==============================================================================
+
+EQUIV_STAGE   ?= legal
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S  ?= 420
+EQUIV_LIB      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+equiv_odb_place  = 3_3_place_gp.odb
+equiv_odb_legal  = 3_place.odb
+equiv_name_place = placed
+equiv_name_legal = legal
+
+# ------------------------------------------------------------------------------
+# Clocks and test ports by level
+# ------------------------------------------------------------------------------
+
+clct_sector_EQUIV_CLOCKS   = clk
+clct_sector_EQUIV_HELD     = sec_scan_en sec_test_mode
+clct_sector_EQUIV_SCAN_OUT = sec_scan_out
+
+clct_EQUIV_CLOCKS   = clk pclk
+clct_EQUIV_HELD     = scan_en test_mode
+clct_EQUIV_SCAN_OUT = scan_out
+
+# The partition's timing view is not a model of its logic, so the top keeps
+# the partition as a box and reads the macro libraries alone.
+equiv_libs = $(EQUIV_LIB) $(filter-out $(PARTITION_VIEWS)/%,$($(1)_LIBS))
+
+# ------------------------------------------------------------------------------
+# Job files
+# ------------------------------------------------------------------------------
+
+equiv_comma := ,
+equiv_space := $(subst x, ,x)
+equiv_list   = [$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(patsubst %,'%',$(strip $(1))))]
+equiv_zeros  = {$(subst @, ,$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(addsuffix :@0,$(strip $(1)))))}
+
+# The outputs job compares the ports over time from any power-up state of
+# the netlist, with the glitch rule on clocks and clears. The registers job
+# pairs every register with its RTL twin, which the rule cannot take: each
+# scan flop's output also feeds the next flop's scan data pin, a reader that
+# the RTL lacks.
+equiv_claim_outputs   = "mode: replace" "no_guess: true" \
+                        $(if $(word 2,$($(1)_EQUIV_CLOCKS)),"control_rule: off")
+equiv_claim_registers = "mode: strict" "registers: paired" "control_rule: off"
+
+# The synthesis stages guide the search. Those of a level with boxes are
+# refused, because they leave the box modules undefined, so that level goes
+# without them.
+#
+# $(1) level, $(2) job name
+define equiv_job
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+    "  - ['in/check.v', 'in/ref.v.boxes']" \
+    "verilog_design1_top: '$(1)'" \
+    "verilog_design2_top: '$(1)'" \
+    "liberty_files: $(call equiv_list,$(realpath $(call equiv_libs,$(1))))" \
+    "coarse_cells: true" \
+    "golden_x: free" \
+    "clock: $(call equiv_list,$($(1)_EQUIV_CLOCKS))" \
+    "constants: $(call equiv_zeros,$($(1)_EQUIV_HELD))" \
+    $(call equiv_claim_$(2),$(1)) \
+    $(if $($(1)_BOXES),,"hints: ['$(realpath $(FLOW_BUILD)/$(1)/synth/stages)']") \
+    "threads: $(EQUIV_THREADS)" \
+    "budget_wall_s: $(EQUIV_WALL_S)" \
+    "report_json: $(2).json" \
+    "log_file: $(2).log" \
+    > $(FLOW_BUILD)/$(1)/equiv/$(2).yaml
+endef
+
+# Runs both jobs in the work folder $(1), each of which must end in exit 0,
+# or exactly in $(2) when given. The folder is entered by its real path,
+# because the checker refuses a path through a symbolic link.
+define equiv_run
+cd -P $(1) && for job in outputs registers; do \
+    status=0; \
+    timeout $$(( $(EQUIV_WALL_S) + 120 )) $(EQUIV_EXE) --config $$job.yaml > $$job.out 2>&1 || status=$$?; \
+    grep -h "Verdict" $$job.out || tail -5 $$job.out; \
+    if [ $$status -ne $(or $(2),0) ]; then \
+        echo "equivalence: $$job job in $(1) ended with exit $$status, not $(or $(2),0)"; \
+        exit 1; \
+    fi; \
+done
+endef
+
+# ------------------------------------------------------------------------------
+# Proof
+# ------------------------------------------------------------------------------
+
+# The reference leaves out the scan outputs, which the RTL ties to 0, and the
+# netlist copy leaves out the same ports and the cells without signal pins.
+$(FLOW_BUILD)/%/equiv.done: $(FLOW_BUILD)/%/$(EQUIV_STAGE).done \
+                            $(FLOW_DIR)/common/write_netlist.tcl $(TOOLS_DIR)/equiv.mk
+	rm -rf $(@D)/equiv
+	mkdir -p $(@D)/equiv/in
+	CLCT_ODB=$(call orfs_results,$*)/$(equiv_odb_$(EQUIV_STAGE)) \
+	CLCT_NETLIST=$(@D)/$(equiv_name_$(EQUIV_STAGE)).v \
+	CLCT_DROP_PORTS="$(addsuffix *,$($*_EQUIV_SCAN_OUT))" \
+	CLCT_CHECK_NETLIST=$(@D)/equiv/in/check.v \
+	    $(PNR_EXE) -exit -no_init -no_splash -threads $(EQUIV_THREADS) \
+	    $(FLOW_DIR)/common/write_netlist.tcl > $(@D)/equiv/netlist.log 2>&1 \
+	    || { tail -20 $(@D)/equiv/netlist.log; exit 1; }
+	$(SYNTH_EXE) ref --top $* $(addprefix --lib ,$(call equiv_libs,$*)) \
+	    $(addprefix --blackbox ,$($*_BOXES)) $(addprefix -G ,$($*_PARAMS)) \
+	    $(addprefix --remove-port ,$($*_EQUIV_SCAN_OUT)) --threads $(EQUIV_THREADS) \
+	    --findings $(@D)/equiv/in/ref.findings -o $(@D)/equiv/in/ref.v $(RTL_FILES) \
+	    > $(@D)/equiv/ref.log 2>&1 || { tail -20 $(@D)/equiv/ref.log; exit 1; }
+	$(call equiv_job,$*,outputs)
+	$(call equiv_job,$*,registers)
+	$(call equiv_run,$(@D)/equiv)
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Self-test on a broken netlist
+# ------------------------------------------------------------------------------
+
+# The first two-input NAND of the proved copy becomes a NOR, and both jobs
+# must then report a difference (exit 1). Any other end, a proof included,
+# fails the test.
+$(FLOW_BUILD)/%/equiv_selftest.done: $(FLOW_BUILD)/%/equiv.done
+	rm -rf $(@D)/equiv_selftest
+	mkdir -p $(@D)/equiv_selftest/in
+	cp $(@D)/equiv/in/ref.v $(@D)/equiv/in/ref.v.boxes $(@D)/equiv_selftest/in/
+	cp $(@D)/equiv/outputs.yaml $(@D)/equiv/registers.yaml $(@D)/equiv_selftest/
+	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' \
+	    $(@D)/equiv/in/check.v > $(@D)/equiv_selftest/in/check.v
+	! cmp -s $(@D)/equiv/in/check.v $(@D)/equiv_selftest/in/check.v
+	$(call equiv_run,$(@D)/equiv_selftest,1)
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+define equiv_targets
+.PHONY: $(1)-equiv $(1)-equiv-selftest
+$(1)-equiv:          $(FLOW_BUILD)/$(1)/equiv.done
+$(1)-equiv-selftest: $(FLOW_BUILD)/$(1)/equiv_selftest.done
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call equiv_targets,$(level))))
+
+.SECONDARY: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/equiv.done)
