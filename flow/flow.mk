@@ -246,3 +246,4 @@ $(FLOW_BUILD)/clct/synth.hash: $(SRAM_LIB) $(SRAM_LEF) $(FLOW_BUILD)/clct_sector
 FLOW_STAGES = synth floorplan pdn place legal
 .SECONDARY: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES), \
                 $(FLOW_BUILD)/$(level)/$(stage).hash $(FLOW_BUILD)/$(level)/$(stage).done))
+include $(CLCT_ROOT)/tools/equiv.mk
