@@ -3,7 +3,7 @@
 # gatesyn script for one level of the block
 # ==============================================================================
 
-set options [dict merge {params {} libs {} lefs {} blackboxes {} effort high} $argv]
+set options [dict merge {params {} libs {} lefs {} blackboxes {} effort high threads 8} $argv]
 foreach key {top out sdc rtl} {
     if {![dict exists $options $key]} {
         error "synth.tcl: missing $key"
@@ -41,7 +41,7 @@ set_dont_use {
     sky130_fd_sc_hd__lpflow_*
 }
 
-set_thread_count 8
+set_thread_count [dict get $options threads]
 
 # ------------------------------------------------------------------------------
 # Design

@@ -22,7 +22,7 @@ TOOL_THREADS ?= 8
 
 # Synthesis of one level, with word pairs after it: top, out, sdc and rtl,
 # and optionally params (NAME=VALUE), libs, lefs, blackboxes and effort.
-SYNTH_RUN = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
+SYNTH_RUN = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl threads $(TOOL_THREADS)
 
 # The closing note of a synthesis log: cells, registers, area and slack
 SYNTH_SUMMARY = grep -h "FLOW-040"
