@@ -101,6 +101,9 @@ Address        Name        Access  Reset         Content
 0x400-0x6FC    PEDESTAL    RW      0             bits 9:0, pedestal of strip s of layer L at 0x400 + 4 x (32L + s)
 =============  ==========  ======  ============  ===========================================
 
+``prdata`` is 0 in every cycle except the one in which ``pready`` completes a
+read, so a write or a refused access returns 0 on ``prdata``.
+
 The counters are 16 bits wide and saturate at 0xFFFF. A write of any value to
 a counter (R/WC) clears it. A bit of ``ERR_SECTOR`` clears itself when the
 next word of that sector has been written with ``ERR_MASK`` XORed into it.
