@@ -162,19 +162,20 @@ Core                      (9.66, 8.16) to           21 sites and 3 rows inside t
                           (2,950.44, 1,691.84)
 South band                0 to 141.44               strip input unit below the partitions,
                                                     181,459 um2 in 380,000 um2 of rows
-Partition pitch           648.60                    width plus at least 20, multiple of 0.92
+Partition pitch           604.44                    width plus at least 20, multiple of 0.92
 Partition channels        20.24                     at most 25
-Partition row             x 192.28 to 2,766.44,     four partitions, R0
-                          y 141.44 to 1,085.28
-Anode corridor            y 393.36 to 833.36        128 met5 tracks of 3.4 across the row
-Anode station regions     x 9.66 to 190.28 and      station 1 west, station 2 east of the
-                          2,768.44 to 2,950.44      partitions, level with the corridor
+Partition row             x 280.60 to 2,678.12,     four partitions, R0
+                          y 141.44 to 1,017.28
+Anode corridor            y 359.36 to 799.36        128 met5 tracks of 3.4 across the row
+Anode station regions     x 9.66 to 278.60 and      station 1 west, station 2 east of the
+                          2,680.12 to 2,950.44      partitions, level with the corridor
 SRAM pitch                743.36                    width plus 60, multiple of 0.46
 SRAM row                  x 23.46 to 2,936.64,      four SRAMs, R0
-                          y 1,171.26 to 1,587.80
-SRAM top edge             1,587.80                  230 x 6.9 + 0.8
-North channel             85.98                     at least 80
-North band                112.20                    at least 100
+                          y 1,102.26 to 1,518.80
+SRAM top edge             1,518.80                  220 x 6.9 + 0.8
+North channel             84.98                     at least 80
+North band                173.04                    at least 100; the die height was kept
+                                                    from the two-engine outline
 ========================  ========================  ==========================================
 
 The strip input unit fills about half of the south band's rows, so the top

@@ -146,7 +146,8 @@ The partition is hardened once and placed four times in the same orientation.
 sets the number of fit engines; the combination budget per BX is
 2 x FIT_ENGINES. The block is built with FIT_ENGINES = 1, the value whose
 synthesized sector comes nearest the planned 17,000 cells (19,269 cells,
-against 22,357 with two engines and 25,919 with three). On the workload case
+against 22,357 with two engines and 25,919 with three, in the run record
+Run 1: First synthesis and FIT_ENGINES). On the workload case
 the budget of two combinations truncates 5% of the sector BXs but loses
 under 1% of the segments found with a budget of four. Every partition input and output is registered at the
 partition boundary. In this section a charge ``q[s]`` is the pedestal-subtracted
