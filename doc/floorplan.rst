@@ -3,9 +3,9 @@
    floorplan.rst : outlines, pins, budgets and grids of both levels
    ===========================================================================
 
-==========================================
+=====================================
 Cathode LCT Segment Finder: Floorplan
-==========================================
+=====================================
 
 1. Design
 =========

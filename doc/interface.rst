@@ -3,9 +3,9 @@
    interface.rst : ports, registers and contention rules
    ===========================================================================
 
-==========================================
+=====================================
 Cathode LCT Segment Finder: Interface
-==========================================
+=====================================
 
 1. Top-level ports
 ==================

@@ -3,9 +3,9 @@
    specification.rst : segment finder datasheet and bit-exact rules
    ===========================================================================
 
-====================================================
+=========================================
 Cathode LCT Segment Finder: Specification
-====================================================
+=========================================
 
 1. Design
 =========
@@ -30,12 +30,12 @@ Configuration and status are reached over a 32-bit APB port on its own clock.
 
 The design has two levels, listed in the following table.
 
-===============  ============  =========================  ==================
-Level            Module        Instances                  Routing layers
-===============  ============  =========================  ==================
-Top              ``clct``      1                          met1 to met5
-Sector partition ``clct_sector`` ``u_sector0`` to ``u_sector3`` met1 to met4
-===============  ============  =========================  ==================
+================  ===============  ==============================  ==============
+Level             Module           Instances                       Routing layers
+================  ===============  ==============================  ==============
+Top               ``clct``         1                               met1 to met5
+Sector partition  ``clct_sector``  ``u_sector0`` to ``u_sector3``  met1 to met4
+================  ===============  ==============================  ==============
 
 The ports and registers are listed in the interface document (Cathode LCT
 Segment Finder: Interface), which also gives the outcome wherever two requests
@@ -105,26 +105,26 @@ the pipeline are given in the following table, with the cycle in which each
 register holds beat 0 of the BX (per-BX stations hold their value for both
 beats).
 
-=======  ========================  =========  ==========================================
-Cycle    Station                   Level      Content
-=======  ========================  =========  ==========================================
-1        Strip input register      top        raw charges, ``strip_beat``
-2        Pedestal register         top        charge minus pedestal, clamped at 0
-3        Sector input register     sector     3 layers by 10 strips
-4        Peak register             sector     best two cluster centres of each half layer
-5        Cluster register          sector     two clusters per layer, charge-ranked
-6 to 8   Gatti pipeline            sector     ratio index, table offset, position
-9        Road register             sector     beat 0 clusters held, roads of all 12 seeds
-10       Candidate register        sector     combinations, duplicates removed, charges
-11       Combination register      sector     ranked combinations, truncation flag
-12 to 15 Fit pipeline              sector     sums, products, residuals, chi-square
-16       Group register            sector     best fit of the first group
-17       Best-segment register     sector     best of 2 x FIT_ENGINES fits
-18       Sector output register    sector     26-bit segment on ``sec_segment``
-19       Sorter register           top        best two of four, boundary duplicates dropped
-20       Trigger link register     top        best segment on ``trig_data``
-21       Trigger link register     top        second segment on ``trig_data``
-=======  ========================  =========  ==========================================
+========  ========================  =========  ==========================================
+Cycle     Station                   Level      Content
+========  ========================  =========  ==========================================
+1         Strip input register      top        raw charges, ``strip_beat``
+2         Pedestal register         top        charge minus pedestal, clamped at 0
+3         Sector input register     sector     3 layers by 10 strips
+4         Peak register             sector     best two cluster centres of each half layer
+5         Cluster register          sector     two clusters per layer, charge-ranked
+6 to 8    Gatti pipeline            sector     ratio index, table offset, position
+9         Road register             sector     beat 0 clusters held, roads of all 12 seeds
+10        Candidate register        sector     combinations, duplicates removed, charges
+11        Combination register      sector     ranked combinations, truncation flag
+12 to 15  Fit pipeline              sector     sums, products, residuals, chi-square
+16        Group register            sector     best fit of the first group
+17        Best-segment register     sector     best of 2 x FIT_ENGINES fits
+18        Sector output register    sector     26-bit segment on ``sec_segment``
+19        Sorter register           top        best two of four, boundary duplicates dropped
+20        Trigger link register     top        best segment on ``trig_data``
+21        Trigger link register     top        second segment on ``trig_data``
+========  ========================  =========  ==========================================
 
 The roads of beat 1 layers are formed from the last Gatti stage of beat 0 and
 the one before it of beat 1, so the road register already holds all six
@@ -204,14 +204,14 @@ peak strip's centre) rises from 0.111 at ``x = 0`` to 1 at ``x = 0.5``.
 nearest integer, and 0 where that ratio is below ``r(0)``. The table is given
 in the following table.
 
-====  ======================================================================
-k     T[k]
-====  ======================================================================
-0-7   0, 0, 0, 0, 2, 3, 5, 6
-8-15  7, 7, 8, 9, 9, 10, 11, 11
-16-23 11, 12, 12, 13, 13, 13, 14, 14
-24-31 14, 14, 15, 15, 15, 15, 16, 16
-====  ======================================================================
+======  ==================================
+k       T[k]
+======  ==================================
+0-7     0, 0, 0, 0, 2, 3, 5, 6
+8-15    7, 7, 8, 9, 9, 10, 11, 11
+16-23   11, 12, 12, 13, 13, 13, 14, 14
+24-31   14, 14, 15, 15, 15, 15, 16, 16
+======  ==================================
 
 The cluster record passed on holds a valid bit, ``pos`` (9 bits) and the peak
 charge ``p`` (10 bits).
