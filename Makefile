@@ -92,3 +92,4 @@ help:
 	@echo "make cases | model-test | bench | mutants | coverage | early | pictures | ci"
 	@echo "make LEVEL-{synth,floorplan,pdn,place,legal,timing,timing-legal,verify,check,early,views,equiv}"
 	@echo "LEVEL is clct_sector or clct; build output goes to $(FLOW_BUILD)"
+include $(CLCT_ROOT)/tools/sim.mk

@@ -56,6 +56,7 @@ step sector_equiv make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct_sector-equ
 step sector_early make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct_sector-early
 step top_synth    make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct-synth
 step top_early    signoff run signoff/clct.toml --early build/clct/synth/clct.v --out build/clct/early_synth
+step xreset       make xreset xreset-selftest
 
 wait "$mutants_job"
 if [ "$(cat "$LOGS/mutants.rc" 2>/dev/null)" = "0" ]; then

@@ -50,7 +50,8 @@ The test command is `bash .ci/run`. It installs pytest and runs `make ci`,
 which runs the model's own tests, the sign-off command's lock, design, bench
 and mutant checks, the sector through legal placement with its stage and
 floorplan checks, the equivalence proof of the placed sector netlist against
-the RTL, and the early constraint checks of both levels. Other targets:
+the RTL, the early constraint checks of both levels and the four-state
+reset simulation. Other targets:
 
 | Command | Result |
 |---|---|
@@ -60,6 +61,7 @@ the RTL, and the early constraint checks of both levels. Other targets:
 | `make LEVEL-timing-legal`, `LEVEL-check`, `LEVEL-verify` | slack by pipeline stage, floorplan check, stage check |
 | `make LEVEL-equiv` | equivalence of the placed netlist with the RTL |
 | `make early` | early constraint checks of both levels |
+| `make xreset` | four-state simulation: no output unknown after reset (and `xreset-selftest`) |
 | `make pictures` | the layout pictures in `doc/pictures/` |
 | `make signoff`, `make handoff` | fail: clock tree, routing and GDS are not scripted yet |
 
@@ -86,5 +88,4 @@ content of its inputs changes.
 
 Open sign-off items stand in `signoff/pending` with their figures. Beyond
 them, the clock trees, routing, GDS, hand-off views, flat timing, the scan
-shift simulation, the four-state reset simulation, IR drop and coverage are
-not done yet.
+shift simulation, IR drop and coverage are not done yet.
