@@ -3,9 +3,9 @@
    pedestal_read.rst : pedestal read back split into two clocks
    ===========================================================================
 
-===============================================
+=======================================
 Run 4: Pedestal read back in two clocks
-===============================================
+=======================================
 
 The pedestal read back missed setup at the top's global placement in runs 2
 and 3 (-2.98 and -2.168 ns), because one 192-way selection spans the whole

@@ -3,9 +3,9 @@
    placement_one_engine.rst : placement with one fit engine
    ===========================================================================
 
-=============================================
+===========================================
 Run 3: Placement of both levels, one engine
-=============================================
+===========================================
 
 After FIT_ENGINES was set to 1 (run 1), the sector outline was derived again
 from the synthesized area (Floorplan, section 2) and both levels were placed
