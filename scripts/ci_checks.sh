@@ -53,6 +53,7 @@ step sector_place make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct_sector-leg
 step sector_stage make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct_sector-verify
 step sector_plan  make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct_sector-check
 step sector_equiv make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct_sector-equiv clct_sector-equiv-selftest
+step sector_scan  make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct_sector-scan clct_sector-scan-selftest
 step sector_early make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct_sector-early
 step top_synth    make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct-synth
 step top_early    signoff run signoff/clct.toml --early build/clct/synth/clct.v --out build/clct/early_synth

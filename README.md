@@ -50,8 +50,8 @@ The test command is `bash .ci/run`. It installs pytest and runs `make ci`,
 which runs the model's own tests, the sign-off command's lock, design, bench
 and mutant checks, the sector through legal placement with its stage and
 floorplan checks, the equivalence proof of the placed sector netlist against
-the RTL, the early constraint checks of both levels and the four-state
-reset simulation. Other targets:
+the RTL, the scan shift simulation of the placed sector, the early
+constraint checks of both levels and the four-state reset simulation. Other targets:
 
 | Command | Result |
 |---|---|
@@ -61,6 +61,7 @@ reset simulation. Other targets:
 | `make LEVEL-timing-legal`, `LEVEL-check`, `LEVEL-verify` | slack by pipeline stage, floorplan check, stage check |
 | `make LEVEL-equiv` | equivalence of the placed netlist with the RTL |
 | `make early` | early constraint checks of both levels |
+| `make LEVEL-scan` | scan shift simulation through every chain of the placed netlist (and `LEVEL-scan-selftest`) |
 | `make xreset` | four-state simulation: no output unknown after reset (and `xreset-selftest`) |
 | `make pictures` | the layout pictures in `doc/pictures/` |
 | `make signoff`, `make handoff` | fail: clock tree, routing and GDS are not scripted yet |
@@ -87,5 +88,5 @@ content of its inputs changes.
 ## Open items
 
 Open sign-off items stand in `signoff/pending` with their figures. Beyond
-them, the clock trees, routing, GDS, hand-off views, flat timing, the scan
-shift simulation, IR drop and coverage are not done yet.
+them, the clock trees, routing, GDS, hand-off views, flat timing, IR drop and
+coverage are not done yet.
