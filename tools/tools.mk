@@ -32,5 +32,16 @@ SYNTH_SUMMARY = grep -h "FLOW-040"
 PNR_RUN        = $(PNR_EXE) -exit -no_init -no_splash -threads $(TOOL_THREADS)
 PNR_OPENROAD   = $(PNR_EXE)
 
+# Clock tree options, passed to the flow as CTS_ARGS. Without -max_skew the
+# tree builder spends up to a tenth of the period on skew for the data paths,
+# which the port budgets and the top's flat timing cannot take. The slew aim
+# at the slow corner keeps the register clock pins under 0.15 ns at typical.
+PNR_CTS_ARGS   = -max_skew 0.15 -max_slew 0.20
+
+# The closing notes of a global route (overflow against the adjusted capacity)
+# and of a detailed route (violations left)
+PNR_GROUTE_SUMMARY = grep -h "GRT-9010"
+PNR_ROUTE_SUMMARY  = grep -h "DRT-0199"
+
 # Version lines for the run records
 TOOL_VERSIONS = { $(SYNTH_EXE) --version; $(PNR_EXE) -version; $(SIM_EXE) --version; $(EQUIV_EXE) --version; } 2>&1
