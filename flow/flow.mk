@@ -53,6 +53,12 @@ pdn_inputs   = $(FLOW_BUILD)/$(1)/floorplan.hash $(FLOW_DIR)/$(1)/pdn.tcl \
 place_inputs = $(FLOW_BUILD)/$(1)/pdn.hash $(FLOW_DIR)/common/scan_stitch.tcl \
                $(FLOW_DIR)/common/place_padding.tcl $(FLOW_DIR)/common/write_def.tcl
 legal_inputs = $(FLOW_BUILD)/$(1)/place.hash
+cts_inputs   = $(FLOW_BUILD)/$(1)/legal.hash $(FLOW_DIR)/common/place_padding.tcl \
+               $(FLOW_DIR)/common/clock_tree_repair.tcl
+groute_inputs = $(FLOW_BUILD)/$(1)/cts.hash $(FLOW_DIR)/common/place_padding.tcl \
+                $(FLOW_DIR)/common/antenna_repair.tcl $(wildcard $(FLOW_DIR)/$(1)/global_route.tcl)
+route_inputs = $(FLOW_BUILD)/$(1)/groute.hash $(FLOW_DIR)/common/route_gate.tcl
+final_inputs = $(FLOW_BUILD)/$(1)/route.hash $(FLOW_DIR)/common/gds_pins.py
 
 # ------------------------------------------------------------------------------
 # Content hashes
@@ -84,6 +90,18 @@ $(FLOW_BUILD)/%/place.hash: $(FLOW_BUILD)/%/pdn.done FORCE
 
 $(FLOW_BUILD)/%/legal.hash: $(FLOW_BUILD)/%/place.done FORCE
 	$(call update_hash,$(call legal_inputs,$*))
+
+$(FLOW_BUILD)/%/cts.hash: $(FLOW_BUILD)/%/legal.done FORCE
+	$(call update_hash,$(call cts_inputs,$*),$(PNR_CTS_ARGS))
+
+$(FLOW_BUILD)/%/groute.hash: $(FLOW_BUILD)/%/cts.done FORCE
+	$(call update_hash,$(call groute_inputs,$*))
+
+$(FLOW_BUILD)/%/route.hash: $(FLOW_BUILD)/%/groute.done FORCE
+	$(call update_hash,$(call route_inputs,$*),$(ROUTE_GATE_WNS))
+
+$(FLOW_BUILD)/%/final.hash: $(FLOW_BUILD)/%/route.done FORCE
+	$(call update_hash,$(call final_inputs,$*))
 
 $(SRAM_VIEWS)/views.hash: FORCE
 	$(call update_hash,$(FLOW_DIR)/make_sram_views.sh)
@@ -166,6 +184,71 @@ $(FLOW_BUILD)/%/legal.done: $(FLOW_BUILD)/%/legal.hash
 	touch $@
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ------------------------------------------------------------------------------
+
+orfs_placed = $(orfs_synth) 2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb \
+              2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc \
+              3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb \
+              3_5_place_dp.odb 3_place.odb 3_place.sdc
+orfs_cts    = 4_1_cts.odb 4_cts.odb 4_cts.sdc
+orfs_groute = 5_1_grt.odb 5_1_grt.sdc
+orfs_route  = 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc
+
+# Each stage removes the results of the stages after it, so that the flow's
+# make builds them again from the new database.
+orfs_logs  = $(call orfs_work,$(1))/logs/sky130hd/$(1)/base
+orfs_clear = rm -f $(foreach step,$(2),$(call orfs_results,$(1))/$(step)* $(call orfs_logs,$(1))/$(step)*)
+
+$(FLOW_BUILD)/%/cts.done: $(FLOW_BUILD)/%/cts.hash
+	$(call orfs_clear,$*,4_ 5_ 6_)
+	$(call orfs_make,$*) CTS_ARGS="$(PNR_CTS_ARGS)" $(call orfs_done,$*,$(orfs_placed)) \
+	    $(call orfs_results,$*)/4_cts.odb $(call orfs_results,$*)/4_cts.sdc \
+	    > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
+	grep -h "FLW-093" $(@D)/cts.log
+	touch $@
+
+$(FLOW_BUILD)/%/groute.done: $(FLOW_BUILD)/%/groute.hash
+	$(call orfs_clear,$*,5_ 6_)
+	$(call orfs_make,$*) $(call orfs_done,$*,$(orfs_placed) $(orfs_cts)) \
+	    $(call orfs_results,$*)/5_1_grt.odb \
+	    > $(@D)/groute.log 2>&1 || { tail -30 $(@D)/groute.log; exit 1; }
+	$(PNR_GROUTE_SUMMARY) $(call orfs_logs,$*)/5_1_grt.log | tail -1
+	touch $@
+
+# Detailed routing starts only when the global routes meet setup within
+# ROUTE_GATE_WNS at the slow corner. The gate prints the worst paths when
+# they do not.
+ROUTE_GATE_WNS ?= -0.25
+
+$(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/route.hash
+	$(call orfs_clear,$*,5_2 5_3 5_route 6_)
+	CLCT_ODB=$(call orfs_results,$*)/5_1_grt.odb CLCT_SDC=$(call level_sdc,$*) \
+	CLCT_GATE_WNS=$(ROUTE_GATE_WNS) CLCT_EXTRA_LIBS="$($*_LIBS)" \
+	    $(PNR_RUN) $(FLOW_DIR)/common/route_gate.tcl > $(@D)/route_gate.log 2>&1 \
+	    || { tail -10 $(@D)/route_gate.log; exit 1; }
+	tail -3 $(@D)/route_gate.log
+	$(call orfs_make,$*) $(call orfs_done,$*,$(orfs_placed) $(orfs_cts) $(orfs_groute)) \
+	    $(call orfs_results,$*)/5_route.odb $(call orfs_results,$*)/5_route.sdc \
+	    > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
+	$(PNR_ROUTE_SUMMARY) $(call orfs_logs,$*)/5_2_route.log | tail -1
+	touch $@
+
+# The signed-off layout is the DEF of the final report and its GDS, with the
+# pin shapes drawn as metal too, so that the top's wires that end on them
+# connect.
+$(FLOW_BUILD)/%/final.done: $(FLOW_BUILD)/%/final.hash
+	$(call orfs_clear,$*,6_)
+	$(call orfs_make,$*) $(call orfs_done,$*,$(orfs_placed) $(orfs_cts) $(orfs_groute) $(orfs_route)) \
+	    finish > $(@D)/final.log 2>&1 || { tail -30 $(@D)/final.log; exit 1; }
+	cp $(call orfs_results,$*)/6_final.def $(@D)/final.def
+	klayout -zz -r $(FLOW_DIR)/common/gds_pins.py \
+	    -rd input=$(call orfs_results,$*)/6_final.gds -rd output=$(@D)/final.gds \
+	    > $(@D)/gds_pins.log 2>&1 || { tail -10 $(@D)/gds_pins.log; exit 1; }
+	tail -1 $(@D)/gds_pins.log
+	touch $@
+
+# ------------------------------------------------------------------------------
 # Partition views
 # ------------------------------------------------------------------------------
 
@@ -177,6 +260,27 @@ $(FLOW_BUILD)/%/views.done: $(FLOW_BUILD)/%/place.done $(FLOW_DIR)/common/write_
 	        $(PNR_RUN) $(FLOW_DIR)/common/write_views.tcl > $(@D)/views/$$corner.log 2>&1 \
 	        || { tail -20 $(@D)/views/$$corner.log; exit 1; }; \
 	done
+	touch $@
+
+# The hand-off set of the routed partition: abstract, timing views and SPEF
+# of each corner, netlist, constraints and GDS.
+$(FLOW_BUILD)/%/handoff.done: $(FLOW_BUILD)/%/final.done $(FLOW_DIR)/common/write_routed_views.tcl \
+                              $(FLOW_DIR)/common/write_abstract.tcl
+	rm -rf $(@D)/handoff
+	mkdir -p $(@D)/handoff
+	CLCT_LEVEL=$* CLCT_VIEWS=$(@D)/handoff CLCT_ODB=$(call orfs_results,$*)/6_final.odb \
+	    $(PNR_RUN) $(FLOW_DIR)/common/write_abstract.tcl > $(@D)/handoff/abstract.log 2>&1 \
+	    || { tail -20 $(@D)/handoff/abstract.log; exit 1; }
+	grep -h "FLW-0941" $(@D)/handoff/abstract.log
+	for corner in $(VIEW_CORNERS); do \
+	    CLCT_LEVEL=$* CLCT_CORNER=$$corner CLCT_VIEWS=$(@D)/handoff \
+	    CLCT_ODB=$(call orfs_results,$*)/6_final.odb CLCT_SDC=$(call level_sdc,$*) \
+	        $(PNR_RUN) $(FLOW_DIR)/common/write_routed_views.tcl > $(@D)/handoff/$$corner.log 2>&1 \
+	        || { tail -20 $(@D)/handoff/$$corner.log; exit 1; }; \
+	done
+	cp $(call orfs_results,$*)/6_final.v $(@D)/handoff/$*.v
+	cp $(call level_sdc,$*) $(@D)/handoff/$*.sdc
+	cp $(@D)/final.gds $(@D)/handoff/$*.gds
 	touch $@
 
 # ------------------------------------------------------------------------------
@@ -218,7 +322,8 @@ $(FLOW_BUILD)/%/verify.done: $(FLOW_BUILD)/%/legal.done $(FLOW_DIR)/common/check
 
 define level_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-legal $(1)-views $(1)-timing \
-        $(1)-timing-legal $(1)-verify $(1)-check $(1)-early
+        $(1)-timing-legal $(1)-verify $(1)-check $(1)-early \
+        $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-handoff
 $(1)-synth:     $(FLOW_BUILD)/$(1)/synth.done
 $(1)-floorplan: $(FLOW_BUILD)/$(1)/floorplan.done
 $(1)-pdn:       $(FLOW_BUILD)/$(1)/pdn.done
@@ -228,6 +333,11 @@ $(1)-views:     $(FLOW_BUILD)/$(1)/views.done
 $(1)-timing:    $(FLOW_BUILD)/$(1)/timing.done
 $(1)-timing-legal: $(FLOW_BUILD)/$(1)/timing_legal.done
 $(1)-verify:    $(FLOW_BUILD)/$(1)/verify.done
+$(1)-cts:       $(FLOW_BUILD)/$(1)/cts.done
+$(1)-groute:    $(FLOW_BUILD)/$(1)/groute.done
+$(1)-route:     $(FLOW_BUILD)/$(1)/route.done
+$(1)-final:     $(FLOW_BUILD)/$(1)/final.done
+$(1)-handoff:   $(FLOW_BUILD)/$(1)/handoff.done
 
 $(1)-check: $(FLOW_BUILD)/$(1)/legal.done
 	$(PYTHON3) $(CLCT_ROOT)/scripts/check_floorplan.py --level $(1) \
@@ -243,7 +353,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_targets,$(level))))
 # The top takes the SRAM views and the partition's abstract and timing views.
 $(FLOW_BUILD)/clct/synth.hash: $(SRAM_LIB) $(SRAM_LEF) $(FLOW_BUILD)/clct_sector/views.done
 
-FLOW_STAGES = synth floorplan pdn place legal
+FLOW_STAGES = synth floorplan pdn place legal cts groute route final
 .SECONDARY: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES), \
                 $(FLOW_BUILD)/$(level)/$(stage).hash $(FLOW_BUILD)/$(level)/$(stage).done))
 include $(CLCT_ROOT)/tools/equiv.mk

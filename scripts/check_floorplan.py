@@ -348,7 +348,7 @@ def report_chains(design, cells, target, report):
     flops = {name for name, component in design["components"].items()
              if "SCD" in cells.get(component["master"], {}).get("pins", {})}
     repeaters = {name for name, component in design["components"].items()
-                 if re.search(r"__(clk)?(buf|inv|dlygate|dlymetal)", component["master"])}
+                 if re.search(r"__(clk)?(buf|inv|dlygate|dlymetal|dlybuf)", component["master"])}
 
     blocks = {name for name, component in design["components"].items()
               if cells.get(component["master"], {}).get("class", "").startswith("BLOCK")}

@@ -7,7 +7,7 @@ design  = "designs/clct_sector.json"
 
 [files]
 synth = "build/clct_sector/synth/clct_sector.v"
-odb   = "build/clct_sector/final.odb"
+def   = "build/clct_sector/final.def"
 gds   = "build/clct_sector/final.gds"
 
 # ------------------------------------------------------------------------------

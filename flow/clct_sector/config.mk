@@ -59,3 +59,26 @@ export PRE_DETAIL_PLACE_TCL          = $(CLCT_FLOW_DIR)/common/place_padding.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tree's own options, the skew bound among them, come from the tool
+# settings. Repair waits for the hook, which reads the constraints again so
+# that the port budgets follow the built tree.
+export PRE_CTS_TCL            = $(CLCT_FLOW_DIR)/common/place_padding.tcl
+export POST_CTS_TCL           = $(CLCT_FLOW_DIR)/common/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired at the fast corner with 0.15 ns in hand, for the
+# difference between the flow's parasitics and the extracted ones.
+export HOLD_SLACK_MARGIN = 0.15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(CLCT_FLOW_DIR)/clct_sector/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CLCT_FLOW_DIR)/common/antenna_repair.tcl
+export SKIP_ANTENNA_REPAIR   = 1
