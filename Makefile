@@ -68,6 +68,15 @@ pictures: $(FLOW_BUILD)/clct_sector/legal.done $(FLOW_BUILD)/clct/legal.done
 	        || { tail -5 $(FLOW_BUILD)/$$level/picture.log; exit 1; }; \
 	done
 
+# The routed sector, from its final layout
+.PHONY: pictures-routed
+pictures-routed: $(FLOW_BUILD)/clct_sector/final.done
+	mkdir -p doc/pictures
+	QT_QPA_PLATFORM=offscreen CLCT_DEF=$(FLOW_BUILD)/clct_sector/final.def CLCT_EXTRA_LEFS="" \
+	CLCT_IMAGE=$(CLCT_ROOT)/doc/pictures/clct_sector_routed.png CLCT_IMAGE_WIDTH=$(PICTURE_WIDTH_clct_sector) \
+	    openroad -exit -no_init $(FLOW_DIR)/common/save_image.tcl > $(FLOW_BUILD)/clct_sector/picture_routed.log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/clct_sector/picture_routed.log; exit 1; }
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------

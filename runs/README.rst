@@ -26,6 +26,7 @@ No.  Record                               Level       Stage reached     WNS (ns)
 3    placement_one_engine                 top         legal placement   +0.692      0         n/a    n/a       n/a    2,180,719
 4    pedestal_read                        top         legal placement   +0.600      0         n/a    n/a       n/a    2,181,268
 5    own_checks                           both        legal placement   n/a         n/a       n/a    n/a       n/a    n/a
+6    sector_backend                       sector      sign-off          +0.289      0         +0.133 1,318     0      216,209
 ===  ===================================  ==========  ================  ==========  ========  =====  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.
