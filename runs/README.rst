@@ -14,19 +14,19 @@ global-route overflow and DRC counts are not available before the clock tree
 and routing, and are marked n/a. Areas are synthesized cell areas. The runs
 are listed in the following table.
 
-===  ===================================  ==========  ================  ==========  ========  =====  ========  =====  ============
-No.  Record                               Level       Stage reached     WNS (ns)    TNS (ns)  Hold   Overflow  DRC    Area (um2)
-===  ===================================  ==========  ================  ==========  ========  =====  ========  =====  ============
-1    first_synthesis                      sector      synthesis         n/a         n/a       n/a    n/a       n/a    217,160 (2 engines)
-2    placement_two_engines                sector      legal placement   +0.226      0         n/a    n/a       n/a    218,630
-2    placement_two_engines                top         legal placement   +0.462      0         n/a    n/a       n/a    (14,644 cells)
-3    placement_one_engine                 sector      global placement  +0.204      0         n/a    n/a       n/a    187,743
-3    placement_one_engine                 sector      legal placement   +0.260      0         n/a    n/a       n/a    187,743
-3    placement_one_engine                 top         global placement  -2.168      -7.063    n/a    n/a       n/a    2,180,719
-3    placement_one_engine                 top         legal placement   +0.692      0         n/a    n/a       n/a    2,180,719
-4    pedestal_read                        top         legal placement   +0.600      0         n/a    n/a       n/a    2,181,268
-5    own_checks                           both        legal placement   n/a         n/a       n/a    n/a       n/a    n/a
-6    sector_backend                       sector      sign-off          +0.289      0         +0.133 1,318     0      216,209
-===  ===================================  ==========  ================  ==========  ========  =====  ========  =====  ============
+===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
+No.  Record                               Level       Stage reached     WNS (ns)    TNS (ns)  Hold    Overflow  DRC    Area (um2)
+===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
+1    first_synthesis                      sector      synthesis         n/a         n/a       n/a     n/a       n/a    217,160 (2 engines)
+2    placement_two_engines                sector      legal placement   +0.226      0         n/a     n/a       n/a    218,630
+2    placement_two_engines                top         legal placement   +0.462      0         n/a     n/a       n/a    (14,644 cells)
+3    placement_one_engine                 sector      global placement  +0.204      0         n/a     n/a       n/a    187,743
+3    placement_one_engine                 sector      legal placement   +0.260      0         n/a     n/a       n/a    187,743
+3    placement_one_engine                 top         global placement  -2.168      -7.063    n/a     n/a       n/a    2,180,719
+3    placement_one_engine                 top         legal placement   +0.692      0         n/a     n/a       n/a    2,180,719
+4    pedestal_read                        top         legal placement   +0.600      0         n/a     n/a       n/a    2,181,268
+5    own_checks                           both        legal placement   n/a         n/a       n/a     n/a       n/a    n/a
+6    sector_backend                       sector      sign-off          +0.289      0         +0.133  1,318     0      216,209
+===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.
