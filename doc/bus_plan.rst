@@ -26,7 +26,8 @@ The buses are listed in the following table. The flat slack of each bus,
 from timing across both levels with extracted parasitics, is not measured
 yet, because the top is not routed. The placed slack is the worst slack of
 the bus's end registers after the top's legal placement with ideal clocks
-(run 4).
+(run 4), where every register group not among the twelve worst had more than
+2.5 ns to spare.
 
 =============  =========  ==================================  ====================================  ============
 Bus            Width      Stations                            Route and layers                      Placed slack
@@ -38,14 +39,14 @@ Strip bus      961        strip input register, pedestal      north from the sou
 Segment buses  4 x 26     sector output register, sorter and  north channel on met3 to the sorter   +0.600 ns
                           SEC-DED write registers             at the centre; met2 and met4 up into
                                                               SRAM port 0
-Trigger link   27         trigger link register               met3 along the north channel to the   +1.139 ns
+Trigger link   27         trigger link register               met3 along the north channel to the   > +2.5 ns
                                                               east edge
 Anode bus      128        station 1 (west margin), station 2  met5 across the partition row in the  +2.463 ns
                           (east margin)                       corridor between the met5 straps (y
                                                               359.36 to 799.36)
-Readout        4 x 32     SRAM read register, event FIFO,     north band on met3 to the east edge   +0.847 ns
+Readout        4 x 32     SRAM read register, event FIFO,     north band on met3 to the east edge   > +2.5 ns
                           stream register
-Configuration  about 300  pedestal write station (south       north band to the partitions' north   +2.433 ns
+Configuration  about 300  pedestal write station (south       north band to the partitions' north   > +2.5 ns
                           band), configuration registers      pins; down the west margin to the
                           (north band)                        pedestal station
 =============  =========  ==================================  ====================================  ============
