@@ -56,8 +56,8 @@
     "instance": "dut.u_sector0",
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=dr1_two_tracks,dr2_boundary,dr3_noise,key_layer_noise",
-      "+test=cases +cases=neighbour_track,boundary_inclined,thresholds_pedestals,sector_enable",
+      "+test=cases +cases=dr1_two_tracks,dr2_boundary,dr3_noise,key_layer_noise,fit_stress",
+      "+test=cases +cases=neighbour_track,boundary_inclined,thresholds_pedestals,sector_enable,charge_rank",
       "+test=clk_reset",
       "+test=apb_reset",
       "+test=handshake_reset",

@@ -129,6 +129,12 @@ boundary_inclined         track with slope 0.34 and mid-plane within 0.1 strip o
 thresholds_pedestals      per-strip pedestals and per-layer thresholds, peaks at threshold
                           minus 1, at threshold and plus 1, background below its pedestal
 sector_enable             sectors 1 and 3 disabled, tracks in every sector
+fit_stress                single-candidate fits in two sectors per BX with a cut of 45, whose
+                          square sums are multiples of 64 where chi2 reaches a quality step
+                          (8 to 40) or the cut plus 1, and fits spread over chi2 0 to 95
+charge_rank               two tracks per sector with missed layers and displaced hits, giving
+                          more candidates than the budget, with peak charges from 40 to 1023
+                          and near ties between the last issued and the first waiting candidate
 ========================  ===================================================================
 
 The generator prints one line per case, which for FIT_ENGINES = 1 gives the
@@ -148,21 +154,36 @@ neighbour_track           36     12 / 24 / 24 / 12      0          0
 boundary_inclined         48     28 / 28 / 28 / 48      0          36
 thresholds_pedestals      28     4 / 4 / 4 / 4          0          0
 sector_enable             12     12 / 0 / 12 / 0        0          0
+fit_stress                96     31 / 32 / 24 / 24      0          0
+charge_rank               116    57 / 59 / 51 / 58      225        0
 ========================  =====  =====================  =========  =======
 
 Every directed BX also carries its physical intent (which sector reports
 which track with how many layers), and the generator checks the model's
 output against it. It exits with an error when an intent is not met.
 
+The two stress cases place each cluster through its peak charge and
+neighbour ratio, so that its Gatti position is known exactly, and they are
+selected for FIT_ENGINES = 1. Every residual of a fit has the parity of its
+slope, so a square sum of 64 n - 1 never occurs, and fit_stress tests the
+floor of chi2 = sum >> 6 where the sum is a multiple of 64. Any candidate's
+hits lie within the road of 24/32 strip around the line through two of them,
+so chi2 stays below about 150, and the residual clamp at 127 and the
+saturation at 255 cannot be reached from the strips. In charge_rank a sector
+configuration is kept when forcing one bit of one cluster's peak charge
+changes the sector's segment, until every bit of both cluster slots of every
+layer has done so twice in every sector.
+
 6. Use
 ======
 
 The cases are rebuilt with ``python3 model/gen_cases.py``, optionally with
-``--fit-engines N`` (1 to 3, default 2). The generator is seeded, so a rerun
+``--fit-engines N`` (1 to 3, default 1). The generator is seeded, so a rerun
 gives identical files. The model's own tests run with
 ``python3 -m pytest -q model/test_model.py``. They check the three tables
 against their derivations, every single-bit error of random words for
 correction and every double error for detection, the unit rules on small
 hand-made inputs, the intents of every directed case for 1, 2 and 3 fit
-engines, and that the committed case files equal a fresh run. Three of them
+engines, the rounding edges and charge bits of the stress cases, and that
+the committed case files equal a fresh run. Three of them
 corrupt a table on purpose and require the check to fail.

@@ -384,6 +384,403 @@ def build_sector_enable():
     return case
 
 # -----------------------------------------------------------------------------
+# Clusters placed strip by strip
+# -----------------------------------------------------------------------------
+# The next two cases set each cluster's peak charge and neighbour ratio, and
+# so its Gatti position, directly. Peaks sit on local strips 1 to 6, so a
+# cluster and both its neighbours stay on the sector's own strips, and two
+# peaks of one layer are at least three strips apart, so that no strip is the
+# neighbour of both.
+
+STRESS_FIT_ENGINES = 1
+FIT_STRESS_CUT = 45
+SPREAD_BINS = 6
+
+PEAK_LOW = 1
+PEAK_HIGH = 6
+POSITION_LOW = 32 * (PEAK_LOW + 1) - 16
+POSITION_HIGH = 32 * (PEAK_HIGH + 1) + 15
+
+
+def gatti_bins():
+    bins = {}
+    for index, value in enumerate(model.GATTI_TABLE):
+        bins.setdefault(value, []).append(index)
+    return bins
+
+
+GATTI_BINS = gatti_bins()
+TABLE_OFFSETS = sorted({sign * value for value in GATTI_BINS for sign in (1, -1)})
+NEAREST_OFFSET = {wanted: min(TABLE_OFFSETS, key=lambda offset: (abs(offset - wanted), abs(offset)))
+                  for wanted in range(-16, 16)}
+
+
+def reachable(pos):
+    offset = (pos + 16) % 32 - 16
+    return POSITION_LOW <= pos <= POSITION_HIGH and NEAREST_OFFSET[offset] == offset
+
+
+def snap_position(x):
+    strip = min(PEAK_HIGH, max(PEAK_LOW, int(math.floor(x / 32 + 0.5)) - 1))
+    offset = min(15, max(-16, int(math.floor(x + 0.5)) - 32 * (strip + 1)))
+    return 32 * (strip + 1) + NEAREST_OFFSET[offset]
+
+
+def place_cluster(row, sector, pos, peak, rng):
+    # pos in 1/32 strip from the centre of local strip -1
+    strip = (pos + 16) // 32 - 1
+    offset = pos - 32 * (strip + 1)
+    centre = 8 * sector + strip
+    index = rng.choice(GATTI_BINS[abs(offset)])
+    neighbour = rng.randint(-(-index * peak // 32), -(-(index + 1) * peak // 32) - 1)
+    if offset == 0 and (neighbour == 0 or rng.random() < 0.5):
+        # equal neighbours give no offset too
+        row[centre - 1] = row[centre + 1] = rng.randint(0, peak // 2)
+    else:
+        direction = 1 if offset > 0 else -1
+        row[centre + direction] = neighbour
+        row[centre - direction] = rng.randint(0, neighbour - 1)
+    row[centre] = peak
+
+
+def empty_raw():
+    return [[0] * model.CHIP_STRIPS for _ in range(model.LAYERS)]
+
+
+def spread_peak(rng):
+    return rng.randint(40, model.CHARGE_MAX)
+
+
+def sector_result(case, raw, sector, fit_engines=STRESS_FIT_ENGINES):
+    charges = model.subtract_pedestals(raw, case.config.pedestals)
+    return model.sector_detail(model.sector_strips(charges, sector),
+                               case.config.thresholds,
+                               case.config.chi2_cut,
+                               1,
+                               sector,
+                               fit_engines)
+
+
+def segment_of_fits(fits, truncated, chi2_cut, index):
+    best = model.select_best(fits, chi2_cut)
+    if best is None:
+        return int(truncated)
+    return model.segment_from_fit(fits[best], index, int(truncated))
+
+
+def square_sum(positions, fit):
+    total = 0
+    for layer, x in positions.items():
+        residual = 2 * x - 2 * fit.a - (2 * layer - 5) * fit.b
+        total += min(abs(residual), 127) ** 2
+    return total
+
+
+def float_fit(positions):
+    # least squares without rounding, for the intent
+    n = len(positions)
+    u = {layer: 2 * layer - 5 for layer in positions}
+    su = sum(u.values())
+    suu = sum(value * value for value in u.values())
+    sx = sum(positions.values())
+    sux = sum(u[layer] * x for layer, x in positions.items())
+    e = n * suu - su * su
+    a = (suu * sx - su * sux) / e
+    b = 2 * (n * sux - su * sx) / e
+    chi2 = sum((2 * x - 2 * a - u[layer] * b) ** 2 for layer, x in positions.items()) / 64
+    return a, chi2
+
+# -----------------------------------------------------------------------------
+# Chi-square rounding
+# -----------------------------------------------------------------------------
+# Every residual has the parity of the slope, so a sum of squares of 64 n - 1
+# cannot occur, and the floor in chi2 = sum >> 6 is tested where the sum is a
+# multiple of 64. The sums are placed where chi2 reaches a new quality step
+# (a multiple of 8) or just exceeds the cut.
+
+
+def rounding_edges(detail, chi2_cut, sector):
+    # ranks of issued fits whose segment changes if their chi2 were one lower
+    fits = list(detail.fits)
+    base = segment_of_fits(fits, detail.truncated, chi2_cut, sector)
+    edges = []
+    for rank, combination in enumerate(detail.issued):
+        positions = {layer: detail.clusters[layer][pick].pos
+                     for layer, pick in enumerate(combination.choice) if pick is not None}
+        total = square_sum(positions, fits[rank])
+        if total < 64 or total % 64 != 0:
+            continue
+        changed = list(fits)
+        changed[rank] = fits[rank]._replace(chi2=min(255, (total >> 6) - 1))
+        if segment_of_fits(changed, detail.truncated, chi2_cut, sector) != base:
+            edges.append(rank)
+    return edges
+
+
+def complete_residuals(residuals, first, second):
+    # fill two adjacent layers so that sum r = 0 and sum u r = 0, which leaves
+    # the fitted line where it was
+    sum_r = -sum(residuals.values())
+    sum_ur = -sum((2 * layer - 5) * r for layer, r in residuals.items())
+    residuals[first] = (sum_ur - (2 * second - 5) * sum_r) // -2
+    residuals[second] = sum_r - residuals[first]
+    return residuals
+
+
+def single_candidate(positions):
+    clusters = [[model.Cluster(0, positions[layer], 1)] if layer in positions else []
+                for layer in range(model.LAYERS)]
+    candidates = model.enumerate_candidates(clusters)
+    return len(candidates) == 1 and model.layer_count(candidates[0].choice) == len(positions)
+
+
+def edge_positions(rng, mask, totals):
+    # a straight line plus residuals whose square sum is one of totals
+    layers = model.layer_set(mask)
+    pairs = [(layer, layer + 1) for layer in layers if layer + 1 in layers]
+    for _ in range(400):
+        first, second = rng.choice(pairs)
+        free = [layer for layer in layers if layer not in (first, second)]
+        size = rng.choice((4, 8, 12, 16, 20, 24))
+        drawn = {layer: rng.randint(-size, size) for layer in free[:-1]}
+        centre = rng.randint(128, 160)
+        slope = 2 * rng.randint(-5, 5)
+
+        # The two completed residuals are linear in the last free one, so the
+        # square sum is a quadratic in it. With an even slope the fit recovers
+        # the line, so that sum is the fit's.
+        start = complete_residuals({**drawn, free[-1]: 0}, first, second)
+        step = complete_residuals({**drawn, free[-1]: 1}, first, second)
+        base = sum(r * r for layer, r in drawn.items())
+        for value in range(-size, size + 1):
+            one = start[first] + (step[first] - start[first]) * value
+            two = start[second] + (step[second] - start[second]) * value
+            if 4 * (base + value * value + one * one + two * two) not in totals:
+                continue
+            residuals = complete_residuals({**drawn, free[-1]: value}, first, second)
+            positions = {layer: centre + (2 * layer - 5) * slope // 2 + residuals[layer] for layer in layers}
+            if not all(reachable(pos) for pos in positions.values()):
+                continue
+            if square_sum(positions, model.fit_positions(positions)) not in totals:
+                continue
+            if single_candidate(positions):
+                return positions
+    return None
+
+
+def road_positions(rng, mask, low, high):
+    # Hits up to the road's half-width off the line of one seed pair, which
+    # gives the largest chi-square that a candidate can reach.
+    layers = model.layer_set(mask)
+    pairs = [pair for pair in model.SEED_PAIRS if pair[0] in layers and pair[1] in layers]
+    for _ in range(2000):
+        seed = rng.choice(pairs)
+        centre = rng.randint(128, 160)
+        slope = rng.randint(-10, 10)
+        near = model.ROAD_HALF_WIDTH * min(0.8, low / 80)
+        positions = {}
+        for layer in layers:
+            x = centre + slope * (2 * layer - 5) / 2
+            if layer not in seed:
+                x += rng.choice((-1, 1)) * rng.uniform(near, model.ROAD_HALF_WIDTH)
+            positions[layer] = snap_position(x)
+        if low <= model.fit_positions(positions).chi2 < high and single_candidate(positions):
+            return positions
+    return None
+
+
+def build_fit_stress(seed=20261222, count=96):
+    case = Case("fit_stress", "single fits with square sums on multiples of 64 at quality steps and the cut")
+    case.config.write(ADDRESS_CHI2_CUT, FIT_STRESS_CUT)
+    rng = random.Random(seed)
+    masks = sorted(model.FIT_WEIGHTS)
+
+    # With (2, 3) as the only seed pair the road is extrapolated over up to
+    # three layers, so a random search seldom finds an edge sum for these
+    # layer sets. They get only fits off the edges.
+    seeded = [mask for mask in masks
+              if any(mask >> first & mask >> second & 1 for first, second in model.SEED_PAIRS[1:])]
+    # only five or six layers reach the upper chi-square bins
+    wide = [mask for mask in masks if len(model.layer_set(mask)) > 4]
+    quality_totals = {512 * step for step in range(1, FIT_STRESS_CUT // 8 + 1)}
+    cut_totals = {64 * (FIT_STRESS_CUT + 1)}
+    kinds = ("quality", "spread", "quality", "spread", "cut", "spread")
+    slot = 0
+    spread = 0
+    for number in range(count):
+        sectors = (0, 2) if number % 2 == 0 else (1, 3)
+        raw = empty_raw()
+        intent = {sector: None for sector in range(model.SECTORS) if sector not in sectors}
+        for sector in sectors:
+            kind = kinds[number // 2 % len(kinds)]
+            if kind == "spread":
+                low = 16 * (spread % SPREAD_BINS)
+                spread += 1
+            while True:
+                slot += 1
+                if kind == "spread":
+                    choices = wide if low >= 64 else masks
+                    positions = road_positions(rng, choices[slot % len(choices)], low, low + 16)
+                else:
+                    totals = quality_totals if kind == "quality" else cut_totals
+                    positions = edge_positions(rng, seeded[slot % len(seeded)], totals)
+                if positions is None:
+                    continue
+                trial = [row[:] for row in raw]
+                for layer, pos in positions.items():
+                    place_cluster(trial[layer], sector, pos, spread_peak(rng), rng)
+                detail = sector_result(case, trial, sector)
+                if len(detail.issued) != 1:
+                    continue
+                if kind != "spread" and not rounding_edges(detail, FIT_STRESS_CUT, sector):
+                    continue
+                raw = trial
+                break
+
+            a, chi2 = float_fit(positions)
+            if chi2 < FIT_STRESS_CUT - 4:
+                intent[sector] = ([8 * sector - 1 + a / 32], len(positions))
+            elif chi2 > FIT_STRESS_CUT + 4:
+                intent[sector] = None
+        case.add(raw, {"sectors": intent})
+    return case
+
+# -----------------------------------------------------------------------------
+# Charge ranking under truncation
+# -----------------------------------------------------------------------------
+# Two tracks per sector, with missed layers and displaced hits, give more
+# candidates than the budget. Each sector configuration is kept only when
+# flipping some bit of some cluster's charge changes the sector's segment,
+# until every bit of every cluster slot of every sector has done so twice.
+
+
+def charge_bit_flips(clusters, chi2_cut, index, fit_engines=STRESS_FIT_ENGINES):
+    # (layer, cluster, bit, value forced) that change the segment
+    candidates = model.enumerate_candidates(clusters)
+    budget = 2 * fit_engines
+    truncated = len(candidates) > budget
+    fits = [model.fit_combination(clusters, candidate) for candidate in candidates]
+    segments = {}
+
+    def segment(order):
+        issued = tuple(order[:budget])
+        if issued not in segments:
+            segments[issued] = segment_of_fits([fits[rank] for rank in issued], truncated, chi2_cut, index)
+        return segments[issued]
+
+    base = segment(list(range(len(candidates))))
+    flips = set()
+    for layer, row in enumerate(clusters):
+        for pick, cluster in enumerate(row):
+            member = [candidate.choice[layer] == pick for candidate in candidates]
+            for bit in range(10):
+                value = 1 - (cluster.charge >> bit & 1)
+                step = (1 << bit) if value else -(1 << bit)
+                order = sorted(range(len(candidates)),
+                               key=lambda rank: (-candidates[rank].charge - step * member[rank],
+                                                 candidates[rank].seed))
+                if segment(order) != base:
+                    flips.add((layer, pick, bit, value))
+    return flips
+
+
+def two_track_layers(rng):
+    # positions and peak charges of both tracks, layer by layer
+    tracks = []
+    for low, high in ((48, 100), (150, 240)):
+        displaced = rng.randrange(model.LAYERS) if rng.random() < 0.7 else None
+        tracks.append((rng.uniform(low, high), rng.uniform(-4, 4), displaced))
+    layers = []
+    for layer in range(model.LAYERS):
+        hits = []
+        for centre, slope, displaced in tracks:
+            if rng.random() < 0.12:
+                continue
+            x = centre + slope * (layer - 2.5) + rng.gauss(0, 4)
+            if layer == displaced:
+                x += rng.choice((-1, 1)) * rng.uniform(14, 30)
+            hits.append([snap_position(x), spread_peak(rng)])
+        if len(hits) == 2 and (hits[1][0] + 16) // 32 - (hits[0][0] + 16) // 32 < 3:
+            return None
+        layers.append(hits)
+    return layers
+
+
+def clusters_of(layers):
+    clusters = []
+    for hits in layers:
+        ranked = sorted(hits, key=lambda hit: (-hit[1], hit[0]))
+        clusters.append([model.Cluster(0, pos, peak) for pos, peak in ranked])
+    return clusters
+
+
+def near_tie(rng, layers, candidates):
+    # Bring the candidate just past the budget to within a few counts of the
+    # last one issued, so that low charge bits decide between them.
+    budget = 2 * STRESS_FIT_ENGINES
+    issued = candidates[budget - 1]
+    waiting = candidates[budget]
+    clusters = clusters_of(layers)
+    choices = [layer for layer in range(model.LAYERS)
+               if waiting.choice[layer] is not None and waiting.choice[layer] != issued.choice[layer]]
+    if not choices:
+        return
+    layer = rng.choice(choices)
+    cluster = clusters[layer][waiting.choice[layer]]
+    peak = cluster.charge + issued.charge - waiting.charge - rng.choice((0, 0, 1, 1, 2, 3, 5, 9, 17, 33))
+    if 40 <= peak <= model.CHARGE_MAX:
+        for hit in layers[layer]:
+            if hit[0] == cluster.pos:
+                hit[1] = peak
+
+
+def build_charge_rank(seed=20261223, coverage=2, limit=400):
+    case = Case("charge_rank", "two tracks past the budget, ranking by charge on every charge bit")
+    rng = random.Random(seed)
+    targets = [(layer, pick, bit, value) for layer in range(model.LAYERS) for pick in range(2)
+               for bit in range(10) for value in range(2)]
+    counts = [dict.fromkeys(targets, 0) for _ in range(model.SECTORS)]
+
+    def missing(sector):
+        return [target for target in targets if counts[sector][target] < coverage]
+
+    pairs = ((0, 2), (1, 3))
+    while any(missing(sector) for sector in range(model.SECTORS)) and len(case.bxs) < limit:
+        sectors = pairs[len(case.bxs) % 2]
+        if not any(missing(sector) for sector in sectors):
+            sectors = pairs[1 - len(case.bxs) % 2]
+        raw = empty_raw()
+        for sector in sectors:
+            if not missing(sector):
+                continue
+            while True:
+                layers = two_track_layers(rng)
+                if layers is None:
+                    continue
+                candidates = model.enumerate_candidates(clusters_of(layers))
+                if len(candidates) <= 2 * STRESS_FIT_ENGINES:
+                    continue
+                near_tie(rng, layers, candidates)
+                clusters = clusters_of(layers)
+                flips = charge_bit_flips(clusters, case.config.chi2_cut, sector)
+                if not any(counts[sector][flip] < coverage for flip in flips):
+                    continue
+                trial = [row[:] for row in raw]
+                for layer, hits in enumerate(layers):
+                    for pos, peak in hits:
+                        place_cluster(trial[layer], sector, pos, peak, rng)
+                placed = sector_result(case, trial, sector).clusters
+                if [[(cluster.pos, cluster.charge) for cluster in row] for row in placed] != \
+                        [[(cluster.pos, cluster.charge) for cluster in row] for row in clusters]:
+                    continue
+                for flip in flips:
+                    counts[sector][flip] += 1
+                raw = trial
+                break
+        case.add(raw, {"sectors": {sector: None for sector in range(model.SECTORS) if sector not in sectors}})
+    return case
+
+# -----------------------------------------------------------------------------
 # Workload
 # -----------------------------------------------------------------------------
 
@@ -490,6 +887,8 @@ def build_cases():
         build_boundary_inclined(),
         build_thresholds_pedestals(),
         build_sector_enable(),
+        build_fit_stress(),
+        build_charge_rank(),
     ]
 
 

@@ -2,6 +2,7 @@
 # test_model.py : checks of the segment finder reference model
 # =============================================================================
 
+import collections
 import filecmp
 import os
 import random
@@ -264,6 +265,7 @@ DIRECTED = (
     gen_cases.build_boundary_inclined,
     gen_cases.build_thresholds_pedestals,
     gen_cases.build_sector_enable,
+    gen_cases.build_fit_stress,
 )
 
 
@@ -291,6 +293,88 @@ def test_workload_exercises_every_feature():
     assert min(valid) > 100
     assert truncated > 0
     assert dropped > 0
+
+# =============================================================================
+# Stress cases
+# =============================================================================
+
+
+def active_sectors(raw):
+    return [sector for sector in range(model.SECTORS)
+            if any(any(row[8 * sector:8 * sector + 8]) for row in raw)]
+
+
+def test_residuals_share_the_parity_of_the_slope():
+    # Hits within a road of a line are never clamped, so no square sum ends
+    # in 63 modulo 64 and the stress case needs none.
+    rng = random.Random(5)
+    for mask in model.FIT_WEIGHTS:
+        for _ in range(200):
+            centre = rng.randint(60, 228)
+            slope = rng.randint(-12, 12)
+            positions = {layer: centre + slope * (2 * layer - 5) // 2 + rng.randint(-24, 24)
+                         for layer in model.layer_set(mask)}
+            fit = model.fit_positions(positions)
+            residuals = [2 * x - 2 * fit.a - (2 * layer - 5) * fit.b for layer, x in positions.items()]
+            assert all(abs(residual) < 127 and (residual - fit.b) % 2 == 0 for residual in residuals)
+            assert gen_cases.square_sum(positions, fit) % 64 != 63
+
+
+def test_fit_stress_meets_every_rounding_edge():
+    case = gen_cases.build_fit_stress()
+    cut = case.config.chi2_cut
+    assert cut % 2 == 1
+    edges = collections.Counter()
+    bins = set()
+    for raw in case.bxs:
+        for sector in active_sectors(raw):
+            detail = gen_cases.sector_result(case, raw, sector)
+            assert len(detail.issued) == 1
+            fit = detail.fits[0]
+            bins.add(fit.chi2 // 16)
+            if gen_cases.rounding_edges(detail, cut, sector):
+                edges[sector, fit.chi2 == cut + 1] += 1
+    for sector in range(model.SECTORS):
+        assert edges[sector, False] >= 12
+        assert edges[sector, True] >= 4
+    assert bins >= set(range(gen_cases.SPREAD_BINS))
+
+
+def segment_with_charge(detail, layer, pick, charge, chi2_cut, sector):
+    clusters = [list(row) for row in detail.clusters]
+    clusters[layer][pick] = clusters[layer][pick]._replace(charge=charge)
+    issued, truncated = model.issue_combinations(clusters, gen_cases.STRESS_FIT_ENGINES)
+    fits = [model.fit_combination(clusters, combination) for combination in issued]
+    return gen_cases.segment_of_fits(fits, truncated, chi2_cut, sector)
+
+
+@pytest.fixture(scope="module")
+def charge_rank():
+    return gen_cases.build_charge_rank()
+
+
+@pytest.mark.parametrize("fit_engines", (1, 2, 3))
+def test_charge_rank_intents(charge_rank, fit_engines):
+    assert gen_cases.check_intents(charge_rank, fit_engines) == []
+
+
+def test_charge_rank_reaches_every_charge_bit(charge_rank):
+    cut = charge_rank.config.chi2_cut
+    reached = set()
+    for raw in charge_rank.bxs:
+        for sector in active_sectors(raw):
+            detail = gen_cases.sector_result(charge_rank, raw, sector)
+            assert detail.truncated
+            for layer, row in enumerate(detail.clusters):
+                for pick, cluster in enumerate(row):
+                    for bit in range(10):
+                        charge = cluster.charge ^ (1 << bit)
+                        target = (sector, layer, pick, bit, charge >> bit & 1)
+                        if target in reached:
+                            continue
+                        if segment_with_charge(detail, layer, pick, charge, cut, sector) != detail.segment:
+                            reached.add(target)
+    assert len(reached) == model.SECTORS * model.LAYERS * 2 * 10 * 2
 
 # =============================================================================
 # Generated files

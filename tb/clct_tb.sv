@@ -620,6 +620,11 @@ module clct_tb;
     end else if (apb_started) begin
       assert (!$isunknown({prdata, pready, pslverr}))
       else fail("APB output unknown after reset");
+
+      // read data only in the cycle that completes a read without error
+      if (prdata !== '0 && !(psel && penable && !pwrite && pready && !pslverr))
+        fail($sformatf("prdata %08h outside a read completion (psel %b, penable %b, pwrite %b, %s)",
+                       prdata, psel, penable, pwrite, pready ? (pslverr ? "error" : "ready") : "wait"));
     end
   end
 
@@ -1122,6 +1127,31 @@ module clct_tb;
     wait_bx(150);
     drain();
     check_counters(1'b0);
+
+    // With test_mode at 1 the synchronizers are bypassed and rst_n drives the
+    // flops directly, so the data path must run as before. No accepts are
+    // made, because BX numbers are defined from the synchronizer's release.
+    play_known = 1'b0;
+    @(cycle_done);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    wait_cycles(4);
+    release_clk_reset(1);
+    wait_clk_side();
+    apply_traffic();
+    play_known = 1'b1;
+    wait_bx(120);
+    drain();
+
+    play_known = 1'b0;
+    @(cycle_done);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    wait_cycles(4);
+    release_clk_reset(0);
+    wait_clk_side();
   endtask
 
   // --- presetn alone in mid-traffic ----------------------------------------
@@ -1433,6 +1463,7 @@ module clct_tb;
   task automatic run_registers();
     logic [11:0] unmapped [10] = '{12'h01c, 12'h038, 12'h03c, 12'h050, 12'h07c,
                                    12'h100, 12'h3fc, 12'h700, 12'h800, 12'hffc};
+    int          layer_edges [12] = '{0, 31, 32, 63, 64, 95, 96, 127, 128, 159, 160, 191};
     logic [31:0] data;
 
     start_up();
@@ -1520,6 +1551,14 @@ module clct_tb;
     clk_reset_pulse(10, 1);
     wait_clk_side();
     check_defaults();
+
+    // a pedestal written just before rst_n is cleared too
+    foreach (layer_edges[i]) begin
+      apb_write(ADDR_PEDESTAL + 12'(4 * layer_edges[i]), 32'(pedestal_pattern(layer_edges[i]) | 10'h200));
+      clk_reset_pulse(2, i % 2);
+      wait_clk_side();
+      apb_check(ADDR_PEDESTAL + 12'(4 * layer_edges[i]), 0);
+    end
   endtask
 
   // --- anode latency through resets ---------------------------------------
