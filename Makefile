@@ -89,11 +89,12 @@ ci:
 # Later stages
 # ------------------------------------------------------------------------------
 
-# Clock tree, routing, GDS and the whole sign-off are not scripted yet, so
-# these targets fail rather than pass on a partial build.
+# The top's clock tree, routing and GDS are not scripted yet, so these
+# targets fail rather than pass on a partial build. The sector's hand-off
+# set is built by clct_sector-handoff.
 .PHONY: signoff handoff
 signoff handoff:
-	@echo "$@: clock tree, routing and GDS are not in the flow yet" >&2
+	@echo "$@: the top's clock tree, routing and GDS are not in the flow yet" >&2
 	@exit 1
 
 .PHONY: help

@@ -14,8 +14,9 @@ partition `clct_sector` placed four times.
 
 ![Top level after legal placement: partition row, SRAM row, anode stations in the margins](doc/pictures/clct.png)
 
-The block is **not signed off**. Both levels are placed; clock trees, routing,
-GDS and the sign-off run are not in the flow yet.
+The block is **not signed off**. The sector partition is routed and passes
+every sign-off check but its control-mutant score; the top level is placed,
+and its clock tree, routing, GDS and sign-off run are not in the flow yet.
 
 ## Targets and measured results
 
@@ -24,20 +25,25 @@ that made it; run records are in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Strip to trigger latency | at most 22 clocks | 20 clocks | bench, `c2d52d5` |
-| Anode latency | exactly 3 clocks | 3 clocks | bench, `c2d52d5` |
-| Throughput | at least 500 BX per 1000 clocks | 500 | bench workload, `c2d52d5` |
+| Strip to trigger latency | at most 22 clocks | 20 clocks | bench, `b52bb3c` |
+| Anode latency | exactly 3 clocks | 3 clocks | bench, `b52bb3c` |
+| Throughput | at least 500 BX per 1000 clocks | 500 | bench workload, `b52bb3c` |
 | Sector cells | about 17,000 | 18,977 (1 fit engine) | run 3, `b640609` |
 | Top cells | about 15,000 | 14,688 | run 4, `0f3d0bf` |
-| Sector setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.260 ns, legal placement, ideal clocks | run 3, `b640609` |
+| Sector setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.289 ns, routed, sign-off | run 6, `32f88f2` |
+| Sector hold at ff_n40C_1v95 | slack >= 0 | +0.133 ns, routed, sign-off | run 6, `32f88f2` |
 | Top setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.600 ns, legal placement, ideal clocks | run 4, `0f3d0bf` |
-| Partition utilization | 50% final | 43.4% placed | run 3, `b640609` |
+| Partition utilization | 50% final | 45.1% routed | run 6, `32f88f2` |
 | Partition outline | 2:3 | 584.20 x 875.84 um (1.4992) | run 3, `b640609` |
 | Channels between partitions | at most 25 um | 20.24 um | run 4, `0f3d0bf` |
-| Hold at ff_n40C_1v95 | slack >= 0 | not run (no clock tree) | |
-| Static IR drop | 2.0% top, 1.0% partition | not run | |
+| Top hold at ff_n40C_1v95 | slack >= 0 | not run (no clock tree) | |
+| Static IR drop, partition | 1.0% | 0.007% | run 6, `32f88f2` |
+| Static IR drop, top | 2.0% | not run | |
 | Flat timing across both levels | both modes | not run | |
-| Sign-off in both modes | SIGNOFF PASS | not run | |
+| Sign-off, partition | SIGNOFF PASS | FAIL: control mutants 8 of 20 (bar 14) | run 6, `32f88f2` |
+| Sign-off, top | SIGNOFF PASS | not run | |
+| Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | mutant run, `b52bb3c` |
+| Coverage | 90% lines and branches | 99.8% lines, 97.3% branches | run 5, `00ec488` |
 
 ## Building and testing
 
@@ -64,7 +70,8 @@ constraint checks of both levels and the four-state reset simulation. Other targ
 | `make LEVEL-scan` | scan shift simulation through every chain of the placed netlist (and `LEVEL-scan-selftest`) |
 | `make xreset` | four-state simulation: no output unknown after reset (and `xreset-selftest`) |
 | `make pictures` | the layout pictures in `doc/pictures/` |
-| `make signoff`, `make handoff` | fail: clock tree, routing and GDS are not scripted yet |
+| `make clct_sector-handoff` | the sector through clock tree, routing and GDS to its hand-off views |
+| `make signoff`, `make handoff` | fail: the top's clock tree, routing and GDS are not scripted yet |
 
 `build/` is a work folder and is not committed. Every stage is redone when the
 content of its inputs changes.
@@ -88,5 +95,5 @@ content of its inputs changes.
 ## Open items
 
 Open sign-off items stand in `signoff/pending` with their figures. Beyond
-them, the clock trees, routing, GDS, hand-off views, flat timing, IR drop and
-coverage are not done yet.
+them, the top's clock tree, routing, GDS and sign-off, flat timing across
+both levels and the top's IR drop are not done yet, and the RTL is not frozen.
