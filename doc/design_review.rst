@@ -51,8 +51,8 @@ DR-7   low       ``rst_n`` cut the anode pass-through          Anode stations wi
 DR-8   high      The fit did not fit five stages, pushing the  Position and slope as weighted sums of    per-stage slack table of the placed
                  latency to 23 clocks                          Sx and Sux with per-mask weights,         sector (run 3, worst stage +0.26 ns) and
                                                                clamped residuals, four stages            a latency of 20 clocks in the bench
-DR-9   medium    An outline sized from the synthesized area    Outline sized for 50% in the final        floorplan check, 43.4% placed (run 3);
-                 reaches 57% placed and 65% routed             partition                                 the routed figure is not measured yet
+DR-9   medium    An outline sized from the synthesized area    Outline sized for 50% in the final        floorplan check, 43.4% placed (run 3)
+                 reaches 57% placed and 65% routed             partition                                 and 45.1% routed (run 6)
 DR-10  low       Floorplan coordinates off the SRAM and        Partition size and spacing on the 0.46,   floorplan and stage checks of the placed
                  routing grids                                 0.92 and 2.72 um grids, SRAM top edges    top (run 4); global route not run yet
                                                                0.8 um above a multiple of 6.9 um
@@ -64,7 +64,7 @@ R-2    high      A neighbour's six-layer track wins the        Every fit is test
                  sector's own
 R-3    high      An asynchronous reset of one domain clears    Asynchronous assertion only in a reset's  bench runs ``clk_reset``, ``apb_reset``
                  handshake flops of the other while it runs    own domain; the other learns of it        and ``handshake_reset``; the crossing
-                                                               through a stretched synchronizer          check is not run yet
+                                                               through a stretched synchronizer          check of the top is not run yet
 R-4    high      The beat in which ``l1a`` is sampled was      ``l1a`` sampled only in beat 0, one high  bench run ``l1a_beat``, one-clock pulses
                  undefined, so a one-clock pulse could be      sample is one accept                      in beat 0 and in beat 1
                  missed
