@@ -38,6 +38,10 @@ PNR_OPENROAD   = $(PNR_EXE)
 # at the slow corner keeps the register clock pins under 0.15 ns at typical.
 PNR_CTS_ARGS   = -max_skew 0.15 -max_slew 0.20
 
+# Settings of the router's own that the top's stages after legal placement
+# source, as CLCT_TOOL_SETTINGS
+PNR_LATE_SETTINGS = $(TOOLS_DIR)/route_settings.tcl
+
 # The closing notes of a global route (overflow against the adjusted capacity)
 # and of a detailed route (violations left)
 PNR_GROUTE_SUMMARY = grep -h "GRT-9010"
