@@ -1,6 +1,6 @@
 # ==============================================================================
 # flow.mk
-# Synthesis to global placement, by level and stage
+# Synthesis to GDS and hand-off views, by level and stage
 # ==============================================================================
 
 FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -24,19 +24,25 @@ SRAM_NAME  = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS = $(FLOW_BUILD)/sram
 SRAM_LIB   = $(SRAM_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
 SRAM_LEF   = $(SRAM_VIEWS)/$(SRAM_NAME).lef
+SRAM_GDS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
 
-PARTITION_VIEWS = $(FLOW_BUILD)/clct_sector/views
+# The top takes the routed partition's hand-off views.
+PARTITION_VIEWS = $(FLOW_BUILD)/clct_sector/handoff
 VIEW_CORNERS    = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-clct_sector_LIBS   =
-clct_sector_LEFS   =
-clct_sector_PARAMS = $(if $(FIT_ENGINES),FIT_ENGINES=$(FIT_ENGINES))
-clct_sector_BOXES  =
-clct_LIBS          = $(SRAM_LIB) $(PARTITION_VIEWS)/clct_sector_ss_100C_1v60.lib
-clct_LEFS          = $(SRAM_LEF) $(PARTITION_VIEWS)/clct_sector.lef
-clct_PARAMS        =
-clct_BOXES         = clct_sector
-clct_VIEWS         = $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/clct_sector_$(corner).lib)
+clct_sector_LIBS     =
+clct_sector_LEFS     =
+clct_sector_PARAMS   = $(if $(FIT_ENGINES),FIT_ENGINES=$(FIT_ENGINES))
+clct_sector_BOXES    =
+clct_sector_GDS      =
+clct_sector_SETTINGS =
+clct_LIBS            = $(SRAM_LIB) $(PARTITION_VIEWS)/clct_sector_ss_100C_1v60.lib
+clct_LEFS            = $(SRAM_LEF) $(PARTITION_VIEWS)/clct_sector.lef
+clct_PARAMS          =
+clct_BOXES           = clct_sector
+clct_GDS             = $(PARTITION_VIEWS)/clct_sector.gds $(SRAM_GDS)
+clct_SETTINGS        = $(PNR_LATE_SETTINGS)
+clct_VIEWS           = $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/clct_sector_$(corner).lib)
 
 level_sdc    = $(CLCT_ROOT)/constraints/$(1).sdc
 level_config = $(FLOW_DIR)/$(1)/config.mk
@@ -54,11 +60,12 @@ place_inputs = $(FLOW_BUILD)/$(1)/pdn.hash $(FLOW_DIR)/common/scan_stitch.tcl \
                $(FLOW_DIR)/common/place_padding.tcl $(FLOW_DIR)/common/write_def.tcl
 legal_inputs = $(FLOW_BUILD)/$(1)/place.hash
 cts_inputs   = $(FLOW_BUILD)/$(1)/legal.hash $(FLOW_DIR)/common/place_padding.tcl \
-               $(FLOW_DIR)/common/clock_tree_repair.tcl
+               $(FLOW_DIR)/common/clock_tree_repair.tcl $(wildcard $(FLOW_DIR)/$(1)/clock_tree.tcl) \
+               $($(1)_SETTINGS)
 groute_inputs = $(FLOW_BUILD)/$(1)/cts.hash $(FLOW_DIR)/common/place_padding.tcl \
                 $(FLOW_DIR)/common/antenna_repair.tcl $(wildcard $(FLOW_DIR)/$(1)/global_route.tcl)
 route_inputs = $(FLOW_BUILD)/$(1)/groute.hash $(FLOW_DIR)/common/route_gate.tcl
-final_inputs = $(FLOW_BUILD)/$(1)/route.hash $(FLOW_DIR)/common/gds_pins.py
+final_inputs = $(FLOW_BUILD)/$(1)/route.hash $(FLOW_DIR)/common/gds_pins.py $($(1)_GDS)
 
 # ------------------------------------------------------------------------------
 # Content hashes
@@ -138,7 +145,8 @@ orfs_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                OPENROAD_EXE=$(PNR_OPENROAD) NUM_CORES=$(FLOW_CORES) \
                SYNTH_NETLIST_FILES=$(FLOW_BUILD)/$(1)/synth/$(1).v \
                CLCT_ROOT=$(CLCT_ROOT) CLCT_FLOW_DIR=$(FLOW_DIR) \
-               SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) PARTITION_VIEWS=$(PARTITION_VIEWS)
+               SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) SRAM_GDS=$(SRAM_GDS) \
+               PARTITION_VIEWS=$(PARTITION_VIEWS) CLCT_TOOL_SETTINGS="$($(1)_SETTINGS)"
 # Steps that are done are named with -o, or the flow's make would run them
 # again from the netlist.
 orfs_done    = $(foreach step,$(2),-o $(call orfs_results,$(1))/$(step))
@@ -350,8 +358,9 @@ $(1)-early: $(FLOW_BUILD)/$(1)/place.done
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_targets,$(level))))
 
-# The top takes the SRAM views and the partition's abstract and timing views.
-$(FLOW_BUILD)/clct/synth.hash: $(SRAM_LIB) $(SRAM_LEF) $(FLOW_BUILD)/clct_sector/views.done
+# The top takes the SRAM views and the routed partition's abstract and
+# timing views.
+$(FLOW_BUILD)/clct/synth.hash: $(SRAM_LIB) $(SRAM_LEF) $(FLOW_BUILD)/clct_sector/handoff.done
 
 FLOW_STAGES = synth floorplan pdn place legal cts groute route final
 .SECONDARY: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES), \

@@ -7,7 +7,7 @@ design  = "designs/clct.json"
 
 [files]
 synth = "build/clct/synth/clct.v"
-odb   = "build/clct/final.odb"
+def   = "build/clct/final.def"
 gds   = "build/clct/final.gds"
 
 # ------------------------------------------------------------------------------
@@ -36,11 +36,12 @@ lib   = { typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sr
 gds   = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
 model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
+# The routed partition's hand-off views, as the layout used them
 [[macro]]
 name = "clct_sector"
-lef  = "build/clct_sector/views/clct_sector.lef"
-gds  = "build/clct_sector/final.gds"
-lib  = { slow = "build/clct_sector/views/clct_sector_ss_100C_1v60.lib", typical = "build/clct_sector/views/clct_sector_tt_025C_1v80.lib", fast = "build/clct_sector/views/clct_sector_ff_n40C_1v95.lib" }
+lef  = "build/clct_sector/handoff/clct_sector.lef"
+gds  = "build/clct_sector/handoff/clct_sector.gds"
+lib  = { slow = "build/clct_sector/handoff/clct_sector_ss_100C_1v60.lib", typical = "build/clct_sector/handoff/clct_sector_tt_025C_1v80.lib", fast = "build/clct_sector/handoff/clct_sector_ff_n40C_1v95.lib" }
 
 # ------------------------------------------------------------------------------
 # Port budgets beyond the specification's

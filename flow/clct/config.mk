@@ -11,8 +11,8 @@ export PLATFORM        = sky130hd
 # Inputs
 # ------------------------------------------------------------------------------
 
-# SYNTH_NETLIST_FILES, OPENROAD_EXE, SRAM_LIB, SRAM_LEF and PARTITION_VIEWS
-# come from flow.mk.
+# SYNTH_NETLIST_FILES, OPENROAD_EXE, SRAM_LIB, SRAM_LEF, SRAM_GDS and
+# PARTITION_VIEWS come from flow.mk.
 export SDC_FILE      = $(CLCT_ROOT)/constraints/clct.sdc
 export CLCT_SDC      = $(SDC_FILE)
 export CLCT_SDC_MODE = flow
@@ -78,3 +78,30 @@ export PRE_DETAIL_PLACE_TCL          = $(CLCT_FLOW_DIR)/common/place_padding.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The partitions' and SRAMs' clock pins are sinks of the one tree, balanced
+# with the insertion delay that their timing views give. Repair waits for
+# the hook, which reads the constraints again against the built tree.
+export PRE_CTS_TCL            = $(CLCT_FLOW_DIR)/clct/clock_tree.tcl
+export POST_CTS_TCL           = $(CLCT_FLOW_DIR)/common/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+export HOLD_SLACK_MARGIN = 0.15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(CLCT_FLOW_DIR)/clct/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CLCT_FLOW_DIR)/common/antenna_repair.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/clct_sector.gds $(SRAM_GDS)

@@ -45,11 +45,14 @@ for {set sector 0} {$sector < 4} {incr sector} {
 # ------------------------------------------------------------------------------
 
 # 60 um between the memories. Their top edges lie 0.8 um above a multiple
-# of 6.9 um, which routes cleanly beside these macros, at least 80 um above
-# the partitions to leave the north channel.
+# of 6.9 um, which routes cleanly beside these macros. The north channel
+# below them is at least 150 um tall: at 85 um about 500 nets crossed its
+# stretch above one partition on under 490 tracks, because the segment
+# buses, the configuration to the partitions' north pins and SRAM port 0
+# all run along it.
 set sram_pitch [round_up [expr {$sram_width + 60.0}] 0.46]
 set sram_x0    [round_down [expr {($die_width - 3 * $sram_pitch - $sram_width) / 2}] 0.46]
-set sram_top   [expr {[round_up [expr {$sector_top + 80.0 + $sram_height - 0.8}] 6.9] + 0.8}]
+set sram_top   [expr {[round_up [expr {$sector_top + 150.0 + $sram_height - 0.8}] 6.9] + 0.8}]
 set sram_y0    [expr {$sram_top - $sram_height}]
 
 if {$sram_top + 100.0 > $die_height} {
@@ -61,7 +64,9 @@ if {$sram_top + 100.0 > $die_height} {
 # ------------------------------------------------------------------------------
 
 # 128 met5 tracks at 3.4 um across the middle of the partition row, kept free
-# of supply straps.
-set corridor_height 440.0
+# of supply straps, and 12 more. With exactly 128 tracks (440 um) the global
+# router found room for only some 116 bits, and the rest detoured through the
+# north channel on met1 and met3, up to 3.4 kohm, at 1.6 ns of slew.
+set corridor_height 480.0
 set corridor_y0 [expr {$sector_y0 + ($sector_height - $corridor_height) / 2}]
 set corridor_y1 [expr {$corridor_y0 + $corridor_height}]
