@@ -52,7 +52,7 @@ early: clct_sector-early
 
 # The committed pictures in doc/pictures are made by this target from the
 # legal placement of each level.
-PICTURE_LEFS_clct = $(SRAM_LEF) $(FLOW_BUILD)/clct_sector/views/clct_sector.lef
+PICTURE_LEFS_clct = $(SRAM_LEF) $(PARTITION_VIEWS)/clct_sector.lef
 PICTURE_WIDTH_clct = 720
 PICTURE_WIDTH_clct_sector = 300
 

@@ -166,16 +166,17 @@ Partition pitch           604.44                    width plus at least 20, mult
 Partition channels        20.24                     at most 25
 Partition row             x 280.60 to 2,678.12,     four partitions, R0
                           y 141.44 to 1,017.28
-Anode corridor            y 359.36 to 799.36        128 met5 tracks of 3.4 across the row
+Anode corridor            y 339.36 to 819.36        128 met5 tracks of 3.4 and 12 spare, across
+                                                    the row
 Anode station regions     x 9.66 to 278.60 and      station 1 west, station 2 east of the
                           2,680.12 to 2,950.44      partitions, level with the corridor
 SRAM pitch                743.36                    width plus 60, multiple of 0.46
 SRAM row                  x 23.46 to 2,936.64,      four SRAMs, R0
-                          y 1,102.26 to 1,518.80
-SRAM top edge             1,518.80                  220 x 6.9 + 0.8
-North channel             84.98                     at least 80
-North band                173.04                    at least 100; the die height was kept
-                                                    from the two-engine outline
+                          y 1,171.26 to 1,587.80
+SRAM top edge             1,587.80                  230 x 6.9 + 0.8
+North channel             153.98                    at least 150, for the segment buses,
+                                                    configuration and SRAM port 0 wiring
+North band                104.04                    at least 100
 ========================  ========================  ==========================================
 
 The strip input unit fills about half of the south band's rows, so the top
