@@ -27,6 +27,7 @@ No.  Record                               Level       Stage reached     WNS (ns)
 4    pedestal_read                        top         legal placement   +0.600      0         n/a     n/a       n/a    2,181,268
 5    own_checks                           both        legal placement   n/a         n/a       n/a     n/a       n/a    n/a
 6    sector_backend                       sector      sign-off          +0.289      0         +0.133  1,318     0      216,209
+7    top_backend                          top         partial sign-off  +1.201      0         +0.075  0         0      329,170
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.
