@@ -89,12 +89,13 @@ ci:
 # Later stages
 # ------------------------------------------------------------------------------
 
-# The top's clock tree, routing and GDS are not scripted yet, so these
-# targets fail rather than pass on a partial build. The sector's hand-off
-# set is built by clct_sector-handoff.
+# The whole sign-off of both levels and the top's hand-off set are not
+# scripted yet, so these targets fail rather than pass on a partial build.
+# The sector's hand-off set is built by clct_sector-handoff and the top's
+# GDS by clct-final.
 .PHONY: signoff handoff
 signoff handoff:
-	@echo "$@: the top's clock tree, routing and GDS are not in the flow yet" >&2
+	@echo "$@: the whole sign-off and the top's hand-off set are not in the flow yet" >&2
 	@exit 1
 
 .PHONY: help

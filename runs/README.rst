@@ -11,7 +11,8 @@ Every run that decided something has a record in this folder, failed ones
 too. Slacks are setup slacks at ss_100C_1v60 with 5% OCV and 0.37 ns
 uncertainty, with ideal clocks, since no level has a clock tree yet. Hold,
 global-route overflow and DRC counts are not available before the clock tree
-and routing, and are marked n/a. Areas are synthesized cell areas. The runs
+and routing, and are marked n/a. Areas are synthesized cell areas, and the
+sign-off command's cell areas in the sign-off rows. The runs
 are listed in the following table.
 
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============

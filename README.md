@@ -12,11 +12,12 @@ accept. A 128-bit anode bus passes through in exactly three clocks. It is
 built in sky130hd at 80.16 MHz, as a top level `clct` and a hardened sector
 partition `clct_sector` placed four times.
 
-![Top level after legal placement: partition row, SRAM row, anode stations in the margins](doc/pictures/clct.png)
+![Top level after legal placement: partition row with the anode corridor, SRAM row, anode stations in the margins](doc/pictures/clct.png)
 
 The block is **not signed off**. The sector partition is routed and passes
-every sign-off check but its control-mutant score; the top level is placed,
-and its clock tree, routing, GDS and sign-off run are not in the flow yet.
+every sign-off check but its control-mutant score. The top level is routed
+with setup and hold met; one antenna net and the slew on the anode wires are
+open, and its whole sign-off run has not been made yet.
 
 ## Targets and measured results
 
@@ -32,16 +33,16 @@ that made it; run records are in [runs/](runs/README.rst).
 | Top cells | about 15,000 | 14,688 | run 4, `0f3d0bf` |
 | Sector setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.289 ns, routed, sign-off | run 6, `32f88f2` |
 | Sector hold at ff_n40C_1v95 | slack >= 0 | +0.133 ns, routed, sign-off | run 6, `32f88f2` |
-| Top setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.600 ns, legal placement, ideal clocks | run 4, `0f3d0bf` |
+| Top setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +1.201 ns, routed, sign-off timing | run 7, `4acf518` |
 | Partition utilization | 50% final | 45.1% routed | run 6, `32f88f2` |
 | Partition outline | 2:3 | 584.20 x 875.84 um (1.4992) | run 3, `b640609` |
-| Channels between partitions | at most 25 um | 20.24 um | run 4, `0f3d0bf` |
-| Top hold at ff_n40C_1v95 | slack >= 0 | not run (no clock tree) | |
+| Channels between partitions | at most 25 um | 20.24 um | run 7, `4acf518` |
+| Top hold at ff_n40C_1v95 | slack >= 0 | +0.075 ns, routed, sign-off timing | run 7, `4acf518` |
 | Static IR drop, partition | 1.0% | 0.007% | run 6, `32f88f2` |
-| Static IR drop, top | 2.0% | not run | |
+| Static IR drop, top | 2.0% | 0.10% | run 7, `4acf518` |
 | Flat timing across both levels | both modes | not run | |
 | Sign-off, partition | SIGNOFF PASS | FAIL: control mutants 8 of 20 (bar 14) | run 6, `32f88f2` |
-| Sign-off, top | SIGNOFF PASS | not run | |
+| Sign-off, top | SIGNOFF PASS | layout and timing groups only: antenna (1 net) and slew (95 pins) fail | run 7, `4acf518` |
 | Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | mutant run, `b52bb3c` |
 | Coverage | 90% lines and branches | 99.8% lines, 97.3% branches | run 5, `00ec488` |
 
@@ -71,7 +72,8 @@ constraint checks of both levels and the four-state reset simulation. Other targ
 | `make xreset` | four-state simulation: no output unknown after reset (and `xreset-selftest`) |
 | `make pictures` | the layout pictures in `doc/pictures/` |
 | `make clct_sector-handoff` | the sector through clock tree, routing and GDS to its hand-off views |
-| `make signoff`, `make handoff` | fail: the top's clock tree, routing and GDS are not scripted yet |
+| `make clct-final` | the top through clock tree, routing, fill and GDS |
+| `make signoff`, `make handoff` | fail: the whole sign-off and the top's hand-off set are not scripted yet |
 
 `build/` is a work folder and is not committed. Every stage is redone when the
 content of its inputs changes.
@@ -95,5 +97,6 @@ content of its inputs changes.
 ## Open items
 
 Open sign-off items stand in `signoff/pending` with their figures. Beyond
-them, the top's clock tree, routing, GDS and sign-off, flat timing across
-both levels and the top's IR drop are not done yet, and the RTL is not frozen.
+them, the top's whole sign-off run, flat timing across both levels as a
+project script, metal density fill and the rest of the bus plan's flat
+slacks are not done yet, and the RTL is not frozen.
