@@ -341,6 +341,27 @@ The top two bits of the position are the sector's index. The partition
 presents the segment of a BX on ``sec_segment`` for two clocks, starting 16
 clocks after its beat 0 was on ``sec_strip``.
 
+5.9 Partition reset and test mode
+---------------------------------
+
+The partition's flops are reset by its own two-flop synchronizer on
+``rst_n``. The following rules hold at the partition's ports.
+
+- ``sec_segment`` is 0 from the moment ``rst_n`` falls, without waiting for a
+  clock edge, and stays 0 while ``rst_n`` is low.
+- A beat is taken when the sector input register loads it from
+  ``sec_strip``. With ``sec_test_mode`` at 0 the synchronizer releases the
+  partition at the second rising ``clk`` edge at which ``rst_n`` is high (the
+  release edge), and only beats taken at later edges count. With
+  ``sec_test_mode`` at 1 the synchronizer is bypassed, and every beat taken
+  at an edge at which ``rst_n`` is high counts.
+- A BX gives a segment only when its beat 0 and its beat 1 both count and
+  were taken at consecutive edges. Charge on beats that do not count gives
+  no segment, and ``sec_segment`` stays 0 until the first BX that counts
+  reaches it.
+- The partition keeps no state across a reset: after any reset, however long
+  the activity before it, the partition behaves as after power-up.
+
 6. Top-level units
 ==================
 

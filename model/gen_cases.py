@@ -826,6 +826,440 @@ def build_workload(seed=20261221, count=1500):
     return case
 
 # =============================================================================
+# Sector partition cases
+# =============================================================================
+# These cases drive one partition on its own ports. Their local strips -1 to 8
+# are chip strips 7 to 16, the strips of sector 1, whatever index the case
+# ties, because the index moves only the position field.
+
+SOURCE_SECTOR = 1
+LOCAL_STRIPS = model.SECTOR_STRIPS + 2
+
+
+class SectorCase:
+
+    def __init__(self, name, description, index, enable=1, chi2_cut=64, thresholds=None):
+        self.name = name
+        self.description = description
+        self.index = index
+        self.enable = enable
+        self.chi2_cut = chi2_cut
+        self.thresholds = list(thresholds or [16] * model.LAYERS)
+        self.bxs = []
+
+    def add(self, strips):
+        self.bxs.append([list(row) for row in strips])
+
+    def add_event(self, event):
+        self.add(local_strips(event))
+
+    def add_empty(self, count=1):
+        for _ in range(count):
+            self.add([[0] * LOCAL_STRIPS for _ in range(model.LAYERS)])
+
+    def detail(self, strips, fit_engines, enable=None):
+        return model.sector_detail(strips,
+                                   self.thresholds,
+                                   self.chi2_cut,
+                                   self.enable if enable is None else enable,
+                                   self.index,
+                                   fit_engines)
+
+    def evaluate(self, fit_engines):
+        return [self.detail(strips, fit_engines).segment for strips in self.bxs]
+
+
+def local_strips(event):
+    raw = event.raw([[0] * model.CHIP_STRIPS for _ in range(model.LAYERS)])
+    return model.sector_strips(raw, SOURCE_SECTOR)
+
+
+def local_track(event, position, slope, charges, layers=range(model.LAYERS)):
+    # position at the mid-plane in local strips, strip centres on integers
+    event.add_track(model.SECTOR_STRIPS * SOURCE_SECTOR + position, slope, charges, layers)
+
+
+def layers_with_gaps(rng, most):
+    return present(rng.sample(range(model.LAYERS), rng.randint(0, most)))
+
+# -----------------------------------------------------------------------------
+# Tracks over the sector
+# -----------------------------------------------------------------------------
+
+
+def build_sector_tracks(seed=20261224, count=240):
+    case = SectorCase("sector_tracks",
+                      "single tracks over the sector and its overlap strips, missed layers, pairs, empty BXs between",
+                      index=1)
+    rng = random.Random(seed)
+    kinds = ("six", "missed", "edge", "pair", "faint", "steep")
+    number = 0
+    while len(case.bxs) < count:
+        kind = kinds[number % len(kinds)]
+        number += 1
+        event = Event()
+        if kind == "six":
+            local_track(event, rng.uniform(-0.45, 7.45), rng.uniform(-0.8, 0.8), layer_charges(rng))
+        elif kind == "missed":
+            local_track(event, rng.uniform(-0.45, 7.45), rng.uniform(-0.8, 0.8), layer_charges(rng),
+                        layers_with_gaps(rng, 2))
+        elif kind == "edge":
+            position = rng.choice((rng.uniform(-1.3, -0.4), rng.uniform(7.4, 8.3)))
+            local_track(event, position, rng.uniform(-0.3, 0.3), layer_charges(rng))
+        elif kind == "pair":
+            first = rng.uniform(-0.4, 4.0)
+            local_track(event, first, rng.uniform(-0.5, 0.5), layer_charges(rng))
+            local_track(event, first + rng.uniform(2.5, 3.5), rng.uniform(-0.5, 0.5), layer_charges(rng),
+                        layers_with_gaps(rng, 1))
+        elif kind == "faint":
+            charges = [rng.uniform(30, 140) for _ in range(model.LAYERS)]
+            local_track(event, rng.uniform(0.0, 7.0), rng.uniform(-0.5, 0.5), charges)
+        else:
+            slope = rng.choice((-1, 1)) * rng.uniform(0.9, 1.6)
+            local_track(event, rng.uniform(1.0, 6.0), slope, layer_charges(rng))
+        case.add_event(event)
+        if rng.random() < 0.35:
+            case.add_empty(rng.choice((1, 1, 2, 3)))
+    return case
+
+# -----------------------------------------------------------------------------
+# Busy BXs followed by quieter ones
+# -----------------------------------------------------------------------------
+# Each pair puts a BX with more candidates ahead of one with fewer, so that a
+# fit issued for a slot that the second BX leaves empty would change its
+# segment. In the classes "later" and "many_later" a candidate issued after
+# rank 0 wins.
+
+COMBINATION_CLASSES = {
+    "empty": 0,
+    "sparse": 0,
+    "one": 1,
+    "two": 2,
+    "later": 2,
+    "many": 3,
+    "many_later": 3,
+}
+
+
+def combination_class(case, strips):
+    detail = case.detail(strips, STRESS_FIT_ENGINES)
+    if not any(any(row) for row in strips):
+        return "empty"
+    count = min(3, len(model.enumerate_candidates(detail.clusters)))
+    if count == 0:
+        return "sparse" if any(detail.clusters) else None
+    if count == 1:
+        return "one"
+    later = detail.best is not None and detail.best > 0
+    if count == 2:
+        return "later" if later else "two"
+    return "many_later" if later else "many"
+
+
+def combination_event(rng, kind):
+    event = Event()
+    if kind == "sparse":
+        layers = rng.sample(range(model.LAYERS), 3)
+        local_track(event, rng.uniform(0.0, 7.0), rng.uniform(-0.5, 0.5), layer_charges(rng), layers)
+    elif kind in ("later", "many_later"):
+        # a heavy five-layer track ranks first, a light six-layer one wins
+        first = rng.uniform(-0.3, 3.0)
+        heavy = [rng.uniform(800, 1000) for _ in range(model.LAYERS)]
+        light = [rng.uniform(150, 300) for _ in range(model.LAYERS)]
+        local_track(event, first, rng.uniform(-0.4, 0.4), heavy, layers_with_gaps(rng, 1))
+        local_track(event, first + rng.uniform(3.0, 4.2), rng.uniform(-0.4, 0.4), light)
+        if kind == "many_later":
+            local_track(event, first + rng.uniform(1.4, 2.0), rng.uniform(-0.4, 0.4), heavy,
+                        rng.sample(range(model.LAYERS), 4))
+    else:
+        tracks = {"one": 1, "two": 2, "many": 3}[kind]
+        for _ in range(tracks):
+            local_track(event, rng.uniform(-0.8, 7.8), rng.uniform(-1.0, 1.0), layer_charges(rng),
+                        layers_with_gaps(rng, 1))
+        if rng.random() < 0.3:
+            event.add_hit(rng.randrange(model.LAYERS), 8 * SOURCE_SECTOR + rng.uniform(-1.0, 8.0),
+                          rng.uniform(60, 400))
+    return event
+
+
+def combination_bx(case, rng, kind):
+    if kind == "empty":
+        return [[0] * LOCAL_STRIPS for _ in range(model.LAYERS)]
+    while True:
+        strips = local_strips(combination_event(rng, kind))
+        if combination_class(case, strips) == kind:
+            return strips
+
+
+def build_sector_combinations(seed=20261225, repeats=4):
+    rng = random.Random(seed)
+    case = SectorCase("sector_combinations",
+                      "BXs with more candidates followed by BXs with fewer, up to past the budget",
+                      index=2,
+                      chi2_cut=48,
+                      thresholds=[rng.randint(18, 30) for _ in range(model.LAYERS)])
+    pairs = [(high, low) for high in COMBINATION_CLASSES for low in COMBINATION_CLASSES
+             if COMBINATION_CLASSES[high] > COMBINATION_CLASSES[low]]
+    order = pairs * repeats
+    rng.shuffle(order)
+    for high, low in order:
+        case.add(combination_bx(case, rng, high))
+        case.add(combination_bx(case, rng, low))
+
+    # a staircase down from past the budget
+    for _ in range(repeats):
+        for kind in ("many_later", "two", "one", "sparse", "many", "later", "one", "empty"):
+            case.add(combination_bx(case, rng, kind))
+    return case
+
+# -----------------------------------------------------------------------------
+# Near ties in charge
+# -----------------------------------------------------------------------------
+# Two straight tracks on whole strips give two candidates with the same layer
+# count and chi2 = 0, so the candidate rank alone picks the segment. Their
+# charges differ by a few counts, and the track that holds cluster 0 of
+# layers 2 and 3, and so seed 0, is not always the heavier one.
+
+RANK_DELTAS = (-3, 0, 1, 2, 5, 9, 15, 16, 31)
+RANK_STRIPS = ((1, 5), (5, 1), (2, 6), (6, 2), (0, 4), (7, 3), (1, 6))
+
+
+def place_peak(row, strip, peak, rng):
+    # equal neighbours, so the position is the strip centre
+    row[strip] = peak
+    row[strip - 1] = row[strip + 1] = rng.randint(0, peak // 3)
+
+
+def rank_bx(rng, delta):
+    heavy_strip, light_strip = rng.choice(RANK_STRIPS)
+    missing = rng.choice((1, 1, 2))
+    lacking = [rng.sample((0, 1, 4, 5), missing) for _ in range(2)]
+    layers = [present(skip) for skip in lacking]
+
+    # the first track holds cluster 0 of the key layers
+    peaks = [{layer: rng.randint(200, 700) for layer in layers[0]}, {}]
+    for layer in layers[1]:
+        peaks[1][layer] = rng.randint(100, peaks[0][layer] - 50) if layer in (2, 3) else rng.randint(200, 900)
+    last = max(layer for layer in layers[1] if layer not in (2, 3))
+    peaks[1][last] += sum(peaks[0].values()) + delta - sum(peaks[1].values())
+    if not 100 <= peaks[1][last] <= model.CHARGE_MAX:
+        return None
+
+    strips = [[0] * LOCAL_STRIPS for _ in range(model.LAYERS)]
+    for track, strip in enumerate((heavy_strip, light_strip)):
+        for layer, peak in peaks[track].items():
+            place_peak(strips[layer], strip + 1, peak, rng)
+    return strips
+
+
+def build_sector_ranks(seed=20261228, count=72):
+    case = SectorCase("sector_ranks", "two candidates of equal layers and chi2 with charges a few counts apart",
+                      index=1)
+    rng = random.Random(seed)
+    while len(case.bxs) < count:
+        strips = rank_bx(rng, RANK_DELTAS[len(case.bxs) % len(RANK_DELTAS)])
+        if strips is None:
+            continue
+        detail = case.detail(strips, STRESS_FIT_ENGINES)
+        fits = detail.fits
+        if len(model.enumerate_candidates(detail.clusters)) != 2 or len(fits) != 2:
+            continue
+        if fits[0].layers != fits[1].layers or fits[0].chi2 != fits[1].chi2 or fits[0].a == fits[1].a:
+            continue
+        case.add(strips)
+    return case
+
+# -----------------------------------------------------------------------------
+# Road edges
+# -----------------------------------------------------------------------------
+# For every seed, every other layer, both clusters of that layer and both
+# sides of the seed's line, one BX puts the cluster exactly on the road edge
+# (D = 24 d) and one just outside it. A BX is kept only when that seed's own
+# verdict on the cluster changes the segment, which rules out a lower seed
+# that already gives the same combination.
+
+
+def strip_of(pos):
+    return (pos + 16) // 32 - 1
+
+
+def road_reachable(pos):
+    offset = pos - 32 * (strip_of(pos) + 1)
+    return 0 <= strip_of(pos) < model.SECTOR_STRIPS and NEAREST_OFFSET[offset] == offset
+
+
+def road_snap(pos):
+    strip = min(model.SECTOR_STRIPS - 1, max(0, (pos + 16) // 32 - 1))
+    return 32 * (strip + 1) + NEAREST_OFFSET[min(15, max(-16, pos - 32 * (strip + 1)))]
+
+
+def forced_choice(clusters, seed, layer, pick, inside):
+    # the seed's choice with one cluster forced into or out of its road
+    first, second, i, j = seed
+    d = second - first
+    predicted = clusters[first][i].pos * (second - layer) + clusters[second][j].pos * (layer - first)
+    choice = list(model.road_choice(clusters, seed))
+    nearest = None
+    nearest_distance = None
+    for number, cluster in enumerate(clusters[layer]):
+        distance = abs(d * cluster.pos - predicted)
+        in_road = inside if number == pick else distance <= model.ROAD_HALF_WIDTH * d
+        if in_road and (nearest is None or distance < nearest_distance):
+            nearest = number
+            nearest_distance = distance
+    choice[layer] = nearest
+    return tuple(choice)
+
+
+def segment_of_choices(clusters, choices, chi2_cut, index, fit_engines):
+    # the enumerator and what follows it, from the choices of all seeds
+    candidates = []
+    seen = set()
+    for number, choice in enumerate(choices):
+        if model.layer_count(choice) >= 4 and choice not in seen:
+            candidates.append(model.Combination(number, choice, model.combination_charge(clusters, choice)))
+        seen.add(choice)
+    ranked = sorted(candidates, key=lambda item: (-item.charge, item.seed))
+    budget = 2 * fit_engines
+    fits = [model.fit_combination(clusters, combination) for combination in ranked[:budget]]
+    return segment_of_fits(fits, len(ranked) > budget, chi2_cut, index)
+
+
+def road_edge_hits(rng, seed, layer, pick, side, inside):
+    # pos and peak of every cluster, layer by layer, or None
+    first, second, i, j = seed
+    d = second - first
+    x_first = road_snap(rng.randint(48, 240))
+    x_second = road_snap(x_first + d * rng.randint(-10, 10))
+    predicted = x_first * (second - layer) + x_second * (layer - first)
+    if predicted % d:
+        return None
+    target = (predicted + side * model.ROAD_HALF_WIDTH * d) // d
+    if not inside:
+        target = next((target + side * step for step in (1, 2, 3) if road_reachable(target + side * step)), None)
+    if target is None or not road_reachable(target):
+        return None
+
+    lines = {first: x_first, second: x_second, layer: target}
+    for other in range(model.LAYERS):
+        if other not in lines:
+            lines[other] = road_snap((x_first * (second - other) + x_second * (other - first)) // d
+                                     + rng.randint(-8, 8))
+    second_cluster = {first: i == 1, second: j == 1, layer: pick == 1}
+    hits = []
+    for number in range(model.LAYERS):
+        peak = rng.randint(150, 800)
+        row = [[lines[number], peak]]
+        if second_cluster.get(number) or (number == layer and rng.random() < 0.5):
+            strips = [strip for strip in range(model.SECTOR_STRIPS) if abs(strip - strip_of(lines[number])) >= 3]
+            if not strips:
+                return None
+            strip = rng.choice(strips)
+            pos = 32 * (strip + 1) + rng.choice(TABLE_OFFSETS)
+            other_peak = rng.randint(peak + 20, 1000) if second_cluster.get(number) else rng.randint(60, peak - 20)
+            if not road_reachable(pos) or other_peak > model.CHARGE_MAX:
+                return None
+            row.append([pos, other_peak])
+        hits.append(row)
+    return hits
+
+
+def build_sector_roads(seed=20261229, attempts=400):
+    case = SectorCase("sector_roads", "a cluster on each road edge and just outside it, for every seed and layer",
+                      index=0)
+    rng = random.Random(seed)
+    seeds = [(first, second, i, j) for first, second in model.SEED_PAIRS for i, j in model.SEED_ORDER]
+    for seed_tuple in seeds:
+        for layer in range(model.LAYERS):
+            if layer in seed_tuple[:2]:
+                continue
+            for pick, side, inside in [(p, s, n) for p in (0, 1) for s in (-1, 1) for n in (True, False)]:
+                for _ in range(attempts):
+                    hits = road_edge_hits(rng, seed_tuple, layer, pick, side, inside)
+                    if hits is None:
+                        continue
+                    raw = empty_raw()
+                    for number, row in enumerate(hits):
+                        for pos, peak in row:
+                            place_cluster(raw[number], SOURCE_SECTOR, pos, peak, rng)
+                    strips = model.sector_strips(raw, SOURCE_SECTOR)
+                    detail = case.detail(strips, STRESS_FIT_ENGINES)
+                    clusters = detail.clusters
+                    listed = model.seed_list(clusters)
+                    if seed_tuple not in listed or len(clusters[layer]) <= pick:
+                        continue
+                    first, second, i, j = seed_tuple
+                    d = second - first
+                    distance = d * clusters[layer][pick].pos - (clusters[first][i].pos * (second - layer)
+                                                                  + clusters[second][j].pos * (layer - first))
+                    if (distance == side * model.ROAD_HALF_WIDTH * d) != inside or distance * side <= 0:
+                        continue
+                    choices = [model.road_choice(clusters, item) for item in listed]
+                    choices[listed.index(seed_tuple)] = forced_choice(clusters, seed_tuple, layer, pick, not inside)
+                    if segment_of_choices(clusters, choices, case.chi2_cut, case.index, STRESS_FIT_ENGINES) != \
+                            detail.segment:
+                        case.add(strips)
+                        break
+    return case
+
+# -----------------------------------------------------------------------------
+# Thresholds and chi-square cut
+# -----------------------------------------------------------------------------
+
+
+def build_sector_settings(seed=20261226, count=120):
+    case = SectorCase("sector_settings",
+                      "thresholds that differ by layer, a tight chi-square cut, faint and displaced hits",
+                      index=0,
+                      chi2_cut=6,
+                      thresholds=[40, 55, 70, 85, 100, 115])
+    rng = random.Random(seed)
+    for number in range(count):
+        event = Event()
+        position = rng.uniform(-0.2, 7.2)
+        slope = rng.uniform(-0.6, 0.6)
+        charges = [rng.uniform(90, 500) for _ in range(model.LAYERS)]
+        layers = present([]) if number % 3 else layers_with_gaps(rng, 1)
+        if number % 2:
+            # one hit moved by up to 0.7 strip, which spreads chi2 across the cut
+            displaced = rng.choice(layers)
+            layers = [layer for layer in layers if layer != displaced]
+            event.add_hit(displaced, 8 * SOURCE_SECTOR + position + slope * (displaced - 2.5)
+                          + rng.choice((-1, 1)) * rng.uniform(0.2, 0.7), charges[displaced])
+        local_track(event, position, slope, charges, layers)
+        case.add_event(event)
+    return case
+
+# -----------------------------------------------------------------------------
+# Sector disabled
+# -----------------------------------------------------------------------------
+
+
+def build_sector_disabled(seed=20261227, count=48):
+    case = SectorCase("sector_disabled", "tracks and truncated BXs with the sector disabled", index=3, enable=0)
+    rng = random.Random(seed)
+    for number in range(count):
+        case.add(combination_bx(case, rng, ("one", "many", "later", "two")[number % 4]))
+    return case
+
+# -----------------------------------------------------------------------------
+# One clean track in every BX
+# -----------------------------------------------------------------------------
+# Every BX gives its own valid segment, so that a BX that counts where it
+# should not, or is lost, changes the segments at the port.
+
+
+def build_sector_steady(count=48):
+    case = SectorCase("sector_steady", "one six-layer track in every BX, each at its own position and slope", index=3)
+    for number in range(count):
+        event = Event()
+        position = 0.2 + (number * 37 % count) * 6.6 / count
+        slope = ((number * 11) % 13 - 6) * 0.1
+        local_track(event, position, slope, [300 + 10 * (number % 7)] * model.LAYERS)
+        case.add_event(event)
+    return case
+
+# =============================================================================
 # Output files
 # =============================================================================
 
@@ -876,6 +1310,34 @@ def summarize(case, results, failures):
         case.name, len(case.bxs), "/".join(str(count) for count in valid), truncated, dropped, intent)
 
 
+def sector_beat_word(strips, beat):
+    # local strip s of beat layer j at bits 10 (10 j + s + 1)
+    word = 0
+    for j in range(3):
+        for place in range(LOCAL_STRIPS):
+            word |= strips[3 * beat + j][place] << (10 * (LOCAL_STRIPS * j + place))
+    return word
+
+
+def write_sector_case(case, segments, directory):
+    stem = os.path.join(directory, case.name)
+    thresholds = 0
+    for layer, value in enumerate(case.thresholds):
+        thresholds |= value << (10 * layer)
+    setup = (len(case.bxs), thresholds, case.chi2_cut, case.enable, case.index)
+    write_lines(stem + ".setup.hex", ["%016x" % value for value in setup])
+    write_lines(stem + ".strips.hex", ["%075x%075x" % (sector_beat_word(strips, 1), sector_beat_word(strips, 0))
+                                       for strips in case.bxs])
+    write_lines(stem + ".expect.hex", ["%07x" % segment for segment in segments])
+
+
+def summarize_sector(case, segments):
+    valid = sum(segment >> 25 & 1 for segment in segments)
+    truncated = sum(segment & 1 for segment in segments)
+    return "%-20s %4d BX, index %d, valid %d, truncated %d" % (
+        case.name, len(case.bxs), case.index, valid, truncated)
+
+
 def build_cases():
     return [
         build_workload(),
@@ -889,6 +1351,18 @@ def build_cases():
         build_sector_enable(),
         build_fit_stress(),
         build_charge_rank(),
+    ]
+
+
+def build_sector_cases():
+    return [
+        build_sector_tracks(),
+        build_sector_combinations(),
+        build_sector_ranks(),
+        build_sector_roads(),
+        build_sector_settings(),
+        build_sector_disabled(),
+        build_sector_steady(),
     ]
 
 
@@ -912,6 +1386,11 @@ def main():
             print("  " + failure)
         if failures:
             status = 1
+
+    for case in build_sector_cases():
+        segments = case.evaluate(arguments.fit_engines)
+        write_sector_case(case, segments, arguments.output)
+        print(summarize_sector(case, segments))
     return status
 
 

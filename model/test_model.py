@@ -420,3 +420,111 @@ def test_case_file_format():
         assert all(len(line) == 39 for line in lines["expect"])
         assert all(len(line) == 11 for line in lines["config"])
         assert lines["config"][-1] == "fff00000000"
+
+# =============================================================================
+# Sector partition cases
+# =============================================================================
+
+
+@pytest.fixture(scope="module")
+def sector_cases():
+    return {case.name: case for case in gen_cases.build_sector_cases()}
+
+
+def test_sector_strip_word_follows_the_strip_format():
+    strips = [[100 * layer + place for place in range(gen_cases.LOCAL_STRIPS)] for layer in range(model.LAYERS)]
+    for beat in range(2):
+        word = gen_cases.sector_beat_word(strips, beat)
+        for j in range(3):
+            for strip in range(-1, model.SECTOR_STRIPS + 1):
+                assert word >> (10 * (10 * j + strip + 1)) & 0x3ff == strips[3 * beat + j][strip + 1]
+
+
+def test_sector_case_file_format():
+    stems = [name[:-len(".setup.hex")] for name in os.listdir(CASES) if name.endswith(".setup.hex")]
+    assert sorted(stems) == sorted(case.name for case in gen_cases.build_sector_cases())
+    for stem in stems:
+        lines = {}
+        for kind in ("setup", "strips", "expect"):
+            with open(os.path.join(CASES, "%s.%s.hex" % (stem, kind))) as handle:
+                text = handle.read().splitlines()
+            assert text[0] == gen_cases.HEADER
+            lines[kind] = text[1:]
+        assert len(lines["setup"]) == 5
+        count = int(lines["setup"][0], 16)
+        assert 1 <= count <= 1024
+        assert len(lines["strips"]) == count
+        assert len(lines["expect"]) == count
+        assert all(len(line) == 150 for line in lines["strips"])
+        assert all(len(line) == 7 for line in lines["expect"])
+
+
+def test_sector_cases_tie_every_index(sector_cases):
+    indices = {case.index for case in sector_cases.values() if case.enable and any(case.evaluate(1))}
+    assert indices == set(range(model.SECTORS))
+
+
+def test_sector_steady_gives_its_own_segment_in_every_bx(sector_cases):
+    segments = sector_cases["sector_steady"].evaluate(1)
+    assert all(segment >> 25 & 1 for segment in segments)
+    assert len(set(segments)) == len(segments)
+
+
+def test_sector_disabled_hides_segments(sector_cases):
+    case = sector_cases["sector_disabled"]
+    assert case.enable == 0
+    assert not any(case.evaluate(1))
+    enabled = [case.detail(strips, 1, enable=1).segment for strips in case.bxs]
+    assert sum(segment >> 25 & 1 for segment in enabled) > len(case.bxs) // 2
+    assert any(segment & 1 for segment in enabled)
+
+
+def test_sector_combinations_step_down_from_every_class(sector_cases):
+    case = sector_cases["sector_combinations"]
+    classes = [gen_cases.combination_class(case, strips) for strips in case.bxs]
+    steps = set(zip(classes, classes[1:]))
+    order = gen_cases.COMBINATION_CLASSES
+    wanted = {(high, low) for high in order for low in order if order[high] > order[low]}
+    assert wanted <= steps
+
+
+def test_sector_ranks_leave_the_choice_to_the_charge(sector_cases):
+    case = sector_cases["sector_ranks"]
+    deltas = set()
+    first_seeds = set()
+    for strips in case.bxs:
+        detail = case.detail(strips, 1)
+        assert len(detail.fits) == 2
+        assert detail.fits[0].layers == detail.fits[1].layers
+        assert detail.fits[0].chi2 == detail.fits[1].chi2
+        deltas.add(detail.issued[0].charge - detail.issued[1].charge)
+        first_seeds.add(detail.issued[0].seed)
+    assert {0, 1, 15, 16, 31} <= deltas
+    assert len(first_seeds) > 1
+
+
+def test_sector_roads_rebuild_the_model_segment(sector_cases):
+    case = sector_cases["sector_roads"]
+    assert len(case.bxs) == 12 * 4 * 2 * 2 * 2
+    for strips in case.bxs:
+        detail = case.detail(strips, 1)
+        listed = model.seed_list(detail.clusters)
+        choices = [model.road_choice(detail.clusters, seed) for seed in listed]
+        assert gen_cases.segment_of_choices(detail.clusters, choices, case.chi2_cut, case.index, 1) == detail.segment
+
+
+def test_sector_roads_put_clusters_on_the_edges(sector_cases):
+    case = sector_cases["sector_roads"]
+    edges = collections.Counter()
+    for strips in case.bxs:
+        clusters = case.detail(strips, 1).clusters
+        for first, second, i, j in model.seed_list(clusters):
+            d = second - first
+            for layer in range(model.LAYERS):
+                if layer in (first, second):
+                    continue
+                predicted = clusters[first][i].pos * (second - layer) + clusters[second][j].pos * (layer - first)
+                for cluster in clusters[layer]:
+                    if abs(d * cluster.pos - predicted) == model.ROAD_HALF_WIDTH * d:
+                        edges[d] += 1
+    assert all(edges[d] >= 64 for d in (1, 3, 5))

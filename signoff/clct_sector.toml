@@ -11,6 +11,26 @@ def   = "build/clct_sector/final.def"
 gds   = "build/clct_sector/final.gds"
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The partition on its own ports. The top holds the strips at zero charge
+# around its resets, so only this bench sees the release edge, test mode and
+# the clearing of sec_segment as rst_n falls.
+[[extra_bench]]
+top      = "clct_sector_tb"
+files    = ["tb/clct_sector_tb.sv"]
+plusargs = [
+  "+test=cases +cases=sector_tracks",
+  "+test=cases +cases=sector_combinations",
+  "+test=cases +cases=sector_ranks,sector_roads,sector_settings,sector_disabled,sector_steady",
+  "+test=reset_fall",
+  "+test=release",
+  "+test=test_mode",
+  "+test=traffic_reset",
+]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
