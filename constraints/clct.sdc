@@ -117,10 +117,19 @@ set_input_delay  {*}$at_clk -min 0.0              $clk_scan_in
 set_output_delay {*}$at_clk -max $clk_scan_budget $clk_scan_out
 set_output_delay {*}$at_clk -min 0.0              $clk_scan_out
 
+# In flow the scan controls are timed to the flops of both clocks, each
+# against its own clock: timed against clk alone, their paths to pclk flops
+# were held to the closest edges of the two periods (-9.5 ns in run 7), and
+# the repairs chased them. The checks across the two clocks through these
+# ports are cut. Sign-off's modes hold both ports by case analysis.
 if {$mode eq "flow"} {
     set control_ports [get_ports {scan_en test_mode}]
     set_input_delay {*}$at_clk -max [expr {0.4 * $clk_period}] $control_ports
     set_input_delay {*}$at_clk -min 0.0 $control_ports
+    set_input_delay {*}$at_pclk -max [expr {0.4 * $pclk_period}] -add_delay $control_ports
+    set_input_delay {*}$at_pclk -min 0.0 -add_delay $control_ports
+    set_false_path -from [get_clocks clk]  -through $control_ports -to [get_clocks pclk]
+    set_false_path -from [get_clocks pclk] -through $control_ports -to [get_clocks clk]
 }
 
 # ------------------------------------------------------------------------------

@@ -63,7 +63,8 @@ cts_inputs   = $(FLOW_BUILD)/$(1)/legal.hash $(FLOW_DIR)/common/place_padding.tc
                $(FLOW_DIR)/common/clock_tree_repair.tcl $(wildcard $(FLOW_DIR)/$(1)/clock_tree.tcl) \
                $($(1)_SETTINGS)
 groute_inputs = $(FLOW_BUILD)/$(1)/cts.hash $(FLOW_DIR)/common/place_padding.tcl \
-                $(FLOW_DIR)/common/antenna_repair.tcl $(wildcard $(FLOW_DIR)/$(1)/global_route.tcl)
+                $(FLOW_DIR)/common/antenna_repair.tcl \
+                $(wildcard $(FLOW_DIR)/$(1)/global_route.tcl $(FLOW_DIR)/$(1)/post_global_route.tcl)
 route_inputs = $(FLOW_BUILD)/$(1)/groute.hash $(FLOW_DIR)/common/route_gate.tcl
 final_inputs = $(FLOW_BUILD)/$(1)/route.hash $(FLOW_DIR)/common/gds_pins.py $($(1)_GDS)
 
@@ -289,6 +290,30 @@ $(FLOW_BUILD)/%/handoff.done: $(FLOW_BUILD)/%/final.done $(FLOW_DIR)/common/writ
 	cp $(call orfs_results,$*)/6_final.v $(@D)/handoff/$*.v
 	cp $(call level_sdc,$*) $(@D)/handoff/$*.sdc
 	cp $(@D)/final.gds $(@D)/handoff/$*.gds
+	touch $@
+
+# The top's hand-off set: its abstract, and the timing view and SPEF of each
+# corner (read with the SRAM's view and the partition's view of that corner),
+# the netlists of both levels and one file that holds both, constraints and
+# the GDS merged with the partition and the SRAMs.
+$(FLOW_BUILD)/clct/handoff.done: $(FLOW_BUILD)/clct/final.done $(FLOW_DIR)/clct/write_views.tcl \
+                                 $(FLOW_DIR)/common/write_abstract.tcl
+	rm -rf $(@D)/handoff
+	mkdir -p $(@D)/handoff
+	CLCT_LEVEL=clct CLCT_VIEWS=$(@D)/handoff CLCT_ODB=$(call orfs_results,clct)/6_final.odb \
+	    $(PNR_RUN) $(FLOW_DIR)/common/write_abstract.tcl > $(@D)/handoff/abstract.log 2>&1 \
+	    || { tail -20 $(@D)/handoff/abstract.log; exit 1; }
+	grep -h "FLW-0941" $(@D)/handoff/abstract.log
+	for corner in $(VIEW_CORNERS); do \
+	    CLCT_CORNER=$$corner CLCT_VIEWS=$(@D)/handoff CLCT_ODB=$(call orfs_results,clct)/6_final.odb \
+	    CLCT_SDC=$(call level_sdc,clct) CLCT_EXTRA_LIBS="$(SRAM_LIB) $(PARTITION_VIEWS)/clct_sector_$$corner.lib" \
+	        $(PNR_RUN) $(FLOW_DIR)/clct/write_views.tcl > $(@D)/handoff/$$corner.log 2>&1 \
+	        || { tail -20 $(@D)/handoff/$$corner.log; exit 1; }; \
+	done
+	cp $(call orfs_results,clct)/6_final.v $(@D)/handoff/clct.v
+	cat $(PARTITION_VIEWS)/clct_sector.v $(@D)/handoff/clct.v > $(@D)/handoff/clct_full.v
+	cp $(call level_sdc,clct) $(@D)/handoff/clct.sdc
+	cp $(@D)/final.gds $(@D)/handoff/clct.gds
 	touch $@
 
 # ------------------------------------------------------------------------------

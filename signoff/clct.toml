@@ -5,6 +5,10 @@
 include = "signoff/clct.limits.toml"
 design  = "designs/clct.json"
 
+# The top's die is about ten times the partition's, so every tool of the
+# sign-off gets three times its usual time-out.
+patience = 3
+
 [files]
 synth = "build/clct/synth/clct.v"
 def   = "build/clct/final.def"

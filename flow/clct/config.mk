@@ -97,7 +97,7 @@ export HOLD_SLACK_MARGIN = 0.15
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL  = $(CLCT_FLOW_DIR)/clct/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(CLCT_FLOW_DIR)/common/antenna_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CLCT_FLOW_DIR)/clct/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
 # ------------------------------------------------------------------------------

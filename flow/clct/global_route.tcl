@@ -112,7 +112,38 @@ keep_on_layers [get_nets anode_wire_*] met5
 # side-area ratio on met3 at the strip and threshold pins (up to 968 against
 # 400), which the router's own check passes. Each driven input gets a diode
 # just outside the partition, below a south pin and above a north pin.
+#
+# In run 7 a threshold bit shared by two partitions ran about 600 um on met3
+# and still read a ratio of 3,069 against 2,948 with a diode at each pin, and
+# diodes add allowance slowly with their area. A net whose pins span more
+# than 300 um therefore reaches each partition pin through a buf_4 of its
+# own just outside it, so that the long wire ends on the buffer's larger
+# gate and the stub into the partition is drained by the buffer's output.
+set port_buffer [$db findMaster sky130_fd_sc_hd__buf_4]
+
+proc pin_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+}
+
+# The spans are taken before any net is changed.
+set spans [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1} {
+        dict set spans [$net getName] [pin_span $net]
+    }
+}
+
 set diodes 0
+set buffers 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "clct_sector"} {
         continue
@@ -140,14 +171,24 @@ foreach inst [$block getInsts] {
         } else {
             set y [expr {[$outline yMax] + [ord::microns_to_dbu 6.0]}]
         }
-        set cell [odb::dbInst_create $block $diode partition_diode_$diodes]
-        [$cell findITerm DIODE] connect $net
+        if {[dict get $spans [$net getName]] > 300.0} {
+            set cell [odb::dbInst_create $block $port_buffer partition_buffer_$buffers]
+            set stub [odb::dbNet_create $block partition_stub_$buffers]
+            $iterm disconnect
+            [$cell findITerm A] connect $net
+            [$cell findITerm X] connect $stub
+            $iterm connect $stub
+            incr buffers
+        } else {
+            set cell [odb::dbInst_create $block $diode partition_diode_$diodes]
+            [$cell findITerm DIODE] connect $net
+            incr diodes
+        }
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
-        incr diodes
     }
 }
-utl::info FLW 962 "global_route: $diodes diodes at partition inputs"
+utl::info FLW 962 "global_route: $diodes diodes and $buffers buffers at partition inputs"
 
 global_connect
 detailed_placement
