@@ -42,6 +42,7 @@ clct_PARAMS          =
 clct_BOXES           = clct_sector
 clct_GDS             = $(PARTITION_VIEWS)/clct_sector.gds $(SRAM_GDS)
 clct_SETTINGS        = $(PNR_LATE_SETTINGS)
+clct_ECO             = hold
 clct_VIEWS           = $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/clct_sector_$(corner).lib)
 
 level_sdc    = $(CLCT_ROOT)/constraints/$(1).sdc
@@ -66,7 +67,8 @@ groute_inputs = $(FLOW_BUILD)/$(1)/cts.hash $(FLOW_DIR)/common/place_padding.tcl
                 $(FLOW_DIR)/common/antenna_repair.tcl \
                 $(wildcard $(FLOW_DIR)/$(1)/global_route.tcl $(FLOW_DIR)/$(1)/post_global_route.tcl)
 route_inputs = $(FLOW_BUILD)/$(1)/groute.hash $(FLOW_DIR)/common/route_gate.tcl
-final_inputs = $(FLOW_BUILD)/$(1)/route.hash $(FLOW_DIR)/common/gds_pins.py $($(1)_GDS)
+eco_inputs   = $(FLOW_BUILD)/$(1)/route.hash $(FLOW_DIR)/common/hold_eco.tcl
+final_inputs = $(FLOW_BUILD)/$(1)/$(if $($(1)_ECO),eco,route).hash $(FLOW_DIR)/common/gds_pins.py $($(1)_GDS)
 
 # ------------------------------------------------------------------------------
 # Content hashes
@@ -107,6 +109,9 @@ $(FLOW_BUILD)/%/groute.hash: $(FLOW_BUILD)/%/cts.done FORCE
 
 $(FLOW_BUILD)/%/route.hash: $(FLOW_BUILD)/%/groute.done FORCE
 	$(call update_hash,$(call route_inputs,$*),$(ROUTE_GATE_WNS))
+
+$(FLOW_BUILD)/%/eco.hash: $(FLOW_BUILD)/%/route.done FORCE
+	$(call update_hash,$(call eco_inputs,$*),$(ECO_HOLD_MARGIN))
 
 $(FLOW_BUILD)/%/final.hash: $(FLOW_BUILD)/%/route.done FORCE
 	$(call update_hash,$(call final_inputs,$*))
@@ -243,6 +248,32 @@ $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/route.hash
 	$(PNR_ROUTE_SUMMARY) $(call orfs_logs,$*)/5_2_route.log | tail -1
 	touch $@
 
+# The top's routed database gets a last hold repair, timed on its own
+# extraction with the fast and slow views of every cell and macro, and the
+# changed nets are routed again. It reads the fill cell stage's database and
+# writes the one that the final stage reads.
+ECO_HOLD_MARGIN ?= 0.05
+ECO_FILL_CELLS  = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
+                  sky130_fd_sc_hd__fill_8
+# The platform's barred cells: probes and the low-power flow's cells
+ECO_DONT_USE    = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+eco_libs = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(2).lib $(SRAM_LIB) \
+           $(PARTITION_VIEWS)/clct_sector_$(2).lib
+
+$(FLOW_BUILD)/%/eco.done: $(FLOW_BUILD)/%/eco.hash
+	$(call orfs_clear,$*,6_)
+	mkdir -p $(@D)/eco
+	CLCT_ODB=$(call orfs_results,$*)/5_3_fillcell.odb CLCT_ECO_ODB=$(call orfs_results,$*)/5_route.odb \
+	CLCT_ECO_DIR=$(@D)/eco CLCT_SDC=$(call level_sdc,$*) CLCT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	CLCT_SLOW_LIBS="$(call eco_libs,$*,ss_100C_1v60)" CLCT_FAST_LIBS="$(call eco_libs,$*,ff_n40C_1v95)" \
+	CLCT_FILL_CELLS="$(ECO_FILL_CELLS)" CLCT_DONT_USE="$(ECO_DONT_USE)" \
+	    $(PNR_RUN) $(FLOW_DIR)/common/hold_eco.tcl > $(@D)/eco.log 2>&1 \
+	    || { tail -20 $(@D)/eco.log; exit 1; }
+	grep -h "FLW-097" $(@D)/eco.log
+	touch $@
+
+$(FLOW_BUILD)/clct/final.hash: $(FLOW_BUILD)/clct/eco.done
+
 # The signed-off layout is the DEF of the final report and its GDS, with the
 # pin shapes drawn as metal too, so that the top's wires that end on them
 # connect.
@@ -356,7 +387,7 @@ $(FLOW_BUILD)/%/verify.done: $(FLOW_BUILD)/%/legal.done $(FLOW_DIR)/common/check
 define level_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-legal $(1)-views $(1)-timing \
         $(1)-timing-legal $(1)-verify $(1)-check $(1)-early \
-        $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-handoff
+        $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final $(1)-handoff
 $(1)-synth:     $(FLOW_BUILD)/$(1)/synth.done
 $(1)-floorplan: $(FLOW_BUILD)/$(1)/floorplan.done
 $(1)-pdn:       $(FLOW_BUILD)/$(1)/pdn.done
@@ -369,6 +400,7 @@ $(1)-verify:    $(FLOW_BUILD)/$(1)/verify.done
 $(1)-cts:       $(FLOW_BUILD)/$(1)/cts.done
 $(1)-groute:    $(FLOW_BUILD)/$(1)/groute.done
 $(1)-route:     $(FLOW_BUILD)/$(1)/route.done
+$(1)-eco:       $(FLOW_BUILD)/$(1)/eco.done
 $(1)-final:     $(FLOW_BUILD)/$(1)/final.done
 $(1)-handoff:   $(FLOW_BUILD)/$(1)/handoff.done
 
@@ -387,7 +419,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_targets,$(level))))
 # timing views.
 $(FLOW_BUILD)/clct/synth.hash: $(SRAM_LIB) $(SRAM_LEF) $(FLOW_BUILD)/clct_sector/handoff.done
 
-FLOW_STAGES = synth floorplan pdn place legal cts groute route final
+FLOW_STAGES = synth floorplan pdn place legal cts groute route eco final
 .SECONDARY: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES), \
                 $(FLOW_BUILD)/$(level)/$(stage).hash $(FLOW_BUILD)/$(level)/$(stage).done))
 include $(CLCT_ROOT)/tools/equiv.mk

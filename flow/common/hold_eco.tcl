@@ -1,0 +1,126 @@
+# ==============================================================================
+# hold_eco.tcl
+# Hold repair on the routed database, timed on its own extraction
+# ==============================================================================
+
+# The repairs before detailed routing time hold on estimated wires and against
+# the clock arrivals of that stage. On the routed top of run 8 sign-off found
+# eight strip inputs up to 0.05 ns short of hold at ff_n40C_1v95, whose
+# capture flops the finished tree clocks up to 0.18 ns after the mean arrival
+# that the port budgets refer to. This round extracts the routed wires, adds
+# delay where hold misses at the fast corner, and routes the changed nets
+# again. Cells that stay are locked while the new ones are legalized.
+
+set corners [list slow $::env(CLCT_SLOW_LIBS) fast $::env(CLCT_FAST_LIBS)]
+set rules   [dict create slow max fast min]
+
+read_db $::env(CLCT_ODB)
+define_corners slow fast
+foreach {corner libs} $corners {
+    foreach lib $libs {
+        read_liberty -corner $corner $lib
+    }
+}
+
+set_dont_use $::env(CLCT_DONT_USE)
+
+set ::env(CLCT_SDC_MODE) flow
+set ::clock_tree_built 1
+read_sdc $::env(CLCT_SDC)
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Each corner takes the kit's extraction rules of its own side, as the
+# hand-off views do.
+foreach corner {slow fast} {
+    set extreme [dict get $rules $corner]
+    extract_parasitics -ext_model_file \
+        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extreme.calibre
+    write_spef $::env(CLCT_ECO_DIR)/$extreme.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(CLCT_ECO_DIR)/[dict get $rules $corner].spef
+}
+
+proc report_eco {label} {
+    set setup [worst_slack -max]
+    set hold  [worst_slack -min]
+    utl::info FLW 971 [format "hold_eco: %s, setup WNS %.3f ns, hold WNS %.3f ns" $label $setup $hold]
+}
+report_eco "routed"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set terms [dict create]
+foreach net [$block getNets] {
+    dict set terms [$net getName] [llength [$net getITerms]]
+}
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed [$inst getName]
+    }
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(CLCT_HOLD_MARGIN) -verbose
+
+# The delay cells are weak: in the first round four of them drove their
+# loads at up to 1.65 ns of slew and one over its load limit, so slew and
+# load are repaired after them.
+repair_design -verbose
+
+# The repair may also remove or resize cells, so the cells to lock are
+# looked up again by name.
+set locked {}
+foreach name $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# The nets whose pins changed lose their wires and are routed again.
+set changed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $terms $name] || [dict get $terms $name] != [llength [$net getITerms]]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr changed
+    }
+}
+utl::info FLW 972 "hold_eco: $changed nets changed"
+global_route -end_incremental
+detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
+    -output_drc $::env(CLCT_ECO_DIR)/route_drc.rpt
+
+filler_placement $::env(CLCT_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+foreach corner {slow fast} {
+    set extreme [dict get $rules $corner]
+    extract_parasitics -ext_model_file \
+        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extreme.calibre
+    write_spef $::env(CLCT_ECO_DIR)/$extreme.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(CLCT_ECO_DIR)/[dict get $rules $corner].spef
+}
+report_eco "after the repair"
+
+write_db $::env(CLCT_ECO_ODB)
