@@ -7,6 +7,7 @@ PYTHON3   ?= python3
 JOBS      ?= 6
 
 include $(CLCT_ROOT)/flow/flow.mk
+include $(CLCT_ROOT)/flow/checks.mk
 
 .DEFAULT_GOAL := help
 
@@ -68,14 +69,18 @@ pictures: $(FLOW_BUILD)/clct_sector/legal.done $(FLOW_BUILD)/clct/legal.done
 	        || { tail -5 $(FLOW_BUILD)/$$level/picture.log; exit 1; }; \
 	done
 
-# The routed sector, from its final layout
+# Both levels routed, from their final layouts
 .PHONY: pictures-routed
-pictures-routed: $(FLOW_BUILD)/clct_sector/final.done
+pictures-routed: $(FLOW_BUILD)/clct_sector/final.done $(FLOW_BUILD)/clct/final.done
 	mkdir -p doc/pictures
-	QT_QPA_PLATFORM=offscreen CLCT_DEF=$(FLOW_BUILD)/clct_sector/final.def CLCT_EXTRA_LEFS="" \
-	CLCT_IMAGE=$(CLCT_ROOT)/doc/pictures/clct_sector_routed.png CLCT_IMAGE_WIDTH=$(PICTURE_WIDTH_clct_sector) \
-	    openroad -exit -no_init $(FLOW_DIR)/common/save_image.tcl > $(FLOW_BUILD)/clct_sector/picture_routed.log 2>&1 \
-	    || { tail -5 $(FLOW_BUILD)/clct_sector/picture_routed.log; exit 1; }
+	for level in clct_sector clct; do \
+	    QT_QPA_PLATFORM=offscreen CLCT_DEF=$(FLOW_BUILD)/$$level/final.def \
+	    CLCT_EXTRA_LEFS="$$(if [ $$level = clct ]; then echo $(PICTURE_LEFS_clct); fi)" \
+	    CLCT_IMAGE=$(CLCT_ROOT)/doc/pictures/$${level}_routed.png \
+	    CLCT_IMAGE_WIDTH=$$(if [ $$level = clct ]; then echo $(PICTURE_WIDTH_clct); else echo $(PICTURE_WIDTH_clct_sector); fi) \
+	        openroad -exit -no_init $(FLOW_DIR)/common/save_image.tcl > $(FLOW_BUILD)/$$level/picture_routed.log 2>&1 \
+	        || { tail -5 $(FLOW_BUILD)/$$level/picture_routed.log; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -89,18 +94,20 @@ ci:
 # Later stages
 # ------------------------------------------------------------------------------
 
-# The whole sign-off of both levels and the top's hand-off set are not
-# scripted yet, so these targets fail rather than pass on a partial build.
-# The sector's hand-off set is built by clct_sector-handoff and the top's
-# GDS by clct-final.
+# The whole build and sign-off of both levels and the project's own checks,
+# from a clean checkout. Results go to build/signoff/LEVEL and the steps'
+# logs to build/signoff_all; the sign-off figures are recorded in
+# runs/signoff.csv.
 .PHONY: signoff handoff
-signoff handoff:
-	@echo "$@: the whole sign-off and the top's hand-off set are not in the flow yet" >&2
-	@exit 1
+signoff:
+	bash scripts/signoff_all.sh
+
+# The hand-off sets of both levels, under build/LEVEL/handoff
+handoff: clct_sector-handoff clct-handoff
 
 .PHONY: help
 help:
-	@echo "make cases | model-test | bench | mutants | coverage | early | pictures | ci"
+	@echo "make cases | model-test | bench | mutants | coverage | early | pictures | ci | signoff | handoff"
 	@echo "make LEVEL-{synth,floorplan,pdn,place,legal,timing,timing-legal,verify,check,early,views,equiv,scan}"
 	@echo "make xreset | xreset-selftest | LEVEL-scan-selftest | LEVEL-equiv-selftest"
 	@echo "LEVEL is clct_sector or clct; build output goes to $(FLOW_BUILD)"

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# signoff_all.sh : every level from the sources to GDS, its sign-off, and the
+# project's own checks
+# ==============================================================================
+
+# The partition is built and signed off first, since the top merges its
+# hand-off set and the top's levels check reads its verdict. The own checks
+# follow: floorplan, equivalence, scan shift, four-state reset, flat timing
+# and the cross-level figures. A step whose miss stands in signoff/pending
+# under its name is reported as open.
+
+set -u
+cd "$(dirname "$0")/.."
+
+JOBS=${JOBS:-8}
+CORES=${CORES:-8}
+LOGS=build/signoff_all
+mkdir -p "$LOGS"
+
+source scripts/steps.sh
+
+flow() {
+    make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" "$@"
+}
+
+# The verdict line of a sign-off run, after its step
+verdict() {
+    grep -h "^SIGNOFF" "$LOGS/$1.log" | tail -1 | sed 's/^/      /'
+}
+
+step sector_build   flow clct_sector-handoff
+step sector_signoff signoff run signoff/clct_sector.toml -j "$JOBS" --record --out build/signoff/clct_sector
+verdict sector_signoff
+step top_build      flow clct-handoff
+step top_signoff    signoff run signoff/clct.toml -j "$JOBS" --record --out build/signoff/clct
+verdict top_signoff
+
+step floorplan      flow clct_sector-check clct-check
+step equiv          flow clct_sector-equiv clct_sector-equiv-selftest clct-equiv clct-equiv-selftest
+step scan           flow clct_sector-scan clct_sector-scan-selftest clct-scan clct-scan-selftest
+step xreset         flow xreset xreset-selftest
+step flat_timing    flow flat-timing flat-timing-selftest
+step level_checks   flow level-checks level-checks-selftest
+
+steps_summary
