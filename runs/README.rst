@@ -9,11 +9,15 @@ Runs
 
 Every run that decided something has a record in this folder, failed ones
 too. Slacks are setup slacks at ss_100C_1v60 with 5% OCV and 0.37 ns
-uncertainty, with ideal clocks, since no level has a clock tree yet. Hold,
-global-route overflow and DRC counts are not available before the clock tree
-and routing, and are marked n/a. Areas are synthesized cell areas, and the
-sign-off command's cell areas in the sign-off rows. The runs
-are listed in the following table.
+uncertainty: with ideal clocks up to placement, with the built tree from the
+clock tree on (global-route rows give the slack at the route gate, sign-off
+rows the extracted slack). Hold is the worst hold slack at ff_n40C_1v95.
+Overflow counts the tracks over capacity after global routing: over the
+router's reduced capacity for the partition, and over the real tracks for the
+top (whose edges over the reduced capacity all kept free tracks). DRC counts
+the faults that detailed routing left. Figures that a stage does not give are
+marked n/a. Areas are synthesized cell areas, and the sign-off command's cell
+areas in the sign-off rows. The runs are listed in the following table.
 
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 No.  Record                               Level       Stage reached     WNS (ns)    TNS (ns)  Hold    Overflow  DRC    Area (um2)
@@ -29,6 +33,13 @@ No.  Record                               Level       Stage reached     WNS (ns)
 5    own_checks                           both        legal placement   n/a         n/a       n/a     n/a       n/a    n/a
 6    sector_backend                       sector      sign-off          +0.289      0         +0.133  1,318     0      216,209
 7    top_backend                          top         partial sign-off  +1.201      0         +0.075  0         0      329,170
+8    top_signoff (trial 8a)               top         detailed route    +1.026      0         n/a     0         5,782  n/a
+8    top_signoff (trial 8b)               top         detailed route    +0.313      0         n/a     0         7,531  n/a
+8    top_signoff (trial 8c)               top         detailed route    +0.586      0         n/a     0         7,131  n/a
+8    top_signoff (trial 8d)               top         global route      n/a         n/a       n/a     failed    n/a    n/a
+8    top_signoff                          top         sign-off          +0.882      0         -0.050  0         0      333,594
+8    top_signoff (after the ECO)          top         sign-off          +0.882      0         +0.117  0         0      333,853
+8    top_signoff                          sector      sign-off          +0.289      0         +0.133  1,318     0      216,209
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.

@@ -139,6 +139,15 @@ from   = ["scan_en", "test_mode"]
 reason = "held at 0 in func and at 1 in shift"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "every register is a 32-bit word at a word address, so the byte offset paddr[1:0] is ignored (Cathode LCT Segment Finder: Interface, section 3)"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
