@@ -12,12 +12,13 @@ accept. A 128-bit anode bus passes through in exactly three clocks. It is
 built in sky130hd at 80.16 MHz, as a top level `clct` and a hardened sector
 partition `clct_sector` placed four times.
 
-![Top level after legal placement: partition row with the anode corridor, SRAM row, anode stations in the margins](doc/pictures/clct.png)
+The block is **not signed off**. Both levels are routed to GDS and have had
+the whole sign-off run (run 8): the sector partition passes every check but
+its control-mutant score, and the top passes every check but the slew on its
+128 anode wires and the levels check, which follows the partition's open
+item. Both misses stand in `signoff/pending` with their figures.
 
-The block is **not signed off**. The sector partition is routed and passes
-every sign-off check but its control-mutant score. The top level is routed
-with setup and hold met; one antenna net and the slew on the anode wires are
-open, and its whole sign-off run has not been made yet.
+![Top level routed: partition row with the anode corridor, SRAM row, anode stations in the margins](doc/pictures/clct_routed.png)
 
 ## Targets and measured results
 
@@ -26,25 +27,28 @@ that made it; run records are in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Strip to trigger latency | at most 22 clocks | 20 clocks | bench, `b52bb3c` |
-| Anode latency | exactly 3 clocks | 3 clocks | bench, `b52bb3c` |
-| Throughput | at least 500 BX per 1000 clocks | 500 | bench workload, `b52bb3c` |
-| Sector cells | about 17,000 | 18,977 (1 fit engine) | run 3, `b640609` |
-| Top cells | about 15,000 | 14,688 | run 4, `0f3d0bf` |
-| Sector setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.289 ns, routed, sign-off | run 6, `32f88f2` |
-| Sector hold at ff_n40C_1v95 | slack >= 0 | +0.133 ns, routed, sign-off | run 6, `32f88f2` |
-| Top setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +1.201 ns, routed, sign-off timing | run 7, `4acf518` |
-| Partition utilization | 50% final | 45.1% routed | run 6, `32f88f2` |
+| Strip to trigger latency | at most 22 clocks | 20 clocks | bench, run 8, `cbd3418` |
+| Anode latency | exactly 3 clocks | 3 clocks | bench, run 8, `cbd3418` |
+| Throughput | at least 500 BX per 1000 clocks | 500 | bench workload, run 8, `cbd3418` |
+| Sector cells | about 17,000 | 18,977 (1 fit engine) | run 6, `32f88f2` |
+| Top cells | about 15,000 | 14,528 | run 8, `cbd3418` |
+| Placed cells, all levels | about 83,000 | 90,405 | run 8, `cbd3418` |
+| Sector setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.289 ns, routed, sign-off | run 8 (layout of run 6), `9f58e3c` |
+| Sector hold at ff_n40C_1v95 | slack >= 0 | +0.133 ns, routed, sign-off | run 8 (layout of run 6), `9f58e3c` |
+| Top setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.882 ns, routed, sign-off | run 8, `cbd3418` |
+| Top hold at ff_n40C_1v95 | slack >= 0 | +0.117 ns, routed, sign-off, after the hold repair | run 8, `cbd3418` |
+| Partition utilization | 50% final | 45.1% routed | run 8 (layout of run 6), `9f58e3c` |
 | Partition outline | 2:3 | 584.20 x 875.84 um (1.4992) | run 3, `b640609` |
-| Channels between partitions | at most 25 um | 20.24 um | run 7, `4acf518` |
-| Top hold at ff_n40C_1v95 | slack >= 0 | +0.075 ns, routed, sign-off timing | run 7, `4acf518` |
-| Static IR drop, partition | 1.0% | 0.007% | run 6, `32f88f2` |
-| Static IR drop, top | 2.0% | 0.10% | run 7, `4acf518` |
-| Flat timing across both levels | both modes | not run | |
-| Sign-off, partition | SIGNOFF PASS | FAIL: control mutants 8 of 20 (bar 14) | run 6, `32f88f2` |
-| Sign-off, top | SIGNOFF PASS | layout and timing groups only: antenna (1 net) and slew (95 pins) fail | run 7, `4acf518` |
-| Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | mutant run, `b52bb3c` |
-| Coverage | 90% lines and branches | 99.8% lines, 97.3% branches | run 5, `00ec488` |
+| Channels between partitions | at most 25 um | 20.24 um | run 8, `cbd3418` |
+| Static IR drop, partition | 1.0% | 0.007% | run 8 (layout of run 6), `9f58e3c` |
+| Static IR drop, top | 2.0% | 0.102% | run 8, `cbd3418` |
+| Slew on the anode wires, top | at most 1.0 ns | 81 pins over, worst 3.95 ns (ss) | run 8, `cbd3418` |
+| Flat timing across both levels | slack >= 0, both modes, ss and ff | setup +0.105 ns (ss), hold +0.113 ns (ff); every bus in Cathode LCT Segment Finder: Bus Plan, section 3 | flat timing of run 8, `cd8c020` |
+| Sign-off, partition | SIGNOFF PASS | OPEN: control mutants 12 of 20 (bar 14) | run 8, `9f58e3c` |
+| Sign-off, top | SIGNOFF PASS | OPEN: electrical (anode slew), levels | run 8, `cbd3418` |
+| Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | run 8, `cbd3418` |
+| Mutants, partition draw | 26 of 30, 14 of 20 control | 29 of 30, 12 of 20 | run 8, `9f58e3c` |
+| Coverage | 90% lines and branches | 99.8% lines, 98.0% branches (top); 99.6%, 98.4% (partition) | run 8 |
 
 ## Building and testing
 
@@ -54,11 +58,12 @@ one runs. The sky130 kit is taken from `$PDK_ROOT` and the OpenROAD flow
 scripts from `$FLOW_HOME`.
 
 The test command is `bash .ci/run`. It installs pytest and runs `make ci`,
-which runs the model's own tests, the sign-off command's lock, design, bench
-and mutant checks, the sector through legal placement with its stage and
-floorplan checks, the equivalence proof of the placed sector netlist against
-the RTL, the scan shift simulation of the placed sector, the early
-constraint checks of both levels and the four-state reset simulation. Other targets:
+which runs the model's own tests, the sign-off command's lock, design, bench,
+coverage (both levels, so the partition's own bench runs too) and mutant
+checks, the sector through legal placement with its stage and floorplan
+checks, the equivalence proof of the placed sector netlist against the RTL,
+the scan shift simulation of the placed sector, the early constraint checks
+of both levels and the four-state reset simulation. Other targets:
 
 | Command | Result |
 |---|---|
@@ -73,7 +78,9 @@ constraint checks of both levels and the four-state reset simulation. Other targ
 | `make pictures` | the layout pictures in `doc/pictures/` |
 | `make clct_sector-handoff` | the sector through clock tree, routing and GDS to its hand-off views |
 | `make clct-final` | the top through clock tree, routing, fill and GDS |
-| `make signoff`, `make handoff` | fail: the whole sign-off and the top's hand-off set are not scripted yet |
+| `make handoff` | the hand-off sets of both levels in `build/LEVEL/handoff/`: abstract LEF with antenna values, Liberty and SPEF for each corner, netlists (the top's `clct_full.v` holds both levels), constraints and GDS |
+| `make flat-timing`, `make level-checks` | flat timing across both levels in both modes at ss and ff, and the cross-level figures (partition utilization, channel widths, IR-drop sum), each with a `-selftest` |
+| `make signoff` | every level from the sources to GDS, the sign-off command on each level, then the project's own checks (`scripts/signoff_all.sh`); figures are recorded in `runs/signoff.csv` |
 
 `build/` is a work folder and is not committed. Every stage is redone when the
 content of its inputs changes.
@@ -86,17 +93,46 @@ content of its inputs changes.
 | `rtl/` | Verilog of both levels, one module per file |
 | `model/` | bit-exact reference model, case generator and its tests |
 | `tests/cases/` | generated test inputs and expected outputs |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench, the partition's own bench, scan and four-state benches |
 | `constraints/` | SDC of both levels, modes func and shift |
 | `flow/` | flow settings and layout scripts of both levels |
 | `signoff/` | sign-off configurations, locked limits and the open items |
-| `scripts/` | floorplan check and the CI steps |
+| `scripts/` | floorplan check, flat timing, cross-level checks, the CI steps and the whole sign-off run |
 | `runs/` | run table and run records |
 | `tools/` | tool set-up: make include, synthesis script, notes |
 
+## RTL freeze
+
+The RTL is frozen from the commit that declares it ("RTL freeze" in the
+history). From then on an RTL change needs a reason from a report, a review
+or a failing test, named in its commit message. The first full pass through
+both levels' layout and sign-off called for no RTL change: the top's antenna
+and slew faults were met in the layout scripts.
+
 ## Open items
 
-Open sign-off items stand in `signoff/pending` with their figures. Beyond
-them, the top's whole sign-off run, flat timing across both levels as a
-project script, metal density fill and the rest of the bus plan's flat
-slacks are not done yet, and the RTL is not frozen.
+Open sign-off items stand in `signoff/pending` with their figures: the
+partition's control mutants (8 survivors only enable the fit engine's clocks,
+and no port shows them) and the slew on the top's anode wires (a repeater on
+each bit did not route in four trials, as the run record of run 8 gives). The top's levels
+check stays open while the partition is open.
+
+The run record "Run 8: Top back end with a repeater on the anode bus and a
+whole sign-off" lists what was run and what failed on the way.
+
+## Known weaknesses
+
+- Rounded fit weights can lose a five-layer track within about 0.005 strip
+  of a sector boundary in both sectors (146 of 37,863 points of a fine scan).
+- The sorter's 3/4-strip duplicate window, needed for steep tracks across a
+  boundary, also merges two real tracks closer than that at a boundary.
+- The chi-square clamp and saturation are never reached from real strips, so
+  no test exercises them.
+- Three anode bits were routed off met5 round the partition row by detailed
+  routing despite their layer setting (3.8 mm, up to 3.95 ns of slew).
+- Flat timing counts the port budgets from the mean clock arrival of both
+  levels, the top's sign-off from the top's registers alone; before the hold
+  repair the flat view was 0.035 ns worse on the strip and anode inputs.
+- CLK_RESET reads 1 after power-up unless presetn is released more than 16
+  clk cycles after rst_n (Cathode LCT Segment Finder: Interface).
+
