@@ -63,10 +63,13 @@ if {$sram_top + 100.0 > $die_height} {
 # Anode corridor
 # ------------------------------------------------------------------------------
 
-# 128 met5 tracks at 3.4 um across the middle of the partition row, kept free
-# of supply straps, and 12 more. With exactly 128 tracks (440 um) the global
-# router found room for only some 116 bits, and the rest detoured through the
-# north channel on met1 and met3, up to 3.4 kohm, at 1.6 ns of slew.
-set corridor_height 480.0
+# Across the middle of the partition row, kept free of supply straps. Each
+# anode bit has two rows (5.44 um) of it, so that the repeaters of
+# neighbouring bits in the middle channel stand far enough apart for their
+# met5 via stacks (256 rows, 696 um). At 480 um the repeaters of
+# neighbouring bits stood one row apart and detailed routing left 7,131
+# met5 faults; with exactly 128 met5 tracks (440 um) and single wires the
+# global router had found room for only some 116 bits.
+set corridor_height 700.0
 set corridor_y0 [expr {$sector_y0 + ($sector_height - $corridor_height) / 2}]
 set corridor_y1 [expr {$corridor_y0 + $corridor_height}]

@@ -33,19 +33,56 @@ set ::env(CAP_MARGIN)  20
 # Anode bus
 # ------------------------------------------------------------------------------
 
-# Each bit crosses the corridor as one met5 wire from a buf_16 beside its
-# station 1 flop to a buf_16 beside its station 2 flop. Its 2.4 mm of met5
-# would break the antenna side-area ratio on a flop's D pin (11,900 against
-# 3,700), so the wire ends on the larger gate of the buffer, with four
-# diodes beside it. The wire, its buffers and diodes are then kept from the
-# repairs. Bits that still run through repeaters are left to the repairs.
+# Each bit crosses the corridor on met5 from a buf_16 beside its station 1
+# flop, through a buf_16 repeater in the channel between partitions 1 and 2,
+# to a buf_16 beside its station 2 flop. The partial sign-off of run 7 drove
+# the whole 2.4 mm from one buf_16 and read up to 1.42 ns of slew at ss on
+# the wires packed track by track (up to 0.88 pF each, coupling included);
+# the repeater halves each buffer's load. Each half, about 1.3 mm of met5 at
+# most, reads a side-area ratio near 2,100 on the buf_16's gate, within the
+# rule's 3,700 with the driver's diffusion on the same met5, so the halves
+# carry no diodes (the whole span on one buffer's gate needed four). The
+# wires and their buffers are then kept from the repairs. Bits that still run
+# through repeaters of the placement are left to the repairs.
 set buffer [$db findMaster sky130_fd_sc_hd__buf_16]
 set diode  [$db findMaster sky130_fd_sc_hd__diode_2]
 
-proc place_beside {inst anchor dx dy} {
-    lassign [$anchor getLocation] x y
-    $inst setLocation [expr {$x + [ord::microns_to_dbu $dx]}] [expr {$y + [ord::microns_to_dbu $dy]}]
-    $inst setPlacementStatus PLACED
+
+# The repeaters stand in the rows of the channel between partitions 1 and
+# 2 that the floorplan kept free, each in the row of its bit's station flops,
+# which the floorplan set in line with the bit's pins. Each bit then runs
+# straight along one met5 track. Placed at the mean height of their ends,
+# half of the repeaters fell within 25 um of the corridor's top edge, and
+# detailed placement pushed 114 of them out of the corridor.
+set channel_x0 ""
+set channel_x1 ""
+foreach inst [$block getInsts] {
+    switch [$inst getName] {
+        u_sector1 { set channel_x0 [[$inst getBBox] xMax] }
+        u_sector2 { set channel_x1 [[$inst getBBox] xMin] }
+    }
+}
+if {$channel_x0 eq "" || $channel_x1 eq ""} {
+    error "global_route: partitions u_sector1 and u_sector2 not found"
+}
+# The free stretches that the floorplan kept in the channel's rows, by height
+set channel_rows [dict create]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1} {
+        dict set channel_rows [$box yMin] [list [$box xMin] [$box xMax]]
+        odb::dbBlockage_destroy $blockage
+    }
+}
+if {![dict size $channel_rows]} {
+    error "global_route: no free rows kept in the middle channel"
+}
+set rows [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1} {
+        dict set rows [$box yMin] $row
+    }
 }
 
 set station2 {}
@@ -55,7 +92,43 @@ foreach inst [$block getInsts] {
     }
 }
 
-set wires 0
+# Taps by row height, and a cell fixed in a row at x, moved past the taps in
+# the direction given (1 east, -1 west)
+# The hook runs inside a procedure, so what set_in_row reads is global.
+set ::row_taps [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__tapvpwrvgnd_1"} {
+        set box [$inst getBBox]
+        dict lappend ::row_taps [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+proc set_in_row {inst x y direction} {
+    global row_taps rows_all
+    set width [[$inst getMaster] getWidth]
+    set taps {}
+    if {[dict exists $row_taps $y]} {
+        set taps [lsort -integer -index 0 [dict get $row_taps $y]]
+    }
+    if {$direction < 0} {
+        set taps [lreverse $taps]
+    }
+    foreach tap $taps {
+        lassign $tap tap_x0 tap_x1
+        if {$x < $tap_x1 && $x + $width > $tap_x0} {
+            set x [expr {$direction > 0 ? $tap_x1 : $tap_x0 - $width}]
+        }
+    }
+    $inst setOrient [dict get $rows_all $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+set ::rows_all [dict create]
+foreach row [$block getRows] {
+    dict set ::rows_all [[$row getBBox] yMin] [$row getOrient]
+}
+
+# The bits that station 1 feeds directly
+set bits {}
 foreach flop $station2 {
     set d [$flop findITerm D]
     set feed [$d getNet]
@@ -68,40 +141,63 @@ foreach flop $station2 {
     if {$source eq "" || ![string match u_anode_station1/* [$source getName]]} {
         continue
     }
+    lappend bits [list $flop $source]
+}
+
+set wires 0
+set used [dict create]
+foreach entry $bits {
+    lassign $entry flop source
+    set d [$flop findITerm D]
+    set feed [$d getNet]
     regexp {\[([0-9]+)\\?\]} [$flop getName] -> bit
 
     $feed setDoNotTouch 0
     set drive   [odb::dbInst_create $block $buffer anode_drive_$bit]
+    set repeat  [odb::dbInst_create $block $buffer anode_repeat_$bit]
     set receive [odb::dbInst_create $block $buffer anode_receive_$bit]
-    set wire    [odb::dbNet_create $block anode_wire_$bit]
+    set west    [odb::dbNet_create $block anode_west_$bit]
+    set east    [odb::dbNet_create $block anode_east_$bit]
     set tail    [odb::dbNet_create $block anode_tail_$bit]
     $d disconnect
     [$drive findITerm A] connect $feed
-    [$drive findITerm X] connect $wire
-    [$receive findITerm A] connect $wire
+    [$drive findITerm X] connect $west
+    [$repeat findITerm A] connect $west
+    [$repeat findITerm X] connect $east
+    [$receive findITerm A] connect $east
     [$receive findITerm X] connect $tail
     $d connect $tail
-    place_beside $drive $source 4.0 0.0
-    place_beside $receive $flop 8.0 0.0
-
-    for {set index 0} {$index < 4} {incr index} {
-        set cell [odb::dbInst_create $block $diode anode_diode_${bit}_$index]
-        [$cell findITerm DIODE] connect $wire
-        place_beside $cell $receive [expr {-2.0 * ($index + 1)}] 0.0
-        $cell setDoNotTouch 1
+    # The end buffers are fixed in their flops' row too, right of station 1's
+    # flop and left of station 2's, past any tap there.
+    set_in_row $drive [[$source getBBox] xMax] [[$source getBBox] yMin] 1
+    set_in_row $receive [expr {[[$flop getBBox] xMin] - [$buffer getWidth]}] [[$flop getBBox] yMin] -1
+    # The repeater is set on the sites of its row by hand and fixed, since
+    # detailed placement moved such cells out of the corridor.
+    set y [lindex [$source getLocation] 1]
+    if {![dict exists $channel_rows $y] || [dict exists $used $y]} {
+        error "global_route: no free channel row at [ord::dbu_to_microns $y] um for anode bit $bit"
     }
+    dict set used $y 1
+    lassign [dict get $channel_rows $y] x0 x1
+    if {$x1 - $x0 < [$buffer getWidth]} {
+        error "global_route: the free stretch at [ord::dbu_to_microns $y] um is too short for anode bit $bit"
+    }
+    $repeat setOrient [[dict get $rows $y] getOrient]
+    $repeat setLocation $x0 $y
+    $repeat setPlacementStatus FIRM
 
-    $wire setDoNotTouch 1
-    $drive setDoNotTouch 1
-    $receive setDoNotTouch 1
+    foreach object [list $west $east $drive $repeat $receive] {
+        $object setDoNotTouch 1
+    }
     incr wires
 }
-utl::info FLW 961 "global_route: $wires anode bits driven across the corridor by buffers"
+utl::info FLW 961 "global_route: $wires anode bits driven across the corridor through a repeater"
 
 # Left to itself the global router sent 11 of these wires round the partition
 # row through the north channel on met1 to met3 (3 mm, 2.6 ns of slew), so
-# they are held to met5.
-keep_on_layers [get_nets anode_wire_*] met5
+# they are held to met5. Held to met4 and met5, they crowded the channels'
+# met4 up to 200% and global routing failed.
+keep_on_layers [get_nets {anode_west_* anode_east_*}] met5
 
 # ------------------------------------------------------------------------------
 # Partition inputs

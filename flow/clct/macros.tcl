@@ -1,6 +1,6 @@
 # ==============================================================================
 # macros.tcl
-# Macro rows, channels and anode station regions
+# Macro rows and channels
 # ==============================================================================
 
 source $::env(CLCT_FLOW_DIR)/clct/geometry.tcl
@@ -73,31 +73,4 @@ for {set gap 0} {$gap < 3} {incr gap} {
     soft_blockage $x $sector_y0 [expr {$x + $sector_channel}] $sector_top
     set x [expr {$sram_x0 + $gap * $sram_pitch + $sram_width}]
     soft_blockage $x $sram_y0 [expr {$sram_x0 + ($gap + 1) * $sram_pitch}] $sram_top
-}
-
-# ------------------------------------------------------------------------------
-# Anode stations
-# ------------------------------------------------------------------------------
-
-# Station 1 stands in the west margin and station 2 in the east margin, both
-# level with the anode corridor, so that the bus crosses the partition row
-# between them and each port path stays short. This runs after the scan swap,
-# whose new instances the groups must hold.
-set core   [$block getCoreArea]
-set west_x [list [ord::dbu_to_microns [$core xMin]] [expr {$sector_x0 - 2.0}]]
-set east_x [list [expr {[lindex $sector_xs 3] + $sector_width + 2.0}] [ord::dbu_to_microns [$core xMax]]]
-
-foreach {station span} [list u_anode_station1 $west_x u_anode_station2 $east_x] {
-    set region [odb::dbRegion_create $block $station]
-    $region setRegionType INCLUSIVE
-    lassign $span x0 x1
-    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $corridor_y0] \
-        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $corridor_y1]
-    set group [odb::dbGroup_create $region $station]
-    foreach inst [$block getInsts] {
-        if {[string match "$station/*" [$inst getName]]} {
-            $group addInst $inst
-        }
-    }
-    utl::info FLW 923 "macros: [llength [$group getInsts]] cells of $station kept in x $x0 to $x1 um"
 }

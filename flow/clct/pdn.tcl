@@ -36,13 +36,13 @@ add_pdn_stripe -grid core -layer met5 -width 3.20 -pitch 54.40 -offset 27.20 -ex
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# The met5 straps stay out of the anode corridor across the partition row.
-# This blockage only shapes the grid and is removed once the grid is built.
+# The met5 straps stay out of the anode corridor across the whole die, so
+# that the anode buffers in the margins reach met5 clear of them. This
+# blockage only shapes the grid and is removed once the grid is built.
 set met5 [[ord::get_db_tech] findLayer met5]
+set die  [$block getDieArea]
 odb::dbObstruction_create $block $met5 \
-    [ord::microns_to_dbu [expr {$sector_x0 - 20.0}]] [ord::microns_to_dbu $corridor_y0] \
-    [ord::microns_to_dbu [expr {$sector_x0 + 3 * $sector_pitch + $sector_width + 20.0}]] \
-    [ord::microns_to_dbu $corridor_y1]
+    [$die xMin] [ord::microns_to_dbu $corridor_y0] [$die xMax] [ord::microns_to_dbu $corridor_y1]
 
 # ------------------------------------------------------------------------------
 # Macro grids
