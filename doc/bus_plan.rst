@@ -32,21 +32,22 @@ ss_100C_1v60 and hold at ff_n40C_1v95.
 =============  =========  ==================================  ====================================  ============  ==================
 Bus            Width      Stations                            Route and layers                      Placed slack  Flat slack
 =============  =========  ==================================  ====================================  ============  ==================
-Strip bus      961        strip input register, pedestal      north from the south pins on met2     +0.694 ns     +1.718 / +0.161 ns
+Strip bus      961        strip input register, pedestal      north from the south pins on met2     +0.694 ns     +1.838 / +0.142 ns
                           register (top, south band), sector  and met4 into each partition's south
                           input register (partition)          edge; overlap strips sideways on
                                                               met3 in the south band
-Segment buses  4 x 26     sector output register, sorter and  north channel on met3 to the sorter   +0.600 ns     +1.091 / +0.304 ns
+Segment buses  4 x 26     sector output register, sorter and  north channel on met3 to the sorter   +0.600 ns     +0.779 / +0.300 ns
                           SEC-DED write registers             at the centre; met2 and met4 up into
                                                               SRAM port 0
-Trigger link   27         trigger link register               met3 along the north channel to the   > +2.5 ns     +2.734 / +0.256 ns
+Trigger link   27         trigger link register               met3 along the north channel to the   > +2.5 ns     +2.477 / +0.237 ns
                                                               east edge
-Anode bus      128        station 1 (west margin), station 2  met5 across the partition row in the  +2.463 ns     +1.992 / +0.144 ns
-                          (east margin)                       corridor between the met5 straps (y
-                                                              339.36 to 819.36)
-Readout        4 x 32     SRAM read register, event FIFO,     north band on met3 to the east edge   > +2.5 ns     +1.357 / +0.138 ns
+Anode bus      128        station 1 (west margin), station 2  met5 across the partition row in the  +2.463 ns     +3.478 / +0.153 ns
+                          (east margin); one buf_16 repeater  corridor free of met5 straps (y
+                          per bit between partitions 1 and 2  229.36 to 929.36), one bit to every
+                                                              other row
+Readout        4 x 32     SRAM read register, event FIFO,     north band on met3 to the east edge   > +2.5 ns     +0.964 / +0.117 ns
                           stream register
-Configuration  about 300  pedestal write station (south       north band to the partitions' north   > +2.5 ns     +1.665 / +0.263 ns
+Configuration  about 300  pedestal write station (south       north band to the partitions' north   > +2.5 ns     +1.388 / +0.262 ns
                           band), configuration registers      pins; down the west margin to the
                           (north band)                        pedestal station
 =============  =========  ==================================  ====================================  ============  ==================
@@ -58,7 +59,7 @@ before on-chip variation.
 3. Flat timing
 ==============
 
-The flat timing of 21 Dec on the routed top of run 8 timed the top and its
+The flat timing of 22 Dec on the routed top of run 9 timed the top and its
 four partitions as one design. It read the top's final netlist, with the
 partition's final netlist as the definition of ``clct_sector``, the top's own
 extraction, and the partition's own extraction once for each of
@@ -71,39 +72,36 @@ each mode and corner. The SRAMs have a typical view only, so the readout
 figures are estimates.
 
 Every loaded net of both levels was annotated. The netlists leave out the
-antenna diodes, whose 1,988 pins the extractions still name (1,788 in the
-top and 50 in each partition), so the capacitance of those pins is missing.
-The results of the four sessions are given in the following table.
+antenna diodes, whose 1,433 pins the extractions still name, so the
+capacitance of those pins is missing. The results of the four sessions are
+given in the following table.
 
 =======  ============  =====  ==========  =========  =======  ==========  ============
 Mode     Corner        Check  Worst (ns)  TNS (ns)   Failing  Into the    Out of the
                                                      ends     partitions  partitions
 =======  ============  =====  ==========  =========  =======  ==========  ============
-func     ss_100C_1v60  setup  +0.105      0          0        +3.668      +1.091
-shift    ss_100C_1v60  setup  +0.835      0          0        +0.835      +20.213
-func     ff_n40C_1v95  hold   +0.113      0          0        +0.326      +0.304
-shift    ff_n40C_1v95  hold   +0.113      0          0        +0.326      +0.304
+func     ss_100C_1v60  setup  +0.105      0          0        +3.726      +0.779
+shift    ss_100C_1v60  setup  +1.797      0          0        +1.797      +20.284
+func     ff_n40C_1v95  hold   +0.117      0          0        +0.371      +0.300
+shift    ff_n40C_1v95  hold   +0.117      0          0        +0.371      +0.300
 =======  ============  =====  ==========  =========  =======  ==========  ============
 
 The worst setup path in ``func`` lies inside the partitions, from
 ``sums_mask`` to ``a_round`` of fit engine 0, with +0.105 ns as when the
 partition is timed alone on the same extraction. In ``shift`` it is the
-reset bypass from ``rst_n`` to the partitions' flops. Across the boundary
-the worst paths into the partitions are the scan inputs, and out of them the
-segment buses, into the sorter register for setup and into the SEC-DED write
-register for hold.
+reset from ``rst_n`` to the partitions' flops. Across the boundary the worst
+paths into the partitions are the scan inputs, and out of them the segment
+buses into the sorter register.
 
-Hold is closest at the top's scan inputs ``scan_in[18]`` and
-``scan_in[19]``, with +0.113 ns. Flat timing on the layout of the same day
-before the hold repair of the input ports found 23 hold misses, 6 from
-``strip_charge`` to the strip input register (worst -0.085 ns) and 17 from
-``anode_in`` to anode station 1 (worst -0.057 ns). These paths have only the
-port buffer between pin and flop, and their minimum input delay of 0 ns is
-counted from the register nearest the mean clock arrival. Flat, that mean
-takes in the partitions' registers, which the tree reaches earlier than the
-top's own, so it moves from 1.366 ns to 1.324 ns at ff_n40C_1v95, and the
-hold slack of the input port paths is about 0.04 ns smaller than in the
-top's own timing.
+Hold is closest at the ``rdo_ready`` input, with +0.117 ns. Flat timing on
+run 8's layout before its hold repair found 23 hold misses at the strip and
+anode input ports (worst -0.085 ns): these paths have only the port buffer
+between pin and flop, and their minimum input delay of 0 ns is counted from
+the register nearest the mean clock arrival. Flat, that mean takes in the
+partitions' registers, which the tree reaches earlier than the top's own, so
+the hold slack of the input port paths is about 0.04 ns smaller than in the
+top's own timing. The top's hold repair on the routed database keeps 0.05 ns
+in hand for that.
 
 The clock arrival at the registers is given in the following table, midway
 between early and late as the port budgets take it. It is counted from the
@@ -114,20 +112,20 @@ arrival at the partition's first clock buffer.
 Level       Registers  ss_100C_1v60 (ns)            ff_n40C_1v95 (ns)            Boundary
                        mean, min, max               mean, min, max               (ss, ns)
 ==========  =========  ===========================  ===========================  ========
-top         5,812      3.771, 3.628, 3.887          1.366, 1.324, 1.420
-u_sector0   2,458      3.665, 3.626, 3.723          1.352, 1.335, 1.371          1.999
-u_sector1   2,458      3.559, 3.520, 3.617          1.323, 1.307, 1.343          1.919
-u_sector2   2,458      3.477, 3.438, 3.535          1.241, 1.224, 1.260          1.837
-u_sector3   2,458      3.585, 3.546, 3.644          1.280, 1.264, 1.299          1.919
-SRAMs       8          3.719, 3.616, 3.797          1.362, 1.322, 1.386
+top         5,812      3.667, 3.533, 3.845          1.364, 1.314, 1.429
+u_sector0   2,458      3.615, 3.576, 3.674          1.355, 1.338, 1.374          1.979
+u_sector1   2,458      3.505, 3.465, 3.563          1.314, 1.298, 1.334          1.869
+u_sector2   2,458      3.506, 3.466, 3.564          1.314, 1.298, 1.334          1.869
+u_sector3   2,458      3.485, 3.446, 3.544          1.308, 1.291, 1.327          1.849
+SRAMs       8          3.432, 3.351, 3.530          1.284, 1.251, 1.326
 ==========  =========  ===========================  ===========================  ========
 
 The mean arrival of both levels together, from which the port budgets were
-counted, was 3.646 ns at ss_100C_1v60 and 1.324 ns at ff_n40C_1v95. Between
+counted, was 3.579 ns at ss_100C_1v60 and 1.338 ns at ff_n40C_1v95. Between
 registers that talk across the boundary, the capture register's clock
-arrival less the launch register's was -0.393 to +0.011 ns into the
-partitions and -0.033 to +0.253 ns out of them at ss_100C_1v60 (-0.149 to
-+0.005 ns and 0.000 to +0.144 ns at ff_n40C_1v95).
+arrival less the launch register's was -0.260 to +0.016 ns into the
+partitions and -0.080 to +0.192 ns out of them at ss_100C_1v60 (-0.085 to
++0.004 ns and +0.008 to +0.085 ns at ff_n40C_1v95).
 
 The worst slack of each leg of the buses in mode ``func`` is given in the
 following table.
@@ -135,21 +133,21 @@ following table.
 =============  ===================================  =========  =========
 Bus            Leg                                  Setup      Hold
 =============  ===================================  =========  =========
-Strip bus      pins to strip input register         +2.802     +0.161
-Strip bus      strip input to pedestal register     +1.718     +0.279
-Strip bus      pedestal to sector input register    +5.345     +0.371
-Segment buses  sector output to sorter and SEC-DED  +1.091     +0.304
-Trigger link   sorter to trigger link register      +6.777     +0.256
-Trigger link   trigger link register to pins        +2.734     +0.433
-Anode bus      pins to station 1                    +2.722     +0.144
-Anode bus      station 1 to station 2               +6.773     +0.518
-Anode bus      station 2 to pins                    +1.992     +0.222
-Readout        SRAM read port to read register      +3.819     +6.477
-Readout        stream register to pins              +3.689     +0.382
-Readout        ``rdo_ready`` pin                    +1.357     +0.138
-Configuration  configuration to partitions          +6.392     +0.502
-Configuration  configuration to pedestal station    +4.694     +0.264
-Configuration  pedestal station to pedestal words   +1.665     +0.263
+Strip bus      pins to strip input register         +3.852     +0.142
+Strip bus      strip input to pedestal register     +1.838     +0.281
+Strip bus      pedestal to sector input register    +7.755     +0.414
+Segment buses  sector output to sorter and SEC-DED  +0.779     +0.300
+Trigger link   sorter to trigger link register      +8.096     +0.237
+Trigger link   trigger link register to pins        +2.477     +0.373
+Anode bus      pins to station 1                    +3.541     +0.153
+Anode bus      station 1 to station 2               +8.786     +0.568
+Anode bus      station 2 to pins                    +3.478     +0.245
+Readout        SRAM read port to read register      +3.470     +6.472
+Readout        stream register to pins              +3.500     +0.411
+Readout        ``rdo_ready`` pin                    +0.964     +0.117
+Configuration  configuration to partitions          +6.947     +0.476
+Configuration  configuration to pedestal station    +5.697     +0.296
+Configuration  pedestal station to pedestal words   +1.388     +0.262
 =============  ===================================  =========  =========
 
 ``make flat-timing`` runs the four sessions of ``scripts/flat_timing.tcl``,

@@ -168,8 +168,9 @@ Partition row             x 280.60 to 2,678.12,     four partitions, R0
                           y 141.44 to 1,017.28
 Anode corridor            y 339.36 to 819.36        128 met5 tracks of 3.4 and 12 spare, across
                                                     the row
-Anode station regions     x 9.66 to 278.60 and      station 1 west, station 2 east of the
-                          2,680.12 to 2,950.44      partitions, level with the corridor
+Anode station flops       x 140 and 2,820.10,       station 1 west, station 2 east of the
+                          bit b in corridor row 2b  partitions, fixed; repeaters in the
+                                                    channel between partitions 1 and 2
 SRAM pitch                743.36                    width plus 60, multiple of 0.46
 SRAM row                  x 23.46 to 2,936.64,      four SRAMs, R0
                           y 1,171.26 to 1,587.80
@@ -186,8 +187,15 @@ R0, so that port 0 on the lower edge of each SRAM faces the encoders in the
 north channel. Soft blockages keep logic out of the channels between the
 partitions and between the SRAMs. The rows stop 2 um beside and 4 um above and
 below every macro, which leaves rows of 16 um in the partition channels. The
-two anode stations are held in regions of the margins, so that the bus
-crosses the partition row between them. The coordinates follow from the
+two anode stations stand in the margins, so that the bus crosses the
+partition row between them. Bit b has the corridor's rows 2b and 2b + 1: its
+two station flops are fixed in row 2b, 140 um inside the west and east die
+edges, with a buf_16 beside each, and a buf_16 repeater stands in the same
+row of the channel between partitions 1 and 2, so that each buffer drives
+at most about 1.35 mm of met5 and each bit runs straight along one height.
+The widest stretch between taps in each of the channel's rows within the
+corridor is kept free of cells by a placement blockage until global routing
+places the repeaters there. The coordinates follow from the
 macro sizes in ``flow/clct/geometry.tcl``, so that a new partition outline
 moves them with it.
 
@@ -220,7 +228,8 @@ Layer    Width      Pitch      Use
 met1     0.48       2.72       rails along the rows
 met4     1.60       55.20      upright straps, cut at the macros
 met5     3.20       54.40      level straps over the whole die but the anode
-                               corridor; they join the partitions' met4 pins
+                               corridor, which they leave free across the
+                               whole die width; they join the partitions' met4 pins
                                and the SRAMs' met4 rings
 =======  =========  =========  ===========================================
 

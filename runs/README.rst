@@ -40,6 +40,7 @@ No.  Record                               Level       Stage reached     WNS (ns)
 8    top_signoff                          top         sign-off          +0.882      0         -0.050  0         0      333,594
 8    top_signoff (after the ECO)          top         sign-off          +0.882      0         +0.117  0         0      333,853
 8    top_signoff                          sector      sign-off          +0.289      0         +0.133  1,318     0      216,209
+9    anode_repeaters                      top         sign-off          +0.879      0         +0.134  0         0      333,502
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.

@@ -5,19 +5,19 @@ clct,bench_cycles,9895
 clct,bench_trigger_latency_cycles,20
 clct,bench_workload_end_ns,108878
 clct,bench_workload_start_ns,71076
-clct,cell_area_um2,333853
+clct,cell_area_um2,333502
 clct,core_area_um2,4.95133e+06
 clct,die_area_um2,5.03217e+06
-clct,excepted_endpoints,9296
+clct,excepted_endpoints,9298
 clct,exceptions,16
-clct,hold_slack_ns,0.117322
+clct,hold_slack_ns,0.1342
 clct,max_delays_ns,12
 clct,period_ns,12.475
-clct,power_mw,137.033
-clct,setup_slack_ns,0.881639
+clct,power_mw,136.148
+clct,setup_slack_ns,0.879115
 clct,synth_cells,14528
-clct,timed_endpoints,36351
-clct,wire_length_um,2.51295e+06
+clct,timed_endpoints,36352
+clct,wire_length_um,2.43123e+06
 clct_sector,bench_anode_latency_cycles,3
 clct_sector,bench_bx_per_kcycle,500
 clct_sector,bench_cycles,9895

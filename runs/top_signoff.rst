@@ -69,7 +69,8 @@ Trial  Repeater layout                             Route gate    Result
 A repeater therefore needs the bits spread over twice the corridor's height
 (rows 5.44 um apart) or a second routing layer over the partitions; neither
 is possible in the present floorplan. The slew on the anode wires stays open
-(signoff/pending, clct:electrical).
+(signoff/pending, clct:electrical). Run 9 took the first way: a taller
+corridor with two rows for each bit closed it.
 
 3. Stages
 =========

@@ -13,10 +13,10 @@ built in sky130hd at 80.16 MHz, as a top level `clct` and a hardened sector
 partition `clct_sector` placed four times.
 
 The block is **not signed off**. Both levels are routed to GDS and have had
-the whole sign-off run (run 8): the sector partition passes every check but
-its control-mutant score, and the top passes every check but the slew on its
-128 anode wires and the levels check, which follows the partition's open
-item. Both misses stand in `signoff/pending` with their figures.
+the whole sign-off run (runs 8 and 9): the sector partition passes every
+check but its control-mutant score, and the top passes every check but the
+levels check, which follows the partition's open item. That item stands in
+`signoff/pending` with its figure.
 
 ![Top level routed: partition row with the anode corridor, SRAM row, anode stations in the margins](doc/pictures/clct_routed.png)
 
@@ -32,21 +32,21 @@ that made it; run records are in [runs/](runs/README.rst).
 | Throughput | at least 500 BX per 1000 clocks | 500 | bench workload, run 8, `cbd3418` |
 | Sector cells | about 17,000 | 18,977 (1 fit engine) | run 6, `32f88f2` |
 | Top cells | about 15,000 | 14,528 | run 8, `cbd3418` |
-| Placed cells, all levels | about 83,000 | 90,405 | run 8, `cbd3418` |
+| Placed cells, all levels | about 83,000 | 90,405 | run 9, `8a58b42` |
 | Sector setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.289 ns, routed, sign-off | run 8 (layout of run 6), `9f58e3c` |
 | Sector hold at ff_n40C_1v95 | slack >= 0 | +0.133 ns, routed, sign-off | run 8 (layout of run 6), `9f58e3c` |
-| Top setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.882 ns, routed, sign-off | run 8, `cbd3418` |
-| Top hold at ff_n40C_1v95 | slack >= 0 | +0.117 ns, routed, sign-off, after the hold repair | run 8, `cbd3418` |
+| Top setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.879 ns, routed, sign-off | run 9, `8a58b42` |
+| Top hold at ff_n40C_1v95 | slack >= 0 | +0.134 ns, routed, sign-off, after the hold repair | run 9, `8a58b42` |
 | Partition utilization | 50% final | 45.1% routed | run 8 (layout of run 6), `9f58e3c` |
 | Partition outline | 2:3 | 584.20 x 875.84 um (1.4992) | run 3, `b640609` |
-| Channels between partitions | at most 25 um | 20.24 um | run 8, `cbd3418` |
+| Channels between partitions | at most 25 um | 20.24 um | run 9, `8a58b42` |
 | Static IR drop, partition | 1.0% | 0.007% | run 8 (layout of run 6), `9f58e3c` |
-| Static IR drop, top | 2.0% | 0.102% | run 8, `cbd3418` |
-| Slew on the anode wires, top | at most 1.0 ns | 81 pins over, worst 3.95 ns (ss) | run 8, `cbd3418` |
-| Flat timing across both levels | slack >= 0, both modes, ss and ff | setup +0.105 ns (ss), hold +0.113 ns (ff); every bus in Cathode LCT Segment Finder: Bus Plan, section 3 | flat timing of run 8, `cd8c020` |
+| Static IR drop, top | 2.0% | 0.142% | run 9, `8a58b42` |
+| Slew, top | at most 1.0 ns | 0 pins over; worst 0.486 ns (SRAM address pins), the anode wires with a repeater on each bit | run 9, `8a58b42` |
+| Flat timing across both levels | slack >= 0, both modes, ss and ff | setup +0.105 ns (ss), hold +0.117 ns (ff); every bus in Cathode LCT Segment Finder: Bus Plan, section 3 | flat timing of run 9, `8a58b42` |
 | Sign-off, partition | SIGNOFF PASS | OPEN: control mutants 12 of 20 (bar 14) | run 8, `9f58e3c` |
-| Sign-off, top | SIGNOFF PASS | OPEN: electrical (anode slew), levels | run 8, `cbd3418` |
-| Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | run 8, `cbd3418` |
+| Sign-off, top | SIGNOFF PASS | OPEN: levels (the whole run failed electrical only on its stale pending row; electrical alone then passed 19 of 19) | run 9, `8a58b42` |
+| Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | run 9, `8a58b42` |
 | Mutants, partition draw | 26 of 30, 14 of 20 control | 29 of 30, 12 of 20 | run 8, `9f58e3c` |
 | Coverage | 90% lines and branches | 99.8% lines, 98.0% branches (top); 99.6%, 98.4% (partition) | run 8 |
 
@@ -112,13 +112,13 @@ and slew faults were met in the layout scripts.
 ## Open items
 
 Open sign-off items stand in `signoff/pending` with their figures: the
-partition's control mutants (8 survivors only enable the fit engine's clocks,
-and no port shows them) and the slew on the top's anode wires (a repeater on
-each bit did not route in four trials, as the run record of run 8 gives). The top's levels
-check stays open while the partition is open.
+partition's control mutants (12 of 20 against a bar of 14; the 8 survivors
+only enable the fit engine's clocks, and no port shows them). The top's
+levels check stays open while the partition is open.
 
-The run record "Run 8: Top back end with a repeater on the anode bus and a
-whole sign-off" lists what was run and what failed on the way.
+The run records "Run 8: Top back end with a repeater on the anode bus and a
+whole sign-off" and "Run 9: Anode repeaters in a taller corridor" list what
+was run and what failed on the way.
 
 ## Known weaknesses
 
@@ -128,11 +128,10 @@ whole sign-off" lists what was run and what failed on the way.
   boundary, also merges two real tracks closer than that at a boundary.
 - The chi-square clamp and saturation are never reached from real strips, so
   no test exercises them.
-- Three anode bits were routed off met5 round the partition row by detailed
-  routing despite their layer setting (3.8 mm, up to 3.95 ns of slew).
 - Flat timing counts the port budgets from the mean clock arrival of both
-  levels, the top's sign-off from the top's registers alone; before the hold
-  repair the flat view was 0.035 ns worse on the strip and anode inputs.
+  levels, the top's sign-off from the top's registers alone; on run 8 before
+  its hold repair the flat view was 0.035 ns worse on the strip and anode
+  inputs. The hold repair keeps 0.05 ns in hand for that.
 - CLK_RESET reads 1 after power-up unless presetn is released more than 16
   clk cycles after rst_n (Cathode LCT Segment Finder: Interface).
 
