@@ -1,6 +1,6 @@
 # ==============================================================================
 # equiv.mk
-# eqcheck of the last placed netlist against the RTL
+# eqcheck of a level's placed or final netlist against the RTL
 # ==============================================================================
 
 EQUIV_STAGE   ?= legal
@@ -8,10 +8,15 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S  ?= 420
 EQUIV_LIB      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
+# The stage whose netlist is proved: legal in CI, final in the whole
+# sign-off run. Each stage has its own work folder and done file.
 equiv_odb_place  = 3_3_place_gp.odb
 equiv_odb_legal  = 3_place.odb
+equiv_odb_final  = 6_final.odb
 equiv_name_place = placed
 equiv_name_legal = legal
+equiv_name_final = final
+EQUIV_DIR        = equiv_$(EQUIV_STAGE)
 
 # ------------------------------------------------------------------------------
 # Clocks and test ports by level
@@ -70,7 +75,7 @@ printf '%s\n' \
     "budget_wall_s: $(EQUIV_WALL_S)" \
     "report_json: $(2).json" \
     "log_file: $(2).log" \
-    > $(FLOW_BUILD)/$(1)/equiv/$(2).yaml
+    > $(FLOW_BUILD)/$(1)/$(EQUIV_DIR)/$(2).yaml
 endef
 
 # Runs both jobs in the work folder $(1), each of which must end in exit 0,
@@ -94,25 +99,25 @@ endef
 
 # The reference leaves out the scan outputs, which the RTL ties to 0, and the
 # netlist copy leaves out the same ports and the cells without signal pins.
-$(FLOW_BUILD)/%/equiv.done: $(FLOW_BUILD)/%/$(EQUIV_STAGE).done \
+$(FLOW_BUILD)/%/$(EQUIV_DIR).done: $(FLOW_BUILD)/%/$(EQUIV_STAGE).done \
                             $(FLOW_DIR)/common/write_netlist.tcl $(TOOLS_DIR)/equiv.mk
-	rm -rf $(@D)/equiv
-	mkdir -p $(@D)/equiv/in
+	rm -rf $(@D)/$(EQUIV_DIR)
+	mkdir -p $(@D)/$(EQUIV_DIR)/in
 	CLCT_ODB=$(call orfs_results,$*)/$(equiv_odb_$(EQUIV_STAGE)) \
 	CLCT_NETLIST=$(@D)/$(equiv_name_$(EQUIV_STAGE)).v \
 	CLCT_DROP_PORTS="$(addsuffix *,$($*_EQUIV_SCAN_OUT))" \
-	CLCT_CHECK_NETLIST=$(@D)/equiv/in/check.v \
+	CLCT_CHECK_NETLIST=$(@D)/$(EQUIV_DIR)/in/check.v \
 	    $(PNR_EXE) -exit -no_init -no_splash -threads $(EQUIV_THREADS) \
-	    $(FLOW_DIR)/common/write_netlist.tcl > $(@D)/equiv/netlist.log 2>&1 \
-	    || { tail -20 $(@D)/equiv/netlist.log; exit 1; }
+	    $(FLOW_DIR)/common/write_netlist.tcl > $(@D)/$(EQUIV_DIR)/netlist.log 2>&1 \
+	    || { tail -20 $(@D)/$(EQUIV_DIR)/netlist.log; exit 1; }
 	$(SYNTH_EXE) ref --top $* $(addprefix --lib ,$(call equiv_libs,$*)) \
 	    $(addprefix --blackbox ,$($*_BOXES)) $(addprefix -G ,$($*_PARAMS)) \
 	    $(addprefix --remove-port ,$($*_EQUIV_SCAN_OUT)) --threads $(EQUIV_THREADS) \
-	    --findings $(@D)/equiv/in/ref.findings -o $(@D)/equiv/in/ref.v $(RTL_FILES) \
-	    > $(@D)/equiv/ref.log 2>&1 || { tail -20 $(@D)/equiv/ref.log; exit 1; }
+	    --findings $(@D)/$(EQUIV_DIR)/in/ref.findings -o $(@D)/$(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	    > $(@D)/$(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(@D)/$(EQUIV_DIR)/ref.log; exit 1; }
 	$(call equiv_job,$*,outputs)
 	$(call equiv_job,$*,registers)
-	$(call equiv_run,$(@D)/equiv)
+	$(call equiv_run,$(@D)/$(EQUIV_DIR))
 	touch $@
 
 # ------------------------------------------------------------------------------
@@ -122,15 +127,15 @@ $(FLOW_BUILD)/%/equiv.done: $(FLOW_BUILD)/%/$(EQUIV_STAGE).done \
 # The first two-input NAND of the proved copy becomes a NOR, and both jobs
 # must then report a difference (exit 1). Any other end, a proof included,
 # fails the test.
-$(FLOW_BUILD)/%/equiv_selftest.done: $(FLOW_BUILD)/%/equiv.done
-	rm -rf $(@D)/equiv_selftest
-	mkdir -p $(@D)/equiv_selftest/in
-	cp $(@D)/equiv/in/ref.v $(@D)/equiv/in/ref.v.boxes $(@D)/equiv_selftest/in/
-	cp $(@D)/equiv/outputs.yaml $(@D)/equiv/registers.yaml $(@D)/equiv_selftest/
+$(FLOW_BUILD)/%/$(EQUIV_DIR)_selftest.done: $(FLOW_BUILD)/%/$(EQUIV_DIR).done
+	rm -rf $(@D)/$(EQUIV_DIR)_selftest
+	mkdir -p $(@D)/$(EQUIV_DIR)_selftest/in
+	cp $(@D)/$(EQUIV_DIR)/in/ref.v $(@D)/$(EQUIV_DIR)/in/ref.v.boxes $(@D)/$(EQUIV_DIR)_selftest/in/
+	cp $(@D)/$(EQUIV_DIR)/outputs.yaml $(@D)/$(EQUIV_DIR)/registers.yaml $(@D)/$(EQUIV_DIR)_selftest/
 	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' \
-	    $(@D)/equiv/in/check.v > $(@D)/equiv_selftest/in/check.v
-	! cmp -s $(@D)/equiv/in/check.v $(@D)/equiv_selftest/in/check.v
-	$(call equiv_run,$(@D)/equiv_selftest,1)
+	    $(@D)/$(EQUIV_DIR)/in/check.v > $(@D)/$(EQUIV_DIR)_selftest/in/check.v
+	! cmp -s $(@D)/$(EQUIV_DIR)/in/check.v $(@D)/$(EQUIV_DIR)_selftest/in/check.v
+	$(call equiv_run,$(@D)/$(EQUIV_DIR)_selftest,1)
 	touch $@
 
 # ------------------------------------------------------------------------------
@@ -139,9 +144,9 @@ $(FLOW_BUILD)/%/equiv_selftest.done: $(FLOW_BUILD)/%/equiv.done
 
 define equiv_targets
 .PHONY: $(1)-equiv $(1)-equiv-selftest
-$(1)-equiv:          $(FLOW_BUILD)/$(1)/equiv.done
-$(1)-equiv-selftest: $(FLOW_BUILD)/$(1)/equiv_selftest.done
+$(1)-equiv:          $(FLOW_BUILD)/$(1)/$(EQUIV_DIR).done
+$(1)-equiv-selftest: $(FLOW_BUILD)/$(1)/$(EQUIV_DIR)_selftest.done
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call equiv_targets,$(level))))
 
-.SECONDARY: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/equiv.done)
+.SECONDARY: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/$(EQUIV_DIR).done)

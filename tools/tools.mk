@@ -38,6 +38,12 @@ PNR_OPENROAD   = $(PNR_EXE)
 # at the slow corner keeps the register clock pins under 0.15 ns at typical.
 PNR_CTS_ARGS   = -max_skew 0.15 -max_slew 0.20
 
+# Hold repair after the clock tree, on the global routes and in the routed
+# top's ECO stage, as CLCT_HOLD_ARGS: only endpoints that miss the margin are
+# mended. Without it the repair also pads endpoints that meet the margin
+# narrowly (240 cells on the anode outputs of run 9, none of them missing).
+PNR_HOLD_ARGS = -hold_missed_only
+
 # Settings of the router's own that the top's stages after legal placement
 # source, as CLCT_TOOL_SETTINGS
 PNR_LATE_SETTINGS = $(TOOLS_DIR)/route_settings.tcl
