@@ -75,10 +75,13 @@ set config_ports [get_ports {sec_threshold[*] sec_chi2_cut[*] sec_enable sec_ind
 set_input_delay {*}$outside -max 5.0 $config_ports
 set_input_delay {*}$outside -min 0.0 $config_ports
 
-# Segment, north edge: sorter and SEC-DED write register of the top
+# Segment, north edge: sorter and SEC-DED write register of the top. The
+# top's rank of four segments takes most of the period, and its shortest
+# paths need the segment held a little after the clock (Floorplan,
+# section 4).
 set segment_ports [get_ports {sec_segment[*]}]
-set_output_delay {*}$outside -max 8.0 $segment_ports
-set_output_delay {*}$outside -min 0.0 $segment_ports
+set_output_delay {*}$outside -max 10.2 $segment_ports
+set_output_delay {*}$outside -min -0.15 $segment_ports
 
 # Scan chains, north edge: half the period on each side
 set scan_budget [expr {0.5 * $period}]

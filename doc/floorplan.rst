@@ -25,27 +25,35 @@ unless a line of a table says otherwise.
 2. Sector partition outline
 ===========================
 
-The outline is sized from the first synthesis so that the final partition,
-with scan flops, taps, clock tree and repair buffers, fills half of its core.
+The outline is sized from the routed partition so that the final cells,
+with scan flops, taps, antenna diodes, clock tree and repair buffers, fill
+half of the core. The cell area is measured on the final DEF of run 6, with
+fill cells left out, by the count that the level check makes (section 10).
 The derivation is given in the following table.
 
 ==========================================  ============  =========================================
 Quantity                                    Value         Source
 ==========================================  ============  =========================================
-Synthesized cells                           18,977        synthesis with one fit engine, 2,458 of
-                                                          them registers
-Synthesized cell area                       187,743 um2   same synthesis, slow-corner library
-Scan flops over plain flops                 15,387 um2    6.26 um2 for each of the 2,458 flops
-Taps, clock tree and repair                 9 points      1.6 points of taps, measured, and 7.4
-Cell area over core at placement            41%           50% less the 9 points
-Core area needed                            495,439 um2   (187,743 + 15,387) / 0.41
-Outline (width x height)                    584.20 x      1,270 sites by 322 rows, height over
-                                            875.84        width 1.4992
-Core                                        (4.60, 5.44)  10 sites and 2 rows inside the outline
-                                            to (579.60,
-                                            870.40)
-Core area                                   497,352 um2   0.4% over the need
+Final cell area                             224,416 um2   routed partition of run 6, fill left
+                                                          out, taps and diodes counted
+Core area needed at 50%                     448,833 um2   twice the final cell area
+Outline (width x height)                    556.60 x      605 steps of 0.92 um by 307 rows,
+                                            835.04        height over width 1.5003
+Outline area                                464,783 um2   the specification's bound is 466,000 um2
+Core                                        (4.60, 10.88) 10 sites inside the outline at the sides,
+                                            to (552.00,   4 rows at the south edge and 2 at the
+                                            829.60)       north edge
+Core area                                   448,167 um2   1,190 sites by 301 rows, 50.1% at run
+                                                          6's cell area
 ==========================================  ============  =========================================
+
+The first outline of 584.20 x 875.84 um came from the synthesized area plus
+nine points for taps, clock tree and repair. The routed partition then filled
+45.1% of its core, so the outline was cut to the figures above. The four rows
+of margin along the south edge leave the nets of the 303 strip pins a strip
+free of rails and via stacks, where they run sideways to their input
+buffers. With two rows the global router's last overflow lay there. The
+utilization of the routed partition is held to 48 to 52% by the level check.
 
 The width is also a multiple of 0.92 um, so that with a spacing of a multiple
 of 0.92 um the pins of all four copies fall on the top's met2 and met4 tracks.
@@ -93,7 +101,7 @@ Port group                            Edge  In       Out    Path outside the par
 ``sec_threshold``,                    N     5.0             configuration station of the top in the
 ``sec_chi2_cut``, ``sec_enable``,                           north channel
 ``sec_index``
-``sec_segment``                       N              8.0    up to 1.3 mm of north channel and the rank
+``sec_segment``                       N              10.2   up to 1.3 mm of north channel and the rank
                                                             of four segments into the sorter register,
                                                             or the SEC-DED encoder
 ``sec_scan_in``, ``sec_scan_out``     N     50%      50%    the top's scan pins, passed through
@@ -105,17 +113,98 @@ Port group                            Edge  In       Out    Path outside the par
 An input budget of 5.0 ns leaves 7.1 ns inside the partition for an input
 buffer, up to 0.5 mm of wire and the setup of the input register. Outside, a
 clock-to-output of about 0.6 ns and 0.3 mm of buffered wire at the slow corner
-use under half of the 5.0 ns. The output budget of 8.0 ns leaves 4.1 ns for the
-output register's clock-to-output and its wire to the pin, and gives the top
-about 7.6 ns for 1.3 mm of wire and the four-way rank.
+use under half of the 5.0 ns. The output budget of 10.2 ns leaves 1.9 ns for
+the output register's clock-to-output and its short wire to the pin, and
+gives the top 10.2 ns for up to 1.3 mm of north channel and the four-way rank
+into the sorter register. The first budget of 8.0 ns gave the top 7.6 ns, and
+flat timing of run 9 showed the top's side taking 10.1 ns on every copy
+(section 4.1), while the partition's side took 2.0 ns. Flat timing of run 11
+put the top's side at up to 10.0 ns once the repairs kept no needless hold
+cells on these paths.
 
 The scan budgets are half the period of the mode, 20 ns in ``shift``, which
 covers the top's 16 ns at its own pins and its wiring to the partition. The
 bound on ``rst_n`` holds from the port to the synchronizer's flops in
 ``func`` and, through the bypass, to every flop in ``shift``. Minimum input
-and output delays are 0 ns. The same budgets hold in all four placements,
+and output delays are 0 ns, but for ``sec_segment``, whose minimum output
+delay of -0.15 ns holds the segment for 0.15 ns after the clock. The top's
+shortest path from ``u_sector3`` needed 0.125 ns of it in run 11, because
+the top clocks its registers there later than the partition's. The same budgets hold in all four placements,
 because the copies are identical and their pins meet the top at the same
 points of their outlines.
+
+4.1 Budgets against flat timing
+-------------------------------
+
+The budgets above are held against flat timing of both levels (Cathode LCT
+Segment Finder: Bus Plan, section 3) on all four copies by ``make
+partition-budgets``, because each level's sign-off judges only its own side
+of a budget. The timer has no arrival at a hierarchical pin, so each pin is
+measured on the cells on either side of it, in the direction that can only
+make the figure worse. An input takes the latest arrival at the first cells
+inside the partition for setup, and the earliest at the top's driver for
+hold. An output takes the earliest required time at the partition's driver
+for setup, and the latest hold requirement at the top's first cells for
+hold. The budgets are read from the partition's sign-off configuration. The
+scan pins carry data in ``shift`` only and are judged there. ``rst_n`` has no
+budget against the clock and is left to the recovery checks of flat timing.
+The check fails on any pin that misses its budget, on a group with no timed
+pin, and on a missing or faulty flat session. ``make
+partition-budgets-selftest`` cuts the strip budget to 1.0 ns on the command
+line, which must fail on the strip pins, and removes the figures of one
+session, which must fail.
+
+.. generated by make partition-budgets: partition_budgets
+
+The budgets of the partition are held against flat timing of run 9 in the
+following table, which ``make partition-budgets`` writes. For an input the
+figure is the latest arrival (setup) or the earliest (hold) at the pin, and
+for an output the earliest required time (setup) or the latest hold
+requirement, each in ns after the mean clock arrival at that copy's own
+registers. The limit is the budget in the same terms, and the margin is
+positive where the budget holds. The configuration group is ``sec_threshold``,
+``sec_chi2_cut``, ``sec_enable`` and ``sec_index``.
+
+===========================  =========  ===  =====  ========  =========  ======  =======  ========  ======
+Port group                   Instance   Dir  Mode   Setup ss  Limit      Margin  Hold ff  Limit     Margin
+===========================  =========  ===  =====  ========  =========  ======  =======  ========  ======
+``sec_strip``, ``sec_beat``  u_sector0  in   func   2.584     <= 5.000   +2.416  0.198    >= 0.000  +0.198
+``sec_strip``, ``sec_beat``  u_sector1  in   func   2.651     <= 5.000   +2.349  0.196    >= 0.000  +0.196
+``sec_strip``, ``sec_beat``  u_sector2  in   func   2.529     <= 5.000   +2.471  0.191    >= 0.000  +0.191
+``sec_strip``, ``sec_beat``  u_sector3  in   func   3.328     <= 5.000   +1.672  0.199    >= 0.000  +0.199
+configuration                u_sector0  in   func   3.562     <= 5.000   +1.438  0.347    >= 0.000  +0.347
+configuration                u_sector1  in   func   2.918     <= 5.000   +2.082  0.215    >= 0.000  +0.215
+configuration                u_sector2  in   func   3.398     <= 5.000   +1.602  0.369    >= 0.000  +0.369
+configuration                u_sector3  in   func   3.881     <= 5.000   +1.119  0.556    >= 0.000  +0.556
+``sec_segment``              u_sector0  out  func   1.986     >= 4.105   -2.119  -0.116   <= 0.050  +0.166
+``sec_segment``              u_sector1  out  func   2.012     >= 4.105   -2.093  -0.062   <= 0.050  +0.112
+``sec_segment``              u_sector2  out  func   2.063     >= 4.105   -2.042  -0.118   <= 0.050  +0.168
+``sec_segment``              u_sector3  out  func   2.026     >= 4.105   -2.079  -0.096   <= 0.050  +0.146
+``sec_scan_in``              u_sector0  in   shift  17.781    <= 20.000  +2.219  0.232    >= 0.000  +0.232
+``sec_scan_in``              u_sector1  in   shift  18.101    <= 20.000  +1.899  0.392    >= 0.000  +0.392
+``sec_scan_in``              u_sector2  in   shift  17.953    <= 20.000  +2.047  0.296    >= 0.000  +0.296
+``sec_scan_in``              u_sector3  in   shift  17.534    <= 20.000  +2.466  0.265    >= 0.000  +0.265
+``sec_scan_out``             u_sector0  out  shift  21.952    >= 19.630  +2.322  -0.188   <= 0.050  +0.238
+``sec_scan_out``             u_sector1  out  shift  22.031    >= 19.630  +2.401  -0.224   <= 0.050  +0.274
+``sec_scan_out``             u_sector2  out  shift  21.843    >= 19.630  +2.213  -0.318   <= 0.050  +0.367
+``sec_scan_out``             u_sector3  out  shift  22.346    >= 19.630  +2.716  -0.232   <= 0.050  +0.282
+===========================  =========  ===  =====  ========  =========  ======  =======  ========  ======
+
+The groups of ``func``, judged in ``shift`` as well, have a worst margin of
+-2.119 ns there. The scan pins carry no data in ``func`` and are not judged in
+it (worst margin -0.854 ns). In all, 98 pins miss their budget, on
+``sec_segment`` of 4 copies in func and shift.
+
+.. end of generated table
+
+In run 9 the top's side of the segment buses takes about 10.1 ns from the
+partition's pins to the sorter register, where the budget gives it 8.0 ns.
+Flat timing still meets setup there (Cathode LCT Segment Finder: Bus Plan,
+section 3), because the partition's output registers reach their pins about
+1.2 ns after their clock, well inside the 4.1 ns of its share. The budget
+would hold only if the top's sorter path were shortened by about 2.1 ns, or
+if the output budget were raised and the partition's side held to the
+remainder.
 
 5. Scan
 =======
@@ -138,14 +227,17 @@ The partition's grid is given in the following table.
 Layer    Width      Pitch      Use
 =======  =========  =========  ===========================================
 met1     0.48       2.72       rails along the rows
-met4     1.60       27.60      straps over the full core height, VDD and VSS
-                               13.80 apart; these are the supply pins
+met4     1.60       165.60     straps over the full core height, VDD and VSS
+                               82.80 apart; these are the supply pins
 =======  =========  =========  ===========================================
 
-The straps use 6% of the met4 tracks. The top feeds them from its met5 straps
+The straps use 2% of the met4 tracks. The top feeds them from its met5 straps
 wherever these cross the partition, so the drop inside the partition is that
-of the rails between two straps and of the via stacks, well within the
-partition's 1.0% share of the drop limit.
+of the rails between two straps and of the via stacks. The first grid had six
+times as many straps and dropped 0.007% (run 6). Each strap's via stacks
+narrow the met2 and met3 tracks at every rail it crosses, and the global
+router's last overflow lay on those gcells, so the pitch was widened within
+the partition's 1.0% share of the drop limit.
 
 7. Top floorplan
 ================
@@ -157,28 +249,32 @@ derivation is given in the following table.
 ========================  ========================  ==========================================
 Quantity                  Value                     Rule
 ========================  ========================  ==========================================
-Die                       2,960.10 x 1,700.00       6,435 sites by 625 rows
+Die                       2,960.10 x 1,659.20       6,435 sites by 610 rows
 Core                      (9.66, 8.16) to           21 sites and 3 rows inside the die
-                          (2,950.44, 1,691.84)
+                          (2,950.44, 1,651.04)
 South band                0 to 141.44               strip input unit below the partitions,
                                                     181,459 um2 in 380,000 um2 of rows
-Partition pitch           604.44                    width plus at least 20, multiple of 0.92
+Partition pitch           576.84                    width plus at least 20, multiple of 0.92
 Partition channels        20.24                     at most 25
-Partition row             x 280.60 to 2,678.12,     four partitions, R0
-                          y 141.44 to 1,017.28
-Anode corridor            y 339.36 to 819.36        128 met5 tracks of 3.4 and 12 spare, across
-                                                    the row
+Partition row             x 335.80 to 2,622.92,     four partitions, R0
+                          y 141.44 to 976.48
+Anode corridor            y 208.96 to 908.96        two rows for each of the 128 bits, across
+                                                    the row and the margins
 Anode station flops       x 140 and 2,820.10,       station 1 west, station 2 east of the
                           bit b in corridor row 2b  partitions, fixed; repeaters in the
                                                     channel between partitions 1 and 2
 SRAM pitch                743.36                    width plus 60, multiple of 0.46
 SRAM row                  x 23.46 to 2,936.64,      four SRAMs, R0
-                          y 1,171.26 to 1,587.80
-SRAM top edge             1,587.80                  230 x 6.9 + 0.8
-North channel             153.98                    at least 150, for the segment buses,
+                          y 1,129.86 to 1,546.40
+SRAM top edge             1,546.40                  224 x 6.9 + 0.8
+North channel             153.38                    at least 150, for the segment buses,
                                                     configuration and SRAM port 0 wiring
-North band                104.04                    at least 100
+North band                112.80                    at least 100
 ========================  ========================  ==========================================
+
+The die height follows the partition outline of run 10, which is 40.80 um
+lower than the first, so the die lost 15 rows. Its width stays with the SRAM
+row.
 
 The strip input unit fills about half of the south band's rows, so the top
 is placed at a target density of 0.6, which keeps the unit inside the band.
@@ -244,3 +340,11 @@ the middle of the clock pin, the strip order, the routing and supply layers,
 and the number and completeness of the scan chains. Before each check it
 runs itself on a small layout that breaks eight of these targets and fails
 unless exactly those eight fail.
+
+``scripts/level_checks.py`` (``make level-checks``) measures the routed
+levels together: the partition's utilization on its final DEF, with fill left
+out and taps and diodes counted, against 48 to 52%, the channels between the
+partitions in the top's final DEF against 25 um, and the sum of both levels'
+static IR drop from their sign-off reports against 3%. Its self-test fails it
+once on the top with one partition moved 10 um east and once on the
+partition with every row 12% longer.

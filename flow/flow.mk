@@ -58,12 +58,16 @@ floorplan_inputs = $(FLOW_BUILD)/$(1)/synth/$(1).v $(call level_sdc,$(1)) $($(1)
 pdn_inputs   = $(FLOW_BUILD)/$(1)/floorplan.hash $(FLOW_DIR)/$(1)/pdn.tcl \
                $(wildcard $(FLOW_DIR)/$(1)/pdn_corridor.tcl)
 place_inputs = $(FLOW_BUILD)/$(1)/pdn.hash $(FLOW_DIR)/common/scan_stitch.tcl \
-               $(FLOW_DIR)/common/place_padding.tcl $(FLOW_DIR)/common/write_def.tcl
+               $(FLOW_DIR)/common/place_padding.tcl $(FLOW_DIR)/common/write_def.tcl \
+               $(wildcard $(FLOW_DIR)/$(1)/place_padding.tcl)
 legal_inputs = $(FLOW_BUILD)/$(1)/place.hash
 cts_inputs   = $(FLOW_BUILD)/$(1)/legal.hash $(FLOW_DIR)/common/place_padding.tcl \
+               $(wildcard $(FLOW_DIR)/$(1)/place_padding.tcl) \
                $(FLOW_DIR)/common/clock_tree_repair.tcl $(wildcard $(FLOW_DIR)/$(1)/clock_tree.tcl) \
                $($(1)_SETTINGS)
 groute_inputs = $(FLOW_BUILD)/$(1)/cts.hash $(FLOW_DIR)/common/place_padding.tcl \
+                $(FLOW_DIR)/common/global_route_repair.tcl \
+                $(wildcard $(FLOW_DIR)/$(1)/place_padding.tcl) \
                 $(FLOW_DIR)/common/antenna_repair.tcl \
                 $(wildcard $(FLOW_DIR)/$(1)/global_route.tcl $(FLOW_DIR)/$(1)/post_global_route.tcl)
 route_inputs = $(FLOW_BUILD)/$(1)/groute.hash $(FLOW_DIR)/common/route_gate.tcl
@@ -102,16 +106,16 @@ $(FLOW_BUILD)/%/legal.hash: $(FLOW_BUILD)/%/place.done FORCE
 	$(call update_hash,$(call legal_inputs,$*))
 
 $(FLOW_BUILD)/%/cts.hash: $(FLOW_BUILD)/%/legal.done FORCE
-	$(call update_hash,$(call cts_inputs,$*),$(PNR_CTS_ARGS))
+	$(call update_hash,$(call cts_inputs,$*),$(PNR_CTS_ARGS) $(PNR_HOLD_ARGS))
 
 $(FLOW_BUILD)/%/groute.hash: $(FLOW_BUILD)/%/cts.done FORCE
-	$(call update_hash,$(call groute_inputs,$*))
+	$(call update_hash,$(call groute_inputs,$*),$(PNR_HOLD_ARGS))
 
 $(FLOW_BUILD)/%/route.hash: $(FLOW_BUILD)/%/groute.done FORCE
-	$(call update_hash,$(call route_inputs,$*),$(ROUTE_GATE_WNS))
+	$(call update_hash,$(call route_inputs,$*),$(ROUTE_GATE_WNS) $(ROUTE_GATE_OVERFLOW_$*))
 
 $(FLOW_BUILD)/%/eco.hash: $(FLOW_BUILD)/%/route.done FORCE
-	$(call update_hash,$(call eco_inputs,$*),$(ECO_HOLD_MARGIN))
+	$(call update_hash,$(call eco_inputs,$*),$(ECO_HOLD_MARGIN) $(PNR_HOLD_ARGS))
 
 $(FLOW_BUILD)/%/final.hash: $(FLOW_BUILD)/%/route.done FORCE
 	$(call update_hash,$(call final_inputs,$*))
@@ -152,7 +156,8 @@ orfs_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                SYNTH_NETLIST_FILES=$(FLOW_BUILD)/$(1)/synth/$(1).v \
                CLCT_ROOT=$(CLCT_ROOT) CLCT_FLOW_DIR=$(FLOW_DIR) \
                SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) SRAM_GDS=$(SRAM_GDS) \
-               PARTITION_VIEWS=$(PARTITION_VIEWS) CLCT_TOOL_SETTINGS="$($(1)_SETTINGS)"
+               PARTITION_VIEWS=$(PARTITION_VIEWS) CLCT_TOOL_SETTINGS="$($(1)_SETTINGS)" \
+               CLCT_HOLD_ARGS="$(PNR_HOLD_ARGS)"
 # Steps that are done are named with -o, or the flow's make would run them
 # again from the netlist.
 orfs_done    = $(foreach step,$(2),-o $(call orfs_results,$(1))/$(step))
@@ -231,14 +236,23 @@ $(FLOW_BUILD)/%/groute.done: $(FLOW_BUILD)/%/groute.hash
 	touch $@
 
 # Detailed routing starts only when the global routes meet setup within
-# ROUTE_GATE_WNS at the slow corner. The gate prints the worst paths when
-# they do not.
+# ROUTE_GATE_WNS at the slow corner and leave no more gcell edges over their
+# adjusted capacity than the level's ROUTE_GATE_OVERFLOW. The gate prints the
+# worst paths when they do not. The partition's target is no edge over; its
+# last global routes ended 2 to 16 edges over, each by one track, from one
+# small change of the placement to the next, so the gate stops above 20 and
+# names any edge over as a miss. The top's shares are set for its corridor
+# and channels, which route clean with edges over, so only its slack gates.
 ROUTE_GATE_WNS ?= -0.25
+ROUTE_GATE_OVERFLOW_clct_sector = 20
+ROUTE_GATE_OVERFLOW_clct        = any
 
 $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/route.hash
 	$(call orfs_clear,$*,5_2 5_3 5_route 6_)
 	CLCT_ODB=$(call orfs_results,$*)/5_1_grt.odb CLCT_SDC=$(call level_sdc,$*) \
 	CLCT_GATE_WNS=$(ROUTE_GATE_WNS) CLCT_EXTRA_LIBS="$($*_LIBS)" \
+	CLCT_GATE_OVERFLOW=$(ROUTE_GATE_OVERFLOW_$*) \
+	CLCT_CONGESTION_REPORT=$(call orfs_work,$*)/reports/sky130hd/$*/base/congestion_post_repair_timing.rpt \
 	    $(PNR_RUN) $(FLOW_DIR)/common/route_gate.tcl > $(@D)/route_gate.log 2>&1 \
 	    || { tail -10 $(@D)/route_gate.log; exit 1; }
 	tail -3 $(@D)/route_gate.log
@@ -251,8 +265,12 @@ $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/route.hash
 # The top's routed database gets a last hold repair, timed on its own
 # extraction with the fast and slow views of every cell and macro, and the
 # changed nets are routed again. It reads the fill cell stage's database and
-# writes the one that the final stage reads.
-ECO_HOLD_MARGIN ?= 0.05
+# writes the one that the final stage reads. The top's port budgets count
+# from the mean clock arrival at its own registers here and in the top's
+# sign-off, and from that of both levels' registers in flat timing, where the
+# partitions' registers arrive earlier. The margin covers the difference,
+# which was 0.068 ns at ff_n40C_1v95 on the strip inputs of run 11.
+ECO_HOLD_MARGIN ?= 0.10
 ECO_FILL_CELLS  = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
                   sky130_fd_sc_hd__fill_8
 # The platform's barred cells: probes and the low-power flow's cells
@@ -266,7 +284,7 @@ $(FLOW_BUILD)/%/eco.done: $(FLOW_BUILD)/%/eco.hash
 	CLCT_ODB=$(call orfs_results,$*)/5_3_fillcell.odb CLCT_ECO_ODB=$(call orfs_results,$*)/5_route.odb \
 	CLCT_ECO_DIR=$(@D)/eco CLCT_SDC=$(call level_sdc,$*) CLCT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	CLCT_SLOW_LIBS="$(call eco_libs,$*,ss_100C_1v60)" CLCT_FAST_LIBS="$(call eco_libs,$*,ff_n40C_1v95)" \
-	CLCT_FILL_CELLS="$(ECO_FILL_CELLS)" CLCT_DONT_USE="$(ECO_DONT_USE)" \
+	CLCT_FILL_CELLS="$(ECO_FILL_CELLS)" CLCT_DONT_USE="$(ECO_DONT_USE)" CLCT_HOLD_ARGS="$(PNR_HOLD_ARGS)" \
 	    $(PNR_RUN) $(FLOW_DIR)/common/hold_eco.tcl > $(@D)/eco.log 2>&1 \
 	    || { tail -20 $(@D)/eco.log; exit 1; }
 	grep -h "FLW-097" $(@D)/eco.log

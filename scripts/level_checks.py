@@ -14,7 +14,8 @@ import os
 import re
 import sys
 
-UTILIZATION_MAX = 50.0
+UTILIZATION_MIN = 48.0
+UTILIZATION_MAX = 52.0
 CHANNEL_MAX_UM = 25.0
 IR_DROP_MAX_PCT = 3.0
 
@@ -201,12 +202,14 @@ def main():
         misses += 0 if met else 1
         print("%-30s %-44s %-16s %s" % (target, figure, bar, "met" if met else "MISS"))
 
+    # The specification's 50% of the final partition, within two points
+    band = "%.0f to %.0f %%" % (UTILIZATION_MIN, UTILIZATION_MAX)
     try:
         percent, cell_area, core_area = utilization(args.partition_def, args.lef)
         line("partition utilization", "%.2f %% (%.0f of %.0f um2)" % (percent, cell_area, core_area),
-             "at most %.0f %%" % UTILIZATION_MAX, percent <= UTILIZATION_MAX)
+             band, UTILIZATION_MIN <= percent <= UTILIZATION_MAX)
     except Missing as error:
-        line("partition utilization", "not measured: %s" % error, "at most %.0f %%" % UTILIZATION_MAX, False)
+        line("partition utilization", "not measured: %s" % error, band, False)
 
     try:
         gaps = channels(args.top_def, args.partition_lef)

@@ -27,3 +27,11 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.37]
+
+# Outline at the specification's 50% utilization: the routed partition holds
+# about 224,400 um2 of cells (fill left out, taps and diodes counted), so its
+# core is at most about 449,000 um2; with the 2:3 outline on the site and row
+# grids and the core's margins, the die is at most 466,000 um2.
+[[goal]]
+figure = "die_area_um2"
+max    = 466000

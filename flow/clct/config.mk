@@ -31,9 +31,9 @@ export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_
 # ------------------------------------------------------------------------------
 
 # Width from the SRAM row, height from the bands, the partition row and the
-# SRAM row (Floorplan, section 3).
-export DIE_AREA  = 0 0 2960.10 1700.00
-export CORE_AREA = 9.66 8.16 2950.44 1691.84
+# SRAM row (Floorplan, section 7).
+export DIE_AREA  = 0 0 2960.10 1659.20
+export CORE_AREA = 9.66 8.16 2950.44 1651.04
 
 export FOOTPRINT_TCL       = $(CLCT_FLOW_DIR)/clct/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(CLCT_FLOW_DIR)/common/scan_swap.tcl
@@ -96,9 +96,10 @@ export HOLD_SLACK_MARGIN = 0.15
 # Routing
 # ------------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL  = $(CLCT_FLOW_DIR)/clct/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(CLCT_FLOW_DIR)/clct/post_global_route.tcl
-export SKIP_ANTENNA_REPAIR   = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(CLCT_FLOW_DIR)/clct/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(CLCT_FLOW_DIR)/clct/post_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
 
 # ------------------------------------------------------------------------------
 # GDS

@@ -4,8 +4,9 @@
 # ==============================================================================
 
 source $::env(CLCT_FLOW_DIR)/common/place_padding.tcl
+source $::env(CLCT_FLOW_DIR)/common/global_route_repair.tcl
 
-# The flow's repairs at global route end with hold repair, and the antenna
+# The repairs at global route end with hold repair, and the antenna
 # repair adds buffers and diodes after that, and neither is repaired for
 # slew again. In the partial sign-off of run 7, eight anode_out ports read
 # up to 1.21 ns behind hold delay cells, and a long configuration net up to

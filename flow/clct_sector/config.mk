@@ -24,10 +24,10 @@ export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# 2:3 outline on the 0.46 um site and 2.72 um row grids, sized for 50%
+# 2:3 outline on the 0.92 um width and 2.72 um row grids, sized for 50%
 # utilization of the final partition (Floorplan, section 2).
-export DIE_AREA  = 0 0 584.20 875.84
-export CORE_AREA = 4.60 5.44 579.60 870.40
+export DIE_AREA  = 0 0 556.60 835.04
+export CORE_AREA = 4.60 10.88 552.00 829.60
 
 export FOOTPRINT_TCL      = $(CLCT_FLOW_DIR)/clct_sector/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(CLCT_FLOW_DIR)/common/scan_swap.tcl
@@ -53,10 +53,12 @@ export CLCT_SCAN_CHAINS     = {sec_scan_in[0] sec_scan_out[0] clk} \
 # ------------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CLCT_FLOW_DIR)/common/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_TCL          = $(CLCT_FLOW_DIR)/common/place_padding.tcl
-export PRE_DETAIL_PLACE_TCL          = $(CLCT_FLOW_DIR)/common/place_padding.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(CLCT_FLOW_DIR)/clct_sector/place_padding.tcl
+export PRE_DETAIL_PLACE_TCL          = $(CLCT_FLOW_DIR)/clct_sector/place_padding.tcl
 
-export PLACE_DENSITY          = 0.60
+# The padding of the crowded units (place_padding.tcl) raises the padded
+# cells' share of the core to about 64%, above the default target.
+export PLACE_DENSITY          = 0.65
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -67,7 +69,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # The tree's own options, the skew bound among them, come from the tool
 # settings. Repair waits for the hook, which reads the constraints again so
 # that the port budgets follow the built tree.
-export PRE_CTS_TCL            = $(CLCT_FLOW_DIR)/common/place_padding.tcl
+export PRE_CTS_TCL            = $(CLCT_FLOW_DIR)/clct_sector/place_padding.tcl
 export POST_CTS_TCL           = $(CLCT_FLOW_DIR)/common/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -79,6 +81,7 @@ export HOLD_SLACK_MARGIN = 0.15
 # Routing
 # ------------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL  = $(CLCT_FLOW_DIR)/clct_sector/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(CLCT_FLOW_DIR)/common/antenna_repair.tcl
-export SKIP_ANTENNA_REPAIR   = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(CLCT_FLOW_DIR)/clct_sector/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(CLCT_FLOW_DIR)/clct_sector/post_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1

@@ -15,7 +15,9 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------------------
 
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Hold is mended only where an endpoint misses the margin (CLCT_HOLD_ARGS of
+# the tool settings); see global_route_repair.tcl.
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(CLCT_HOLD_ARGS) -verbose
 
 detailed_placement
 check_placement -verbose

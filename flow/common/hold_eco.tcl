@@ -10,6 +10,10 @@
 # that the port budgets refer to. This round extracts the routed wires, adds
 # delay where hold misses at the fast corner, and routes the changed nets
 # again. Cells that stay are locked while the new ones are legalized.
+#
+# On run 9 no endpoint missed the margin, yet the repair padded the 128 anode
+# outputs that met it by 0.035 to 0.09 ns with 240 cells. The repair now runs
+# only where an endpoint misses the margin, and mends only those endpoints.
 
 set corners [list slow $::env(CLCT_SLOW_LIBS) fast $::env(CLCT_FAST_LIBS)]
 set rules   [dict create slow max fast min]
@@ -35,15 +39,18 @@ set_propagated_clock [all_clocks]
 
 # Each corner takes the kit's extraction rules of its own side, as the
 # hand-off views do.
-foreach corner {slow fast} {
-    set extreme [dict get $rules $corner]
-    extract_parasitics -ext_model_file \
-        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extreme.calibre
-    write_spef $::env(CLCT_ECO_DIR)/$extreme.spef
+proc extract_corners {} {
+    foreach corner {slow fast} {
+        set extreme [dict get $::rules $corner]
+        extract_parasitics -ext_model_file \
+            $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extreme.calibre
+        write_spef $::env(CLCT_ECO_DIR)/$extreme.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(CLCT_ECO_DIR)/[dict get $::rules $corner].spef
+    }
 }
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(CLCT_ECO_DIR)/[dict get $rules $corner].spef
-}
+extract_corners
 
 proc report_eco {label} {
     set setup [worst_slack -max]
@@ -68,9 +75,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+set worst_hold [worst_slack -min]
+if {$worst_hold >= $::env(CLCT_HOLD_MARGIN)} {
+    utl::info FLW 973 [format "hold_eco: hold WNS %.3f ns meets the %.3f ns margin, nothing to repair" \
+                           $worst_hold $::env(CLCT_HOLD_MARGIN)]
+    write_db $::env(CLCT_ECO_ODB)
+    exit
+}
+
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(CLCT_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(CLCT_HOLD_MARGIN) {*}$::env(CLCT_HOLD_ARGS) -verbose
 
 # The delay cells are weak: in the first round four of them drove their
 # loads at up to 1.65 ns of slew and one over its load limit, so slew and
@@ -105,22 +120,44 @@ foreach net [$block getNets] {
 }
 utl::info FLW 972 "hold_eco: $changed nets changed"
 global_route -end_incremental
-detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
-    -output_drc $::env(CLCT_ECO_DIR)/route_drc.rpt
+# On run 11 the first call left 480 faults on the anode bus's met5, whose
+# detailed wires an incremental global route had taken off beside the new
+# cells, and stopped since the count no longer fell; a second call went on
+# from those wires and closed at 0. The route is called until its report
+# holds no fault, three times at most.
+proc route_faults {report} {
+    set count 0
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $stream
+    return $count
+}
+set report $::env(CLCT_ECO_DIR)/route_drc.rpt
+for {set call 1} {$call <= 3} {incr call} {
+    file delete -force $report
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 -output_drc $report
+    if {![file exists $report]} {
+        utl::error FLW 974 "hold_eco: detailed routing wrote no report $report"
+    }
+    set faults [route_faults $report]
+    utl::info FLW 975 "hold_eco: detailed routing call $call left $faults faults"
+    if {$faults == 0} {
+        break
+    }
+}
+if {$faults} {
+    utl::error FLW 976 "hold_eco: $faults routing faults left after three calls"
+}
 
 filler_placement $::env(CLCT_FILL_CELLS)
 global_connect
 check_placement -verbose
 
-foreach corner {slow fast} {
-    set extreme [dict get $rules $corner]
-    extract_parasitics -ext_model_file \
-        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extreme.calibre
-    write_spef $::env(CLCT_ECO_DIR)/$extreme.spef
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(CLCT_ECO_DIR)/[dict get $rules $corner].spef
-}
+extract_corners
 report_eco "after the repair"
 
 write_db $::env(CLCT_ECO_ODB)
