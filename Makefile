@@ -113,3 +113,4 @@ help:
 	@echo "LEVEL is clct_sector or clct; build output goes to $(FLOW_BUILD)"
 include $(CLCT_ROOT)/tools/sim.mk
 include $(CLCT_ROOT)/tools/scan.mk
+include $(CLCT_ROOT)/flow/proofs.mk

@@ -30,22 +30,9 @@
     "sync": false
   },
   "bench": {
-    "top": "clct_tb",
+    "top": "clct_sector_tb",
     "files": [
-      "rtl/clct_strip_input.v",
-      "rtl/clct_sorter.v",
-      "rtl/clct_trigger_link.v",
-      "rtl/clct_secded_parity.v",
-      "rtl/clct_secded_encoder.v",
-      "rtl/clct_secded_decoder.v",
-      "rtl/clct_sram_512x32.v",
-      "rtl/clct_bx_counter.v",
-      "rtl/clct_readout.v",
-      "rtl/clct_apb_slave.v",
-      "rtl/clct_config.v",
-      "rtl/clct_anode_station.v",
-      "rtl/clct.v",
-      "tb/clct_tb.sv"
+      "tb/clct_sector_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -53,20 +40,15 @@
     ],
     "seconds": 11,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_sector0",
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=dr1_two_tracks,dr2_boundary,dr3_noise,key_layer_noise,fit_stress",
-      "+test=cases +cases=neighbour_track,boundary_inclined,thresholds_pedestals,sector_enable,charge_rank",
-      "+test=clk_reset",
-      "+test=apb_reset",
-      "+test=handshake_reset",
-      "+test=l1a_burst",
-      "+test=l1a_after_reset",
-      "+test=secded",
-      "+test=registers",
-      "+test=anode_reset",
-      "+test=l1a_beat"
+      "+test=cases +cases=sector_tracks",
+      "+test=cases +cases=sector_combinations",
+      "+test=cases +cases=sector_ranks,sector_roads,sector_closer,sector_settings,sector_disabled,sector_steady",
+      "+test=reset_fall",
+      "+test=release",
+      "+test=test_mode",
+      "+test=traffic_reset"
     ]
   },
   "spec": "doc/specification.rst",

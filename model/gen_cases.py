@@ -923,6 +923,42 @@ def build_sector_tracks(seed=20261224, count=240):
     return case
 
 # -----------------------------------------------------------------------------
+# Sustained traffic
+# -----------------------------------------------------------------------------
+# The mix of the chip's workload case over one sector, back to back, for the
+# bench's throughput figures and the activity behind the partition's power.
+
+
+def build_sector_workload(seed=20261230, count=1000):
+    rng = random.Random(seed)
+    case = SectorCase("sector_workload",
+                      "random tracks, close pairs, noise clusters and missed layers in every BX",
+                      index=2,
+                      chi2_cut=48,
+                      thresholds=[rng.randint(18, 30) for _ in range(model.LAYERS)])
+
+    def noise():
+        return rng.gauss(0.0, 1.5)
+
+    for _ in range(count):
+        event = Event()
+        tracks = rng.choices((0, 1, 2, 3), weights=(15, 35, 30, 20))[0]
+        for _ in range(tracks):
+            position = rng.uniform(-1.0, 8.0)
+            slope = rng.uniform(-1.5, 1.5)
+            layers = [layer for layer in range(model.LAYERS) if rng.random() >= 0.04]
+            local_track(event, position, slope, layer_charges(rng), layers)
+            if rng.random() < 0.1:
+                local_track(event, position + rng.choice((-1, 1)) * rng.uniform(0.8, 2.0),
+                            slope + rng.uniform(-0.2, 0.2), layer_charges(rng))
+        if rng.random() < 0.15:
+            event.add_hit(rng.randrange(model.LAYERS), 8 * SOURCE_SECTOR + rng.uniform(-1.0, 8.0),
+                          rng.uniform(60, 400))
+        raw = event.raw([[0] * model.CHIP_STRIPS for _ in range(model.LAYERS)], noise)
+        case.add(model.sector_strips(raw, SOURCE_SECTOR))
+    return case
+
+# -----------------------------------------------------------------------------
 # Busy BXs followed by quieter ones
 # -----------------------------------------------------------------------------
 # Each pair puts a BX with more candidates ahead of one with fewer, so that a
@@ -1203,6 +1239,100 @@ def build_sector_roads(seed=20261229, attempts=400):
     return case
 
 # -----------------------------------------------------------------------------
+# Two clusters in one road
+# -----------------------------------------------------------------------------
+# For every seed and every other layer, two clusters of that layer lie in the
+# seed's road, on strips k and k + 2 with a shared neighbour between them.
+# The nearer one is cluster 0 or 1, and cluster 0 lies above or below cluster
+# 1. A BX is kept only when taking the farther cluster would change the
+# segment.
+
+
+def closer_hits(rng, seed, layer, upper_first, nearer):
+    # charges of every layer in local strips -1 to 8, or None
+    first, second, i, j = seed
+    d = second - first
+    x_first = road_snap(rng.randint(64, 224))
+    x_second = road_snap(x_first + d * rng.randint(-6, 6))
+    strips = [[0] * LOCAL_STRIPS for _ in range(model.LAYERS)]
+
+    def line(number):
+        return (x_first * (second - number) + x_second * (number - first)) / d
+
+    # the two clusters straddle the line on strips k and k + 2
+    k = int(math.floor(line(layer) / 32 + 0.5)) - 2 + rng.choice((0, 1))
+    if not 0 <= k <= model.SECTOR_STRIPS - 3:
+        return None
+    heavy = rng.randint(300, 900)
+    light = rng.randint(120, heavy - 20)
+    valley = rng.randint(40, light - 10)
+    row = strips[layer]
+    upper, lower = (heavy, light) if upper_first else (light, heavy)
+    row[k + 1] = lower
+    row[k + 2] = valley
+    row[k + 3] = upper
+    row[k] = rng.randint(0, valley - 1)
+    if k + 4 < LOCAL_STRIPS:
+        row[k + 4] = rng.randint(0, valley - 1)
+
+    raw = empty_raw()
+    for number in range(model.LAYERS):
+        if number == layer:
+            continue
+        pos = road_snap(int(round(line(number))) + (0 if number in (first, second) else rng.randint(-6, 6)))
+        place_cluster(raw[number], SOURCE_SECTOR, pos, rng.randint(200, 800), rng)
+        seed_cluster = (number == first and i == 1) or (number == second and j == 1)
+        if seed_cluster:
+            # a heavier cluster far from the line makes the seed's cluster 1
+            choices = [strip for strip in range(model.SECTOR_STRIPS) if abs(strip - strip_of(pos)) >= 3]
+            if not choices:
+                return None
+            place_cluster(raw[number], SOURCE_SECTOR, 32 * (rng.choice(choices) + 1), rng.randint(900, 1000), rng)
+    local = model.sector_strips(raw, SOURCE_SECTOR)
+    for number in range(model.LAYERS):
+        if number != layer:
+            strips[number] = local[number]
+    return strips
+
+
+def build_sector_closer(seed=20261231, attempts=300):
+    case = SectorCase("sector_closer", "two clusters of one layer in a seed's road, the nearer one taken",
+                      index=1)
+    rng = random.Random(seed)
+    seeds = [(first, second, i, j) for first, second in model.SEED_PAIRS for i, j in model.SEED_ORDER]
+    for seed_tuple in seeds:
+        first, second, i, j = seed_tuple
+        d = second - first
+        for layer in range(model.LAYERS):
+            if layer in (first, second):
+                continue
+            for upper_first, nearer in [(u, n) for u in (True, False) for n in (0, 1)]:
+                for _ in range(attempts):
+                    strips = closer_hits(rng, seed_tuple, layer, upper_first, nearer)
+                    if strips is None:
+                        continue
+                    detail = case.detail(strips, STRESS_FIT_ENGINES)
+                    clusters = detail.clusters
+                    listed = model.seed_list(clusters)
+                    if seed_tuple not in listed or len(clusters[layer]) != 2:
+                        continue
+                    if (clusters[layer][0].pos > clusters[layer][1].pos) != upper_first:
+                        continue
+                    predicted = clusters[first][i].pos * (second - layer) + clusters[second][j].pos * (layer - first)
+                    distances = [abs(d * cluster.pos - predicted) for cluster in clusters[layer]]
+                    if max(distances) > model.ROAD_HALF_WIDTH * d or distances[nearer] >= distances[1 - nearer]:
+                        continue
+                    choices = [model.road_choice(clusters, item) for item in listed]
+                    swapped = list(choices[listed.index(seed_tuple)])
+                    swapped[layer] = 1 - nearer
+                    choices[listed.index(seed_tuple)] = tuple(swapped)
+                    if segment_of_choices(clusters, choices, case.chi2_cut, case.index, STRESS_FIT_ENGINES) != \
+                            detail.segment:
+                        case.add(strips)
+                        break
+    return case
+
+# -----------------------------------------------------------------------------
 # Thresholds and chi-square cut
 # -----------------------------------------------------------------------------
 
@@ -1356,10 +1486,12 @@ def build_cases():
 
 def build_sector_cases():
     return [
+        build_sector_workload(),
         build_sector_tracks(),
         build_sector_combinations(),
         build_sector_ranks(),
         build_sector_roads(),
+        build_sector_closer(),
         build_sector_settings(),
         build_sector_disabled(),
         build_sector_steady(),

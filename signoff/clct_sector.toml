@@ -14,20 +14,33 @@ gds   = "build/clct_sector/final.gds"
 # Benches
 # ------------------------------------------------------------------------------
 
-# The partition on its own ports. The top holds the strips at zero charge
-# around its resets, so only this bench sees the release edge, test mode and
-# the clearing of sec_segment as rst_n falls.
+# The partition where it stands in the top, all four copies, with the top's
+# own runs.
 [[extra_bench]]
-top      = "clct_sector_tb"
-files    = ["tb/clct_sector_tb.sv"]
+top   = "clct_tb"
+files = [
+  "rtl/clct_strip_input.v",
+  "rtl/clct_sorter.v",
+  "rtl/clct_trigger_link.v",
+  "rtl/clct_secded_parity.v",
+  "rtl/clct_secded_encoder.v",
+  "rtl/clct_secded_decoder.v",
+  "rtl/clct_sram_512x32.v",
+  "rtl/clct_bx_counter.v",
+  "rtl/clct_readout.v",
+  "rtl/clct_apb_slave.v",
+  "rtl/clct_config.v",
+  "rtl/clct_anode_station.v",
+  "rtl/clct.v",
+  "tb/clct_tb.sv",
+]
 plusargs = [
-  "+test=cases +cases=sector_tracks",
-  "+test=cases +cases=sector_combinations",
-  "+test=cases +cases=sector_ranks,sector_roads,sector_settings,sector_disabled,sector_steady",
-  "+test=reset_fall",
-  "+test=release",
-  "+test=test_mode",
-  "+test=traffic_reset",
+  "+test=workload",
+  "+test=cases +cases=dr1_two_tracks,dr2_boundary,dr3_noise,key_layer_noise,fit_stress",
+  "+test=cases +cases=neighbour_track,boundary_inclined,thresholds_pedestals,sector_enable,charge_rank",
+  "+test=clk_reset",
+  "+test=apb_reset",
+  "+test=l1a_after_reset",
 ]
 
 # ------------------------------------------------------------------------------
@@ -56,7 +69,7 @@ input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name      = "sec_segment*"
-output_ns = [0.0, 8.0]
+output_ns = [-0.15, 10.2]
 
 [[timing.port]]
 name       = ["sec_scan_in*", "sec_scan_out*"]

@@ -224,8 +224,10 @@ module clct_sector_tb;
   // Monitor, sampled late in each cycle
   // =========================================================================
 
-  int checked_bxs = 0;
-  int live_cycles = 0;
+  int checked_bxs    = 0;
+  int live_cycles    = 0;
+  int valid_bxs      = 0;
+  int truncated_bxs  = 0;
 
   function automatic string describe(input int slot);
     if (expected_number[slot] < 0)
@@ -247,8 +249,11 @@ module clct_sector_tb;
     end else begin
       if (expected[slot] != '0)
         live_cycles++;
-      if (expected_last[slot] && expected_number[slot] >= 0)
+      if (expected_last[slot] && expected_number[slot] >= 0) begin
         checked_bxs++;
+        valid_bxs += int'(expected[slot][25]);
+        truncated_bxs += int'(expected[slot][0]);
+      end
     end
   end
 
@@ -472,6 +477,31 @@ module clct_sector_tb;
     end
   endtask
 
+  // --- workload: sustained sector traffic ----------------------------------
+  task automatic run_workload();
+    real start_ns;
+    real end_ns;
+    int  start_cycle;
+    int  span;
+
+    start_up("sector_workload");
+    start_ns = $realtime;
+    start_cycle = cycle;
+    play(case_length);
+    wait_play();
+    wait_cycles(LATENCY + 6);
+    end_ns = $realtime;
+    span = cycle - start_cycle;
+
+    if (checked_bxs != case_length)
+      fail($sformatf("%0d of %0d workload BXs checked", checked_bxs, case_length));
+    $display("FIGURE bx_per_kcycle %0d", (checked_bxs * 1000) / span);
+    $display("FIGURE segments_per_kcycle %0d", (valid_bxs * 1000) / span);
+    $display("FIGURE truncated_per_kcycle %0d", (truncated_bxs * 1000) / span);
+    $display("FIGURE workload_start_ns %0d", int'(start_ns));
+    $display("FIGURE workload_end_ns %0d", int'(end_ns));
+  endtask
+
   // =========================================================================
   // Main
   // =========================================================================
@@ -501,10 +531,11 @@ module clct_sector_tb;
     case (test)
       "cases": begin
         if (!$value$plusargs("cases=%s", list))
-          list = {"sector_tracks,sector_combinations,sector_ranks,sector_roads,",
+          list = {"sector_tracks,sector_combinations,sector_ranks,sector_roads,sector_closer,",
                   "sector_settings,sector_disabled,sector_steady"};
         run_cases(list);
       end
+      "workload":      run_workload();
       "reset_fall":    run_reset_fall();
       "release":       run_release();
       "test_mode":     run_test_mode();
@@ -517,6 +548,7 @@ module clct_sector_tb;
       fail("no segment was checked");
     $display("%s: %0d BXs and %0d cycles with a segment checked, %0d resets", test, checked_bxs,
              live_cycles, resets);
+    $display("FIGURE cycles %0d", cycle);
 
     if (errors == 0) begin
       $display("BENCH PASS");
