@@ -9,6 +9,13 @@ FLAT_SESSIONS  = func_ss_100C_1v60 shift_ss_100C_1v60 func_ff_n40C_1v95 shift_ff
 FLAT_SCRIPT    = $(CLCT_ROOT)/scripts/flat_timing.tcl
 FLAT_TOP_NETLIST = $(call orfs_results,clct)/6_final.v
 FLAT_TOP_SPEFS   = $(FLOW_BUILD)/clct/handoff
+FLAT_TOP_DEF     = $(FLOW_BUILD)/clct/final.def
+
+# The run that the documents' tables name. Without it the tables are written
+# under $(FLAT_BUILD) only.
+DOC_RUN ?=
+doc_tables = $(PYTHON3) $(CLCT_ROOT)/scripts/doc_tables.py --target $(1) --out $(2) \
+	$(if $(DOC_RUN),--run "$(DOC_RUN)" $(foreach doc,$(3),--doc $(CLCT_ROOT)/doc/$(doc)))
 
 LEVEL_BUILD             ?= $(FLOW_BUILD)/level_checks
 LEVEL_REPORT_clct_sector ?= $(FLOW_BUILD)/signoff/clct_sector/report.json
@@ -18,8 +25,8 @@ LEVEL_REPORT_clct        ?= $(FLOW_BUILD)/signoff/clct/report.json
 # Flat timing
 # ------------------------------------------------------------------------------
 
-# A session is named MODE_CORNER. The slow corner takes the maximum RC
-# extraction of both levels, the fast corner the minimum.
+# A session is named MODE_CORNER and checks setup and hold. The slow corner
+# takes the maximum RC extraction of both levels, the fast corner the minimum.
 flat_mode   = $(firstword $(subst _, ,$(1)))
 flat_corner = $(patsubst $(call flat_mode,$(1))_%,%,$(1))
 flat_rc     = $(if $(filter ss_%,$(call flat_corner,$(1))),max,min)
@@ -47,16 +54,19 @@ $(FLAT_TARGETS): flat-session-%:
 	tail -1 $(FLAT_BUILD)/$*/summary.txt 2>/dev/null || tail -3 $(FLAT_BUILD)/$*/session.log
 
 # Two sessions at a time. The table has one column a session, and the
-# target fails when any session did.
+# target fails when any session did. The bus plan's and the integration
+# document's tables of flat timing are written from the same figures.
 flat-timing:
 	mkdir -p $(FLAT_BUILD)
 	$(MAKE) --no-print-directory -C $(CLCT_ROOT) -j 2 $(FLAT_TARGETS)
 	paste $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(session)/figures.tsv) \
 	    | awk -F'\t' '{ name = $$1; for (i = 3; name == "" && i <= NF; i += 2) name = $$i; \
-	                    printf "%-52s", name; \
-	                    for (i = 2; i <= NF; i += 2) printf " %24s", ($$i == "" ? "-" : $$i); print "" }' \
+	                    printf "%-60s", name; \
+	                    for (i = 2; i <= NF; i += 2) printf " %20s", ($$i == "" ? "-" : $$i); print "" }' \
 	    > $(FLAT_BUILD)/summary.txt
 	cat $(FLAT_BUILD)/summary.txt
+	$(call doc_tables,flat-timing,$(FLAT_BUILD)/tables,bus_plan.rst integration.rst) \
+	    flat --flat $(FLAT_BUILD) --top-def $(FLAT_TOP_DEF)
 	@failed=$$(grep -L '^0$$' $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(session)/status)); \
 	    if [ -n "$$failed" ]; then echo "flat timing failed: $$failed"; exit 1; fi
 
@@ -78,12 +88,69 @@ flat-timing-selftest:
 	@echo "flat timing self-test: pass"
 
 # ------------------------------------------------------------------------------
+# Partition budgets
+# ------------------------------------------------------------------------------
+
+# The partition's port budgets of its sign-off configuration, held against
+# the boundary figures of the flat sessions, which are run first. The table
+# goes into the floorplan document when DOC_RUN is set.
+PARTITION_CONFIG = $(CLCT_ROOT)/signoff/clct_sector.toml
+partition_budgets = $(PYTHON3) $(CLCT_ROOT)/scripts/partition_budgets.py --flat $(1) \
+	--config $(PARTITION_CONFIG) --out $(2)
+
+.PHONY: partition-budgets partition-budgets-selftest
+partition-budgets:
+	mkdir -p $(FLAT_BUILD)
+	$(MAKE) --no-print-directory -C $(CLCT_ROOT) -j 2 $(FLAT_TARGETS)
+	$(call partition_budgets,$(FLAT_BUILD),$(FLAT_BUILD)/budgets) \
+	    $(if $(DOC_RUN),--run "$(DOC_RUN)" --doc $(CLCT_ROOT)/doc/floorplan.rst)
+
+# Two checks that must fail on the same sessions: one with the strip input
+# budget cut from 5.0 to 1.0 ns, which the flat arrivals must miss, and one
+# on a copy of the sessions that lacks the boundary figures of one session.
+BUDGET_SELFTEST = $(FLAT_BUILD)/budgets_selftest
+partition-budgets-selftest:
+	rm -rf $(BUDGET_SELFTEST)
+	mkdir -p $(BUDGET_SELFTEST)
+	$(MAKE) --no-print-directory -C $(CLCT_ROOT) -j 2 $(FLAT_TARGETS)
+	$(call partition_budgets,$(FLAT_BUILD),$(BUDGET_SELFTEST)/own) > $(BUDGET_SELFTEST)/own.log || true
+	grep "^partition budgets: \(PASS\|FAIL\), " $(BUDGET_SELFTEST)/own.log
+	! grep "^MISS GROUP .* sec_strip" $(BUDGET_SELFTEST)/own.log
+	if $(call partition_budgets,$(FLAT_BUILD),$(BUDGET_SELFTEST)/cut) --budget 'sec_strip*=0,1.0' \
+	        > $(BUDGET_SELFTEST)/cut.log; then \
+	    echo "partition budget self-test: the cut strip budget was not caught"; exit 1; fi
+	grep "^MISS GROUP func_ss_100C_1v60 setup u_sector[0-3] sec_strip, .* command line budget" $(BUDGET_SELFTEST)/cut.log
+	for session in $(FLAT_SESSIONS); do \
+	    mkdir -p $(BUDGET_SELFTEST)/sessions/$$session && \
+	    cp $(FLAT_BUILD)/$$session/boundary_pins.tsv $(BUDGET_SELFTEST)/sessions/$$session/ || exit 1; \
+	done
+	rm $(BUDGET_SELFTEST)/sessions/shift_ff_n40C_1v95/boundary_pins.tsv
+	if $(call partition_budgets,$(BUDGET_SELFTEST)/sessions,$(BUDGET_SELFTEST)/lost) \
+	        > $(BUDGET_SELFTEST)/lost.log; then \
+	    echo "partition budget self-test: the missing session was not caught"; exit 1; fi
+	grep "^partition budgets: FAIL no boundary figures" $(BUDGET_SELFTEST)/lost.log
+	@echo "partition budget self-test: pass"
+
+# ------------------------------------------------------------------------------
+# Hand-off tables
+# ------------------------------------------------------------------------------
+
+# Outline, pins, supply pins, power and scan chains of the integration
+# document, from the sign-off reports, abstracts and netlists of both levels
+.PHONY: integration-tables
+integration-tables:
+	$(call doc_tables,integration-tables,$(FLAT_BUILD)/tables,integration.rst) \
+	    handoff --top-report $(LEVEL_REPORT_clct) --sector-report $(LEVEL_REPORT_clct_sector) \
+	    --top-lef $(FLAT_TOP_SPEFS)/clct.lef --sector-lef $(PARTITION_VIEWS)/clct_sector.lef \
+	    --top-netlist $(FLAT_TOP_NETLIST) --sector-netlist $(PARTITION_VIEWS)/clct_sector.v
+
+# ------------------------------------------------------------------------------
 # Utilization, channels and IR drop
 # ------------------------------------------------------------------------------
 
-# $(1) the top's DEF
+# $(1) the top's DEF, $(2) the partition's DEF
 level_checks = $(PYTHON3) $(CLCT_ROOT)/scripts/level_checks.py \
-	--partition-def $(FLOW_BUILD)/clct_sector/final.def --top-def $(1) \
+	--partition-def $(or $(2),$(FLOW_BUILD)/clct_sector/final.def) --top-def $(1) \
 	--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	      $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	--partition-lef $(PARTITION_VIEWS)/clct_sector.lef \
@@ -95,16 +162,55 @@ level-checks:
 
 # The top's DEF with u_sector3 moved 10 um (10,000 DEF units) east, which
 # widens one channel past the limit: the channel line must turn from met to
-# a miss.
+# a miss. The partition's DEF with every row 12% longer puts its core outside
+# the utilization band: that line must turn to a miss too.
 level-checks-selftest:
 	rm -rf $(LEVEL_BUILD)
 	mkdir -p $(LEVEL_BUILD)
 	awk '$$1 == "-" && $$2 == "u_sector3" && $$3 == "clct_sector" { \
 	         for (i = 4; i < NF; i++) if ($$i == "(") { $$(i + 1) += 10000; break } } { print }' \
 	    $(FLOW_BUILD)/clct/final.def > $(LEVEL_BUILD)/wide.def
+	awk '$$1 == "ROW" && $$8 == "DO" { $$9 = int($$9 * 1.12) } { print }' \
+	    $(FLOW_BUILD)/clct_sector/final.def > $(LEVEL_BUILD)/sector_wide.def
+	! cmp -s $(FLOW_BUILD)/clct_sector/final.def $(LEVEL_BUILD)/sector_wide.def
 	$(call level_checks,$(FLOW_BUILD)/clct/final.def) > $(LEVEL_BUILD)/final.log || true
 	grep "^partition channels .* met$$" $(LEVEL_BUILD)/final.log
+	grep "^partition utilization .* met$$" $(LEVEL_BUILD)/final.log
 	if $(call level_checks,$(LEVEL_BUILD)/wide.def) > $(LEVEL_BUILD)/wide.log; then \
 	    echo "level check self-test: the wide channel was not caught"; exit 1; fi
 	grep "^partition channels .* MISS$$" $(LEVEL_BUILD)/wide.log
+	if $(call level_checks,$(FLOW_BUILD)/clct/final.def,$(LEVEL_BUILD)/sector_wide.def) \
+	        > $(LEVEL_BUILD)/sector_wide.log; then \
+	    echo "level check self-test: the wide partition outline was not caught"; exit 1; fi
+	grep "^partition utilization .* MISS$$" $(LEVEL_BUILD)/sector_wide.log
 	@echo "level check self-test: pass"
+
+# ------------------------------------------------------------------------------
+# Cells of the top's hold repair
+# ------------------------------------------------------------------------------
+
+# Each cell that the routed top's hold repair added, by the endpoint that it
+# serves and that endpoint's hold slack before the repair. The self-test feeds
+# it a DEF cut off after its first thousand lines, which it must refuse.
+HOLD_CELLS_BUILD = $(FLOW_BUILD)/hold_cells
+hold_cells = mkdir -p $(2) && \
+	CLCT_ODB=$(call orfs_results,clct)/5_3_fillcell.odb CLCT_DEF=$(1) CLCT_REPORTS=$(2) \
+	CLCT_SDC=$(call level_sdc,clct) CLCT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	CLCT_SLOW_LIBS="$(call eco_libs,clct,ss_100C_1v60)" CLCT_FAST_LIBS="$(call eco_libs,clct,ff_n40C_1v95)" \
+	    $(PNR_RUN) $(CLCT_ROOT)/scripts/hold_cells.tcl > $(2)/session.log 2>&1
+
+.PHONY: hold-cells hold-cells-selftest
+hold-cells:
+	rm -rf $(HOLD_CELLS_BUILD)
+	$(call hold_cells,$(FLOW_BUILD)/clct/final.def,$(HOLD_CELLS_BUILD)) \
+	    || { tail -5 $(HOLD_CELLS_BUILD)/session.log; exit 1; }
+	sed -n '/^Class /,/^hold_cells:/p' $(HOLD_CELLS_BUILD)/session.log
+
+hold-cells-selftest:
+	rm -rf $(HOLD_CELLS_BUILD)_selftest
+	mkdir -p $(HOLD_CELLS_BUILD)_selftest
+	head -1000 $(FLOW_BUILD)/clct/final.def > $(HOLD_CELLS_BUILD)_selftest/cut.def
+	if $(call hold_cells,$(HOLD_CELLS_BUILD)_selftest/cut.def,$(HOLD_CELLS_BUILD)_selftest/cut); then \
+	    echo "hold cell self-test: the cut DEF was not refused"; exit 1; fi
+	grep "hold_cells: " $(HOLD_CELLS_BUILD)_selftest/cut/session.log | tail -1
+	@echo "hold cell self-test: pass"
