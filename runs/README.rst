@@ -11,7 +11,9 @@ Every run that decided something has a record in this folder, failed ones
 too. Slacks are setup slacks at ss_100C_1v60 with 5% OCV and 0.37 ns
 uncertainty: with ideal clocks up to placement, with the built tree from the
 clock tree on (global-route rows give the slack at the route gate, sign-off
-rows the extracted slack). Hold is the worst hold slack at ff_n40C_1v95.
+rows the extracted slack, hold repair rows the top's ECO stage's own
+extraction of the routed top after its repair). Hold is the worst hold slack
+at ff_n40C_1v95.
 Overflow counts the tracks over capacity after global routing: over the
 router's reduced capacity for the partition, and over the real tracks for the
 top (whose edges over the reduced capacity all kept free tracks). DRC counts
@@ -41,6 +43,12 @@ No.  Record                               Level       Stage reached     WNS (ns)
 8    top_signoff (after the ECO)          top         sign-off          +0.882      0         +0.117  0         0      333,853
 8    top_signoff                          sector      sign-off          +0.289      0         +0.133  1,318     0      216,209
 9    anode_repeaters                      top         sign-off          +0.879      0         +0.134  0         0      333,502
+10   sector_outline (trial 10a)           sector      global route      +0.346      0         n/a     1,987     n/a    223,919
+10   sector_outline (trial 10h)           sector      global route      +0.137      0         n/a     2         n/a    n/a
+10   sector_outline (trial 10m)           sector      partial sign-off  +0.450      0         +0.115  3         0      224,575
+11   budgets_and_repairs (trial 11a)      top         hold repair       +0.973      0         +0.066  n/a       0      n/a
+11   budgets_and_repairs (trial 11b)      top         hold repair       +0.061      0         +0.055  n/a       0      n/a
+11   budgets_and_repairs (trial 11c)      top         partial sign-off  +0.045      0         +0.106  n/a       0      n/a
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.

@@ -22,7 +22,7 @@ Trial  Change                                      Top setup  Top hold   Flat se
 11b    segment output budget 8.0 to 10.5 ns        +0.061     +0.055     +0.116       -0.013       10 setup
 11c    own repairs at global route, missed-only    +0.045     +0.106     +0.235       +0.025       2 hold
        hold, ECO margin 0.10 ns
-11d    segment budget 10.2 / -0.15 ns              see run 12
+11d    segment budget 10.2 / -0.15 ns              +0.754     +0.117     +0.062       +0.088       none
 =====  ==========================================  =========  =========  ===========  ===========  ==============
 
 1. Segment budget
@@ -83,8 +83,28 @@ the top clocks those registers later. A minimum output delay of -0.2 ns left
 the partition's outputs 0.03 ns short of setup at global route, since the
 hold cells it needs at ff_n40C_1v95 are three times slower at ss_100C_1v60.
 With -0.15 ns and the maximum output delay at 10.2 ns (the top's side took at
-most 10.0 ns in 11c) the partition met setup by +0.101 ns at global route.
-11d is the layout of run 12.
+most 10.0 ns in 11c) the partition met setup by +0.101 ns at global route,
+and its whole sign-off passed every check but its listed control mutants
+and the comparison with the figures recorded on run 8, since it ran without
+``--record`` (setup +0.400 ns, hold +0.125 ns). The budget check passed on all four
+copies in 11d.
+
+6. Antenna at a partition input
+===============================
+
+The sign-off command's antenna check of 11d's top found one net over its
+met3 side-area ratio: the net from a repair inverter to
+``u_sector2/sec_enable`` spanned 280 um, ran 291 um mostly on met3 and read
+3,327 against 3,130 with the diode that each partition input of a net under
+300 um gets. The router's own check, and its repair with a 30% margin, passed
+it. The ECO stage now repairs antennas with that margin after its routes and
+checks them, which changed nothing on this net. The span above which a
+partition input gets a buffer of its own in place of a diode was lowered
+from 300 to 200 um, and the antenna check passed. That also buffered the
+reset into the partitions, and flat timing in ``shift`` then missed the
+reset's 12 ns bound by 0.21 ns on 30 flops of ``u_sector0``, through the
+partition's bypass. So only the configuration inputs, which are static in
+use, get the buffer from 200 um, and the rest from 300 um as before.
 
 Not run on these trials: the sign-off command's whole run (only its
 ``slack``, ``electrical`` and ``clocks`` groups on 11c's top, which passed),

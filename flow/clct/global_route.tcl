@@ -215,6 +215,18 @@ keep_on_layers [get_nets {anode_west_* anode_east_*}] met5
 # than 300 um therefore reaches each partition pin through a buf_4 of its
 # own just outside it, so that the long wire ends on the buffer's larger
 # gate and the stub into the partition is drained by the buffer's output.
+# Run 11's net into u_sector2/sec_enable spanned 280 um, ran 291 um mostly
+# on met3 and read 3,327 against 3,130 with its diode, so the configuration
+# inputs, which are static in use, get the buffer from 200 um. A limit of
+# 200 um for every input put buffers on the reset into the partitions too,
+# and flat timing then missed the reset bound in shift by 0.21 ns.
+set ::buffer_span [dict create default 300.0 configuration 200.0]
+proc buffer_span {pin} {
+    if {[regexp {^sec_(threshold|chi2_cut|enable|index)} $pin]} {
+        return [dict get $::buffer_span configuration]
+    }
+    return [dict get $::buffer_span default]
+}
 set port_buffer [$db findMaster sky130_fd_sc_hd__buf_4]
 
 proc pin_span {net} {
@@ -267,7 +279,7 @@ foreach inst [$block getInsts] {
         } else {
             set y [expr {[$outline yMax] + [ord::microns_to_dbu 6.0]}]
         }
-        if {[dict get $spans [$net getName]] > 300.0} {
+        if {[dict get $spans [$net getName]] > [buffer_span [[$iterm getMTerm] getName]]} {
             set cell [odb::dbInst_create $block $port_buffer partition_buffer_$buffers]
             set stub [odb::dbNet_create $block partition_stub_$buffers]
             $iterm disconnect

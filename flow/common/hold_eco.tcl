@@ -136,22 +136,42 @@ proc route_faults {report} {
     close $stream
     return $count
 }
-set report $::env(CLCT_ECO_DIR)/route_drc.rpt
-for {set call 1} {$call <= 3} {incr call} {
-    file delete -force $report
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 -output_drc $report
-    if {![file exists $report]} {
-        utl::error FLW 974 "hold_eco: detailed routing wrote no report $report"
+proc route_until_clean {} {
+    set report $::env(CLCT_ECO_DIR)/route_drc.rpt
+    for {set call 1} {$call <= 3} {incr call} {
+        file delete -force $report
+        detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 -output_drc $report
+        if {![file exists $report]} {
+            utl::error FLW 974 "hold_eco: detailed routing wrote no report $report"
+        }
+        set faults [route_faults $report]
+        utl::info FLW 975 "hold_eco: detailed routing call $call left $faults faults"
+        if {$faults == 0} {
+            return
+        }
     }
-    set faults [route_faults $report]
-    utl::info FLW 975 "hold_eco: detailed routing call $call left $faults faults"
-    if {$faults == 0} {
+    utl::error FLW 976 "hold_eco: $faults routing faults left after three calls"
+}
+route_until_clean
+
+# The rerouted nets can break an antenna rule again: on run 11 a
+# configuration net into u_sector2 came out 6% over its met3 side-area ratio
+# at sign-off, which the router's own check passed. So the routes are
+# repaired with the margin of the global route's repair, closed again, and
+# checked, three rounds at most.
+set rounds 0
+while {$rounds < 3} {
+    repair_antennas -ratio_margin 30
+    route_until_clean
+    incr rounds
+    if {![check_antennas]} {
         break
     }
 }
-if {$faults} {
-    utl::error FLW 976 "hold_eco: $faults routing faults left after three calls"
+if {[check_antennas -report_file $::env(CLCT_ECO_DIR)/antennas.rpt]} {
+    utl::error FLW 977 "hold_eco: antenna faults left after $rounds rounds of repair"
 }
+utl::info FLW 978 "hold_eco: antennas clean after $rounds rounds of repair"
 
 filler_placement $::env(CLCT_FILL_CELLS)
 global_connect
