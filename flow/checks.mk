@@ -170,7 +170,7 @@ level-checks-selftest:
 	awk '$$1 == "-" && $$2 == "u_sector3" && $$3 == "clct_sector" { \
 	         for (i = 4; i < NF; i++) if ($$i == "(") { $$(i + 1) += 10000; break } } { print }' \
 	    $(FLOW_BUILD)/clct/final.def > $(LEVEL_BUILD)/wide.def
-	awk '$$1 == "ROW" && $$8 == "DO" { $$9 = int($$9 * 1.12) } { print }' \
+	awk '$$1 == "ROW" && $$7 == "DO" { $$8 = int($$8 * 1.12) } { print }' \
 	    $(FLOW_BUILD)/clct_sector/final.def > $(LEVEL_BUILD)/sector_wide.def
 	! cmp -s $(FLOW_BUILD)/clct_sector/final.def $(LEVEL_BUILD)/sector_wide.def
 	$(call level_checks,$(FLOW_BUILD)/clct/final.def) > $(LEVEL_BUILD)/final.log || true

@@ -127,7 +127,19 @@ proc is_diode {inst} {
 
 # Fill, tap and decap cells are on no signal net, so they are not compared.
 set new     [dict create]
+# The ECO's antenna repair adds diodes and load gates whose output is left
+# open; both are counted apart from the hold cells.
+proc drives_nothing {inst} {
+    dict for {pin net} [dict get $::pins $inst] {
+        if {[direction $inst $pin] eq "OUTPUT"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set diodes  0
+set loads   0
 set resized {}
 dict for {name master} $masters {
     if {![dict exists $pins $name]} {
@@ -136,6 +148,8 @@ dict for {name master} $masters {
     if {![dict exists $old $name]} {
         if {[is_diode $name]} {
             incr diodes
+        } elseif {[drives_nothing $name]} {
+            incr loads
         } else {
             dict set new $name $master
         }
@@ -325,7 +339,7 @@ dict for {class entries} $summary {
     }
     puts [format "%-36s %9d %5d %9.3f %9.3f %7d" $class [llength $entries] $count $slow_min $fast_min $missed]
 }
-puts "hold_cells: [dict size $new] new cells, $diodes new diodes, [llength $resized] resized, $lost removed,\
+puts "hold_cells: [dict size $new] new cells, $diodes new diodes, $loads antenna load gates, [llength $resized] resized, $lost removed,\
     [dict size $served] endpoints, $untimed endpoint corners untimed, margin $margin ns"
 
 if {$untimed} {
