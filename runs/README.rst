@@ -49,6 +49,8 @@ No.  Record                               Level       Stage reached     WNS (ns)
 11   budgets_and_repairs (trial 11a)      top         hold repair       +0.973      0         +0.066  n/a       0      n/a
 11   budgets_and_repairs (trial 11b)      top         hold repair       +0.061      0         +0.055  n/a       0      n/a
 11   budgets_and_repairs (trial 11c)      top         partial sign-off  +0.045      0         +0.106  n/a       0      n/a
+12   release_1_0                          sector      sign-off          +0.400      0         +0.125  8         0      217,605
+12   release_1_0                          top         sign-off          +0.988      0         +0.135  n/a       0      332,344
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.

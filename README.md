@@ -12,75 +12,97 @@ accept. A 128-bit anode bus passes through in exactly three clocks. It is
 built in sky130hd at 80.16 MHz, as a top level `clct` and a hardened sector
 partition `clct_sector` placed four times.
 
-The block is **not signed off**. Both levels are routed to GDS and have had
-the whole sign-off run (runs 8 and 9): the sector partition passes every
-check but its control-mutant score, and the top passes every check but the
-levels check, which follows the partition's open item. That item stands in
-`signoff/pending` with its figure.
-
 ![Top level routed: partition row with the anode corridor, SRAM row, anode stations in the margins](doc/pictures/clct_routed.png)
 
 ## Targets and measured results
 
-The targets are the specification's. Each figure names the run and commit
-that made it; run records are in [runs/](runs/README.rst).
+The targets are the specification's. Every figure comes from run 12, the
+whole `make signoff` of commit `2026f55` from a clean checkout, unless its line
+names another run; run records are in [runs/](runs/README.rst).
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Strip to trigger latency | at most 22 clocks | 20 clocks | bench, run 8, `cbd3418` |
-| Anode latency | exactly 3 clocks | 3 clocks | bench, run 8, `cbd3418` |
-| Throughput | at least 500 BX per 1000 clocks | 500 | bench workload, run 8, `cbd3418` |
-| Sector cells | about 17,000 | 18,977 (1 fit engine) | run 6, `32f88f2` |
-| Top cells | about 15,000 | 14,528 | run 8, `cbd3418` |
-| Placed cells, all levels | about 83,000 | 90,405 | run 9, `8a58b42` |
-| Sector setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.289 ns, routed, sign-off | run 8 (layout of run 6), `9f58e3c` |
-| Sector hold at ff_n40C_1v95 | slack >= 0 | +0.133 ns, routed, sign-off | run 8 (layout of run 6), `9f58e3c` |
-| Top setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.879 ns, routed, sign-off | run 9, `8a58b42` |
-| Top hold at ff_n40C_1v95 | slack >= 0 | +0.134 ns, routed, sign-off, after the hold repair | run 9, `8a58b42` |
-| Partition utilization | 50% final | 45.1% routed | run 8 (layout of run 6), `9f58e3c` |
-| Partition outline | 2:3 | 584.20 x 875.84 um (1.4992) | run 3, `b640609` |
-| Channels between partitions | at most 25 um | 20.24 um | run 9, `8a58b42` |
-| Static IR drop, partition | 1.0% | 0.007% | run 8 (layout of run 6), `9f58e3c` |
-| Static IR drop, top | 2.0% | 0.142% | run 9, `8a58b42` |
-| Slew, top | at most 1.0 ns | 0 pins over; worst 0.486 ns (SRAM address pins), the anode wires with a repeater on each bit | run 9, `8a58b42` |
-| Flat timing across both levels | slack >= 0, both modes, ss and ff | setup +0.105 ns (ss), hold +0.117 ns (ff); every bus in Cathode LCT Segment Finder: Bus Plan, section 3 | flat timing of run 9, `8a58b42` |
-| Sign-off, partition | SIGNOFF PASS | OPEN: control mutants 12 of 20 (bar 14) | run 8, `9f58e3c` |
-| Sign-off, top | SIGNOFF PASS | OPEN: levels (the whole run failed electrical only on its stale pending row; electrical alone then passed 19 of 19) | run 9, `8a58b42` |
-| Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | run 9, `8a58b42` |
-| Mutants, partition draw | 26 of 30, 14 of 20 control | 29 of 30, 12 of 20 | run 8, `9f58e3c` |
-| Coverage | 90% lines and branches | 99.8% lines, 98.0% branches (top); 99.6%, 98.4% (partition) | run 8 |
+| Strip to trigger latency | at most 22 clocks | 20 clocks | bench, run 12 |
+| Anode latency | exactly 3 clocks | 3 clocks | bench, run 12 |
+| Throughput | at least 500 BX per 1000 clocks | 500 | top bench workload, run 12 |
+| Sector cells | about 17,000 | 19,437 synthesized, 21,184 placed | run 12 |
+| Top cells | about 15,000 | 14,570 synthesized, 25,304 placed | run 12 |
+| Cells, all levels | about 83,000 | 92,287 | run 12 |
+| Partition outline | 2:3, at most 466,000 um2 | 556.60 x 835.04 um (1.5003), 464,783 um2 | run 12 |
+| Partition utilization | 50% final (48 to 52%) | 50.20% routed | run 12, level check |
+| Channels between partitions | at most 25 um | 20.24 um | run 12, level check |
+| Partition global route | no gcell edge over capacity | **8 edges, one track each (open)** | run 12 |
+| Sector setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.400 ns (func), +1.380 ns (shift) | run 12, sign-off |
+| Sector hold at ff_n40C_1v95 | slack >= 0 | +0.125 ns | run 12, sign-off |
+| Top setup at ss_100C_1v60 | slack >= 0 | +0.988 ns (func), +1.575 ns (shift) | run 12, sign-off |
+| Top hold at ff_n40C_1v95 | slack >= 0 | +0.135 ns, after the hold repair | run 12, sign-off |
+| Flat timing, both levels | slack >= 0, both modes, ss and ff | setup +0.062 / +0.231 ns (func / shift, ss), hold +0.110 ns (ff); every bus in Cathode LCT Segment Finder: Bus Plan, section 3 | run 12 |
+| Partition port budgets | held on all four copies | 0 pins miss | run 12 |
+| Slew, top, ss_100C_1v60 | at most 1.0 ns | **2 pins over: 1.105 ns (an anode receive buffer), 1.004 ns (reset tree) (open)** | run 12, sign-off |
+| Static IR drop | 1.0% partition, 2.0% top, 3% together | 0.120%, 1.553%, 1.673% | run 12, sign-off |
+| Power, workload | none | 175.7 mW top (SRAMs estimated), 26.6 mW a partition | run 12, sign-off |
+| Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | run 12 |
+| Mutants, partition draw | 26 of 30, 14 of 20 control | 29 of 30, **12 of 20** (the 8 survivors proved equivalent by `make mutant-proofs`) | run 12 |
+| Coverage | 90% lines and branches | 99.8% / 98.0% (top), 99.6% / 98.4% (partition) | run 12 |
+| Sign-off, partition | SIGNOFF PASS | OPEN: control mutants | run 12 |
+| Sign-off, top | SIGNOFF PASS | FAIL: slew on 2 pins; levels open | run 12 |
+
+## Status
+
+The block is **not signed off**. Run 12, one `make signoff` of commit
+`2026f55` from a clean checkout, gave SIGNOFF OPEN for the sector partition
+and SIGNOFF FAIL for the top. The open items stand in `signoff/pending` with
+their figures and causes:
+
+- `clct_sector:mutants:control`, a `tool:` row: 12 of 20 control mutants
+  caught against a bar of 14. The 8 survivors, the enumerator's `issue`,
+  `valid_next` and `second_valid` bits, are left undecided by the sign-off
+  command's own proof, and `make mutant-proofs` proves that none of them
+  changes a partition output from reset (scan inputs held at 0). The top's
+  levels check follows this verdict.
+- `clct:electrical:slew/*/ss_100C_1v60`: two pins of the top over the 1.0 ns
+  slew limit, found by run 12 and listed after it.
+- `sector_global_route_overflow`: the partition's global route ends 8 gcell
+  edges over the adjusted capacity, one track each, with free real tracks;
+  detailed routing ends clean.
+
+Run 12's own checks also stopped on two faults of their own scripts, which
+were mended after it and run again on run 12's layouts: the equivalence
+self-test's expected exit code on the final partition netlist, and the
+level check self-test's DEF edit. `make hold-cells` still stops on run 12's
+hold repair, whose cells drive gates and not registers (a limit of the
+script). The run record is "Run 12: make signoff from a clean checkout,
+release 1.0".
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, and
+the tools listed in [tools/README.rst](tools/README.rst), with the step that
+each one runs. The sky130 kit is taken from `$PDK_ROOT` and the OpenROAD flow
+scripts from `$FLOW_HOME`. The mutant proofs use Yosys and sby.
 
 ## Building and testing
 
-The project needs the installed `signoff` command, which is its sign-off, and
-the tools listed in [tools/README.rst](tools/README.rst) with the steps each
-one runs. The sky130 kit is taken from `$PDK_ROOT` and the OpenROAD flow
-scripts from `$FLOW_HOME`.
-
-The test command is `bash .ci/run`. It installs pytest and runs `make ci`,
-which runs the model's own tests, the sign-off command's lock, design, bench,
-coverage (both levels, so the partition's own bench runs too) and mutant
-checks, the sector through legal placement with its stage and floorplan
-checks, the equivalence proof of the placed sector netlist against the RTL,
-the scan shift simulation of the placed sector, the early constraint checks
-of both levels and the four-state reset simulation. Other targets:
+The test command is `bash .ci/run`. It installs pytest and runs `make ci`:
+the model's own tests, the sign-off command's lock, design, bench, coverage
+(both levels) and mutant checks, the sector through legal placement with its
+stage and floorplan checks, the equivalence proof and scan shift simulation
+of the placed sector, the early constraint checks of both levels and the
+four-state reset simulation. Other targets:
 
 | Command | Result |
 |---|---|
-| `make cases` | regenerates `tests/cases/` from the reference model |
-| `make bench`, `make mutants` | sign-off command's function checks, into `build/signoff/` |
-| `make clct_sector-legal`, `make clct-legal` | a level through legal placement, into `build/LEVEL/` |
-| `make LEVEL-timing-legal`, `LEVEL-check`, `LEVEL-verify` | slack by pipeline stage, floorplan check, stage check |
-| `make LEVEL-equiv` | equivalence of the placed netlist with the RTL |
-| `make early` | early constraint checks of both levels |
-| `make LEVEL-scan` | scan shift simulation through every chain of the placed netlist (and `LEVEL-scan-selftest`) |
+| `make signoff` | every level from the sources to GDS, the top's hold repair included, the sign-off command on each level with `--record`, then the own checks on the final netlists and layouts (`scripts/signoff_all.sh`, logs in `build/signoff_all`) |
+| `make handoff` | the hand-off sets of both levels in `build/LEVEL/handoff/`: GDS, abstract LEF with antenna values, Liberty for each corner written in a session of its own without drivers, SPEF for each corner, netlists (the top's `clct_full.v` holds both levels), SDC of the modes |
+| `make flat-timing`, `make partition-budgets` | flat timing of both levels, setup and hold in both modes at ss and ff, and the partition's port budgets held against it on all four copies, each with a `-selftest` |
+| `make level-checks` | the partition's utilization (48 to 52%), the channels between partitions and the IR-drop sum of both levels, with a `-selftest` |
+| `make mutant-proofs` | the sequential proofs of the partition's surviving control mutants, with `mutant-proof-selftest` |
+| `make hold-cells` | the cells of the top's hold repair by endpoint and class, with a `-selftest` |
+| `make LEVEL-equiv`, `make LEVEL-scan` | equivalence with the RTL and scan shift through every chain, on the legal placement or, with `EQUIV_STAGE=final` and `SCAN_STAGE=final`, on the final netlist |
 | `make xreset` | four-state simulation: no output unknown after reset (and `xreset-selftest`) |
-| `make pictures` | the layout pictures in `doc/pictures/` |
-| `make clct_sector-handoff` | the sector through clock tree, routing and GDS to its hand-off views |
-| `make clct-final` | the top through clock tree, routing, fill and GDS |
-| `make handoff` | the hand-off sets of both levels in `build/LEVEL/handoff/`: abstract LEF with antenna values, Liberty and SPEF for each corner, netlists (the top's `clct_full.v` holds both levels), constraints and GDS |
-| `make flat-timing`, `make level-checks` | flat timing across both levels in both modes at ss and ff, and the cross-level figures (partition utilization, channel widths, IR-drop sum), each with a `-selftest` |
-| `make signoff` | every level from the sources to GDS, the sign-off command on each level, then the project's own checks (`scripts/signoff_all.sh`); figures are recorded in `runs/signoff.csv` |
+| `make LEVEL-final`, `make LEVEL-handoff` | a level through clock tree, routing, fill and GDS, and its hand-off views |
+| `make flat-timing partition-budgets integration-tables DOC_RUN="run N"` | the generated tables of the floorplan, bus plan and integration documents, from run N |
+| `make cases`, `make bench`, `make mutants`, `make early`, `make pictures-routed` | test cases from the model, function checks, early constraint checks, layout pictures |
 
 `build/` is a work folder and is not committed. Every stage is redone when the
 content of its inputs changes.
@@ -89,49 +111,69 @@ content of its inputs changes.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, floorplan, design review, model notes |
+| `doc/` | specification, interface, floorplan, bus plan, integration notes, design review, model notes |
 | `rtl/` | Verilog of both levels, one module per file |
 | `model/` | bit-exact reference model, case generator and its tests |
 | `tests/cases/` | generated test inputs and expected outputs |
-| `tb/` | top-level testbench, the partition's own bench, scan and four-state benches |
+| `tb/` | top-level testbench, the partition's bench, scan and four-state benches |
 | `constraints/` | SDC of both levels, modes func and shift |
-| `flow/` | flow settings and layout scripts of both levels |
+| `flow/` | flow settings and layout scripts of both levels, own checks' make rules |
 | `signoff/` | sign-off configurations, locked limits and the open items |
-| `scripts/` | floorplan check, flat timing, cross-level checks, the CI steps and the whole sign-off run |
-| `runs/` | run table and run records |
+| `scripts/` | floorplan, level and budget checks, flat timing, mutant proofs, the CI steps and the whole sign-off run |
+| `runs/` | run table, run records and the recorded sign-off figures |
 | `tools/` | tool set-up: make include, synthesis script, notes |
 
 ## RTL freeze
 
 The RTL is frozen from the commit that declares it ("RTL freeze" in the
-history). From then on an RTL change needs a reason from a report, a review
-or a failing test, named in its commit message. The first full pass through
-both levels' layout and sign-off called for no RTL change: the top's antenna
-and slew faults were met in the layout scripts.
+history). No RTL change was made after it: the closure work changed the
+layout scripts, the constraints' budgets and the tests.
 
-## Open items
+## Release 1.0
 
-Open sign-off items stand in `signoff/pending` with their figures: the
-partition's control mutants (12 of 20 against a bar of 14; the 8 survivors
-only enable the fit engine's clocks, and no port shows them). The top's
-levels check stays open while the partition is open.
-
-The run records "Run 8: Top back end with a repeater on the anode bus and a
-whole sign-off" and "Run 9: Anode repeaters in a taller corridor" list what
-was run and what failed on the way.
+Release 1.0 hands off the layouts of run 12, built from commit `2026f55`;
+the figures of this README and of the documents come from that run. `make
+handoff` rebuilds its views. Closed: the partition outline at 50% within the
+specification's area bound, setup and hold at both levels and corners in
+both modes, flat timing and the partition budgets on all four copies, the
+floorplan and level targets, scan shift through every chain and equivalence
+of both levels' final netlists, the four-state reset simulation, DRC, LVS,
+antennas and IR drop. Open: the three items above. `signoff run --release`
+was run on both levels, and its last lines are in the run record.
 
 ## Known weaknesses
 
+- `make hold-cells` follows each new cell of the top's hold repair only to
+  the first existing cell, so it names no endpoint when the repair puts its
+  cells in front of gates, as on run 12 (4 cells), and it then stops.
+- The flat timing of run 12 reads +0.062 ns inside every partition, from
+  layer 0's cluster select to its Gatti unit, where the partition's own
+  sign-off reads +0.400 ns with its clock ideal at its pin.
+- The proofs of the partition's surviving mutants hold the scan inputs at 0,
+  as the sign-off command's own proof does. With them free, induction failed
+  for three of the eight and the bounded search was stopped undecided. The
+  model changes ``rst_n`` once a cycle, so shorter reset pulses rest on the
+  benches alone.
+- The last gcell edges over the partition's adjusted routing capacity (2 to
+  16 single tracks in run 10's trials) move with every small change of the
+  placement or the constraints; they stand in ``signoff/pending``.
+- The top's port budgets count from the mean clock arrival of the top's
+  registers in its sign-off and from that of both levels in flat timing,
+  where the partitions' registers arrive 0.03 to 0.06 ns earlier at
+  ff_n40C_1v95. The top's hold repair keeps 0.10 ns in hand for it.
+- In the flow's own mode, which leaves ``test_mode`` free, the path from
+  ``test_mode`` through the reset synchronizer's bypass into the clock gates'
+  enables reads up to -0.3 ns; both sign-off modes hold ``test_mode`` and do
+  not have it.
+- The partition's segment outputs have a window of 0.15 ns after the clock
+  (hold, for the top's shortest path) to 1.9 ns (setup, for the top's rank).
+- The SRAMs have a typical view only, timed with a 10% derate; readout and
+  power figures that touch them are estimates.
 - Rounded fit weights can lose a five-layer track within about 0.005 strip
   of a sector boundary in both sectors (146 of 37,863 points of a fine scan).
 - The sorter's 3/4-strip duplicate window, needed for steep tracks across a
   boundary, also merges two real tracks closer than that at a boundary.
 - The chi-square clamp and saturation are never reached from real strips, so
   no test exercises them.
-- Flat timing counts the port budgets from the mean clock arrival of both
-  levels, the top's sign-off from the top's registers alone; on run 8 before
-  its hold repair the flat view was 0.035 ns worse on the strip and anode
-  inputs. The hold repair keeps 0.05 ns in hand for that.
 - CLK_RESET reads 1 after power-up unless presetn is released more than 16
   clk cycles after rst_n (Cathode LCT Segment Finder: Interface).
-
