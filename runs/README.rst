@@ -51,6 +51,7 @@ No.  Record                               Level       Stage reached     WNS (ns)
 11   budgets_and_repairs (trial 11c)      top         partial sign-off  +0.045      0         +0.106  n/a       0      n/a
 12   release_1_0                          sector      sign-off          +0.400      0         +0.125  8         0      217,605
 12   release_1_0                          top         sign-off          +0.988      0         +0.135  n/a       0      332,344
+13   release_1_0 (trial 13a)              top         partial sign-off  n/a         n/a       n/a     n/a       0      n/a
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.

@@ -151,7 +151,21 @@ At a release no row of ``signoff/pending`` excuses a check, so the listed
 items fail instead of standing open. Both runs compared their figures with
 ``runs/signoff.csv`` as recorded by run 12 and passed that check.
 
-5. Not run
+5. A repair of the slew misses, not kept
+=========================================
+
+After run 12 the top's ECO stage was run once more on run 12's routed
+database with its slew and load repair 5% inside the limits, whether hold
+needed cells or not (trial 13a). It put 4 buffers on 3 nets and resized 2
+cells, and its routes ended clean. The sign-off command's ``electrical``,
+``slack``, ``antenna`` and ``routing`` groups on that top then found both of
+run 12's pins within the limit, but the west half of anode bit 19, rerouted
+beside the new cells, at 1.132 ns on ``anode_repeat_19/A``; the other three
+groups passed. The change was not kept, so the layouts of release 1.0 stay
+those of run 12, and the slew item stays open. The detours of single anode
+halves in detailed routing are the cause to take up next.
+
+6. Not run
 ==========
 
 - The whole ``make signoff`` was not repeated after the three script fixes;
