@@ -43,6 +43,9 @@ clct_BOXES           = clct_sector
 clct_GDS             = $(PARTITION_VIEWS)/clct_sector.gds $(SRAM_GDS)
 clct_SETTINGS        = $(PNR_LATE_SETTINGS)
 clct_ECO             = hold
+# The anode bus's halves, which the global route hook holds to met5
+clct_ECO_LAYER_NETS  = anode_west_* anode_east_*
+clct_ECO_LAYERS      = met5
 clct_VIEWS           = $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/clct_sector_$(corner).lib)
 
 level_sdc    = $(CLCT_ROOT)/constraints/$(1).sdc
@@ -71,7 +74,7 @@ groute_inputs = $(FLOW_BUILD)/$(1)/cts.hash $(FLOW_DIR)/common/place_padding.tcl
                 $(FLOW_DIR)/common/antenna_repair.tcl \
                 $(wildcard $(FLOW_DIR)/$(1)/global_route.tcl $(FLOW_DIR)/$(1)/post_global_route.tcl)
 route_inputs = $(FLOW_BUILD)/$(1)/groute.hash $(FLOW_DIR)/common/route_gate.tcl
-eco_inputs   = $(FLOW_BUILD)/$(1)/route.hash $(FLOW_DIR)/common/hold_eco.tcl
+eco_inputs   = $(FLOW_BUILD)/$(1)/route.hash $(FLOW_DIR)/common/hold_eco.tcl $($(1)_SETTINGS)
 final_inputs = $(FLOW_BUILD)/$(1)/$(if $($(1)_ECO),eco,route).hash $(FLOW_DIR)/common/gds_pins.py $($(1)_GDS)
 
 # ------------------------------------------------------------------------------
@@ -115,7 +118,8 @@ $(FLOW_BUILD)/%/route.hash: $(FLOW_BUILD)/%/groute.done FORCE
 	$(call update_hash,$(call route_inputs,$*),$(ROUTE_GATE_WNS) $(ROUTE_GATE_OVERFLOW_$*))
 
 $(FLOW_BUILD)/%/eco.hash: $(FLOW_BUILD)/%/route.done FORCE
-	$(call update_hash,$(call eco_inputs,$*),$(ECO_HOLD_MARGIN) $(PNR_HOLD_ARGS))
+	$(call update_hash,$(call eco_inputs,$*),$(ECO_HOLD_MARGIN) $(PNR_HOLD_ARGS) $(ECO_SLEW_MARGIN) \
+	    $(ECO_CAP_MARGIN) $($*_ECO_LAYER_NETS) $($*_ECO_LAYERS))
 
 $(FLOW_BUILD)/%/final.hash: $(FLOW_BUILD)/%/route.done FORCE
 	$(call update_hash,$(call final_inputs,$*))
@@ -271,6 +275,10 @@ $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/route.hash
 # partitions' registers arrive earlier. The margin covers the difference,
 # which was 0.068 ns at ff_n40C_1v95 on the strip inputs of run 11.
 ECO_HOLD_MARGIN ?= 0.10
+# Slew and load are repaired this many percent inside their limits, on the
+# extracted wires of the routed database.
+ECO_SLEW_MARGIN ?= 5
+ECO_CAP_MARGIN  ?= 5
 ECO_FILL_CELLS  = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
                   sky130_fd_sc_hd__fill_8
 # The platform's barred cells: probes and the low-power flow's cells
@@ -285,6 +293,9 @@ $(FLOW_BUILD)/%/eco.done: $(FLOW_BUILD)/%/eco.hash
 	CLCT_ECO_DIR=$(@D)/eco CLCT_SDC=$(call level_sdc,$*) CLCT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	CLCT_SLOW_LIBS="$(call eco_libs,$*,ss_100C_1v60)" CLCT_FAST_LIBS="$(call eco_libs,$*,ff_n40C_1v95)" \
 	CLCT_FILL_CELLS="$(ECO_FILL_CELLS)" CLCT_DONT_USE="$(ECO_DONT_USE)" CLCT_HOLD_ARGS="$(PNR_HOLD_ARGS)" \
+	CLCT_TOOL_SETTINGS="$($*_SETTINGS)" CLCT_ECO_LAYER_NETS="$($*_ECO_LAYER_NETS)" \
+	CLCT_ECO_LAYERS="$($*_ECO_LAYERS)" CLCT_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	CLCT_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	    $(PNR_RUN) $(FLOW_DIR)/common/hold_eco.tcl > $(@D)/eco.log 2>&1 \
 	    || { tail -20 $(@D)/eco.log; exit 1; }
 	grep -h "FLW-097" $(@D)/eco.log

@@ -28,6 +28,24 @@ foreach {corner libs} $corners {
 
 set_dont_use $::env(CLCT_DONT_USE)
 
+# The router settings of the level's late stages. The layer ranges that the
+# global route hook gave some nets live only in that session: on run 12 this
+# round's incremental route took three halves of the anode bus off met5 and
+# the detailed route sent them round on met1 to met4 (up to 2,026 um), where
+# sign-off read 1.105 ns of slew at the receiving buffer. The nets named in
+# CLCT_ECO_LAYER_NETS are held to CLCT_ECO_LAYERS again before any route.
+if {$::env(CLCT_TOOL_SETTINGS) ne ""} {
+    source $::env(CLCT_TOOL_SETTINGS)
+}
+if {$::env(CLCT_ECO_LAYER_NETS) ne ""} {
+    set held [get_nets $::env(CLCT_ECO_LAYER_NETS)]
+    if {![llength $held]} {
+        utl::error FLW 979 "hold_eco: no net matches $::env(CLCT_ECO_LAYER_NETS)"
+    }
+    keep_on_layers $held $::env(CLCT_ECO_LAYERS)
+    utl::info FLW 980 "hold_eco: [llength $held] nets held to $::env(CLCT_ECO_LAYERS)"
+}
+
 set ::env(CLCT_SDC_MODE) flow
 set ::clock_tree_built 1
 read_sdc $::env(CLCT_SDC)
@@ -68,39 +86,51 @@ set terms [dict create]
 foreach net [$block getNets] {
     dict set terms [$net getName] [llength [$net getITerms]]
 }
-set placed {}
+set placed [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed [$inst getName]
+        dict set placed [$inst getName] [[$inst getMaster] getName]
     }
 }
 
 set worst_hold [worst_slack -min]
-if {$worst_hold >= $::env(CLCT_HOLD_MARGIN)} {
-    utl::info FLW 973 [format "hold_eco: hold WNS %.3f ns meets the %.3f ns margin, nothing to repair" \
-                           $worst_hold $::env(CLCT_HOLD_MARGIN)]
-    write_db $::env(CLCT_ECO_ODB)
-    exit
-}
+utl::info FLW 973 [format "hold_eco: hold WNS %.3f ns against the %.3f ns margin" \
+                       $worst_hold $::env(CLCT_HOLD_MARGIN)]
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(CLCT_HOLD_MARGIN) {*}$::env(CLCT_HOLD_ARGS) -verbose
+if {$worst_hold < $::env(CLCT_HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(CLCT_HOLD_MARGIN) {*}$::env(CLCT_HOLD_ARGS) -verbose
+}
 
-# The delay cells are weak: in the first round four of them drove their
-# loads at up to 1.65 ns of slew and one over its load limit, so slew and
-# load are repaired after them.
-repair_design -verbose
+# Slew and load are repaired on the extracted wires in every round, hold
+# cells or not. The delay cells are weak (in the first round four of them
+# drove their loads at up to 1.65 ns and one over its load limit), and the
+# global route's repair, on estimated wires, left a reset wire of 2.65 mm at
+# 1.004 ns on run 12 (limit 1.0 ns). The margin keeps what the extraction of
+# the rerouted nets adds: trial 13a with 5% cleared both of run 12's pins.
+repair_design -slew_margin $::env(CLCT_ECO_SLEW_MARGIN) -cap_margin $::env(CLCT_ECO_CAP_MARGIN) -verbose
 
 # The repair may also remove or resize cells, so the cells to lock are
-# looked up again by name.
+# looked up again by name; a resized cell stays free to move, and its nets
+# are routed again.
 set locked {}
-foreach name $placed {
+set resized [dict create]
+dict for {name master} $placed {
     set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {$inst eq "NULL"} {
+        continue
     }
+    if {[[$inst getMaster] getName] ne $master} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set resized [[$iterm getNet] getName] 1
+            }
+        }
+        continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
 }
 detailed_placement
 foreach inst $locked {
@@ -111,7 +141,11 @@ foreach inst $locked {
 set changed 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {![dict exists $terms $name] || [dict get $terms $name] != [llength [$net getITerms]]} {
+    if {[$net isSpecial]} {
+        continue
+    }
+    if {![dict exists $terms $name] || [dict get $terms $name] != [llength [$net getITerms]]
+        || [dict exists $resized $name]} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -120,6 +154,16 @@ foreach net [$block getNets] {
 }
 utl::info FLW 972 "hold_eco: $changed nets changed"
 global_route -end_incremental
+if {!$changed} {
+    # Nothing was added, removed, resized or reconnected: the routed
+    # database stands, with its fill put back.
+    filler_placement $::env(CLCT_FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    report_eco "unchanged"
+    write_db $::env(CLCT_ECO_ODB)
+    exit
+}
 # On run 11 the first call left 480 faults on the anode bus's met5, whose
 # detailed wires an incremental global route had taken off beside the new
 # cells, and stopped since the count no longer fell; a second call went on
