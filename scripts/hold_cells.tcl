@@ -269,14 +269,21 @@ proc hold_at {end corner} {
     } else {
         set object [get_pins $inst/$pin]
     }
+    # A register's or port's pin ends its paths. Cells of the slew and load
+    # repair serve gate inputs, where the worst path through the pin counts.
+    set how to
     set path [lindex [find_timing_paths -path_delay min -to $object -corner $corner] 0]
+    if {$path eq "" && $inst ne "PIN"} {
+        set how through
+        set path [lindex [find_timing_paths -path_delay min -through $object -corner $corner] 0]
+    }
     if {$path eq ""} {
         return {}
     }
     set capture -
     catch {set capture [get_full_name [get_property $path endpoint_clock_pin]]}
     list [expr {[$path slack] * 1e9}] [get_full_name [get_property $path startpoint]] \
-        $capture [expr {[$path target_clk_arrival] * 1e9}]
+        $capture [expr {[$path target_clk_arrival] * 1e9}] $how
 }
 
 set untimed 0
@@ -286,13 +293,21 @@ dict for {end cells} $served {
     lassign $end inst pin
     set label [expr {$inst eq "PIN" ? $pin : "$inst/$pin"}]
     set row [list $class $label [llength [lsort -unique $cells]]]
+    set how to
     foreach corner {slow fast} {
         set hold [hold_at $end $corner]
         if {![llength $hold]} {
             incr untimed
-            set hold {Inf - - Inf}
+            set hold {Inf - - Inf -}
         }
-        lappend row {*}$hold
+        if {[lindex $hold 4] eq "through"} {
+            set how through
+        }
+        lappend row {*}[lrange $hold 0 3]
+    }
+    if {$how eq "through"} {
+        regsub {^register } $class {gate input } class
+        lset row 0 $class
     }
     lappend rows $row
 }
