@@ -6,6 +6,9 @@ PROOF_BUILD     ?= $(FLOW_BUILD)/mutant_proof
 PROOF_SCRIPTS    = $(CLCT_ROOT)/scripts/mutant_proof
 PROOF_SECONDS   ?= 1800
 PROOF_SCAN_FREE ?= 0
+# Cycles of reset at the start of each trace; 0 leaves rst_n free from the
+# zero start on.
+PROOF_RESET_STEPS ?= 3
 PROOF_JOBS      ?= 4
 
 # One patch for each surviving control mutant of the sector, named after its
@@ -31,7 +34,7 @@ mutant-proofs:
 	test $$(grep -c " proved " $(PROOF_BUILD)/summary.txt) -eq $(words $(PROOF_NAMES))
 
 $(PROOF_BUILD)/%/result.txt: $(PROOF_SCRIPTS)/%.patch $(PROOF_TOOLS)
-	bash $(PROOF_SCRIPTS)/prove.sh $* $< $(PROOF_BUILD) $(PROOF_SECONDS) $(PROOF_SCAN_FREE)
+	PROOF_RESET_STEPS=$(PROOF_RESET_STEPS) bash $(PROOF_SCRIPTS)/prove.sh $* $< $(PROOF_BUILD) $(PROOF_SECONDS) $(PROOF_SCAN_FREE)
 
 # ------------------------------------------------------------------------------
 # Self-test
@@ -43,7 +46,7 @@ PROOF_SELFTEST = selftest_m098_second_valid_inverted
 .PHONY: mutant-proof-selftest
 mutant-proof-selftest:
 	mkdir -p $(PROOF_BUILD)
-	bash $(PROOF_SCRIPTS)/prove.sh $(PROOF_SELFTEST) $(PROOF_SCRIPTS)/$(PROOF_SELFTEST).patch \
+	PROOF_RESET_STEPS=$(PROOF_RESET_STEPS) bash $(PROOF_SCRIPTS)/prove.sh $(PROOF_SELFTEST) $(PROOF_SCRIPTS)/$(PROOF_SELFTEST).patch \
 	    $(PROOF_BUILD) $(PROOF_SECONDS) $(PROOF_SCAN_FREE)
 	grep -q "^$(PROOF_SELFTEST) disproved " $(PROOF_BUILD)/$(PROOF_SELFTEST)/result.txt
 	ls $(PROOF_BUILD)/$(PROOF_SELFTEST)/*/engine_*/trace.vcd

@@ -7,6 +7,7 @@ set gold_root  $::env(PROOF_GOLD)
 set gate_root  $::env(PROOF_MUTANT)
 set files      $::env(PROOF_FILES)
 set scan_free  $::env(PROOF_SCAN_FREE)
+set reset_steps $::env(PROOF_RESET_STEPS)
 set output     $::env(PROOF_MODEL)
 set work       [file dirname $output]
 set start      $::env(PROOF_START)
@@ -56,6 +57,7 @@ yosys opt -fast
 
 yosys read_verilog -formal -sv $here/proof_top.sv
 yosys chparam -set SCAN_FREE $scan_free proof_top
+yosys chparam -set RESET_STEPS $reset_steps proof_top
 yosys hierarchy -top proof_top
 yosys proc
 yosys flatten

@@ -52,7 +52,7 @@ files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1])
 
 start=$(date +%s)
 if ! env TMPDIR=/tmp PROOF_GOLD="$work/gold" PROOF_MUTANT="$work/mutant" PROOF_FILES="$files" \
-     PROOF_SCAN_FREE="$scan_free" PROOF_START="${PROOF_START:-zero}" PROOF_MODEL="$work/model.il" \
+     PROOF_SCAN_FREE="$scan_free" PROOF_RESET_STEPS="${PROOF_RESET_STEPS:-3}" PROOF_START="${PROOF_START:-zero}" PROOF_MODEL="$work/model.il" \
      yosys -q -l "$work/miter.log" -c "$here/miter.tcl" > /dev/null 2>&1; then
   verdict undecided $(( $(date +%s) - start ))
   echo "miter failed, see $work/miter.log" >&2
