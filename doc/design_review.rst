@@ -40,7 +40,7 @@ DR-4   high      Accepts dropped at a full FIFO misalign       Four words for ev
                  every later event                             for an accept that found the FIFO full,   accepts with ``rdo_ready`` held low
                                                                in order
 DR-5   medium    An accept soon after reset reads words never  Accepts reaching back before the reset    bench run ``l1a_after_reset``; four-state
-                 written since that reset                      give "no data" words, not decoded or      reset run ``make xreset`` (CI, and run 12)
+                 written since that reset                      give "no data" words, not decoded or      reset run ``make xreset`` (CI, runs 12, 14)
                                                                counted
 DR-6   high      A reset of one side of the APB toggle         Four-phase handshake, the clk reset       bench runs ``handshake_reset``,
                  handshake replays or delays an access         passed to pclk synchronously and          ``clk_reset`` and ``apb_reset``, with an
@@ -53,10 +53,10 @@ DR-8   high      The fit did not fit five stages, pushing the  Position and slop
                                                                clamped residuals, four stages            a latency of 20 clocks in the bench
 DR-9   medium    An outline sized from the synthesized area    Outline sized for 50% in the final        floorplan check, 45.1% routed (run 6);
                  reaches 57% placed and 65% routed             partition                                 outline re-derived, level check 48 to
-                                                                                                         52% (runs 10 and 12)
+                                                                                                         52% (runs 10, 12, 14)
 DR-10  low       Floorplan coordinates off the SRAM and        Partition size and spacing on the 0.46,   floorplan and stage checks of the placed
                  routing grids                                 0.92 and 2.72 um grids, SRAM top edges    top (run 4); global and detailed route of
-                                                                                                         the top, 0 faults (runs 7 to 9, 11, 12)
+                                                                                                         the top, 0 faults (runs 7 to 9, 11 to 14)
                                                                0.8 um above a multiple of 6.9 um
 R-1    high      A noise cluster in key layer 2 leaves the     Seeds from layer pairs 2-3, 1-4 and 0-5,  bench case ``key_layer_noise``
                  single seed (6, 3), and a good five-layer     duplicates removed, ranked by charge
@@ -66,7 +66,7 @@ R-2    high      A neighbour's six-layer track wins the        Every fit is test
                  sector's own
 R-3    high      An asynchronous reset of one domain clears    Asynchronous assertion only in a reset's  bench runs ``clk_reset``, ``apb_reset``
                  handshake flops of the other while it runs    own domain; the other learns of it        and ``handshake_reset``; crossing check
-                                                               through a stretched synchronizer          of the top's sign-off (runs 8, 9, 12)
+                                                               through a stretched synchronizer          of the top's sign-off (runs 8, 9, 12, 14)
 R-4    high      The beat in which ``l1a`` is sampled was      ``l1a`` sampled only in beat 0, one high  bench run ``l1a_beat``, one-clock pulses
                  undefined, so a one-clock pulse could be      sample is one accept                      in beat 0 and in beat 1
                  missed

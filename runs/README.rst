@@ -52,6 +52,10 @@ No.  Record                               Level       Stage reached     WNS (ns)
 12   release_1_0                          sector      sign-off          +0.400      0         +0.125  8         0      217,605
 12   release_1_0                          top         sign-off          +0.988      0         +0.135  n/a       0      332,344
 13   release_1_0 (trial 13a)              top         partial sign-off  n/a         n/a       n/a     n/a       0      n/a
+14   clean_run_14 (trial 14a)             top         partial sign-off  +0.987      0         +0.135  n/a       0      n/a
+14   clean_run_14 (trial 14b)             sector      mutants only      n/a         n/a       n/a     n/a       n/a    n/a
+14   clean_run_14                         sector      sign-off          +0.400      0         +0.125  8         0      217,605
+14   clean_run_14                         top         sign-off          +0.987      0         +0.135  n/a       0      332,346
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.

@@ -5,19 +5,19 @@ clct,bench_cycles,9895
 clct,bench_trigger_latency_cycles,20
 clct,bench_workload_end_ns,108878
 clct,bench_workload_start_ns,71076
-clct,cell_area_um2,332344
+clct,cell_area_um2,332346
 clct,core_area_um2,4.83135e+06
 clct,die_area_um2,4.9114e+06
-clct,excepted_endpoints,9306
+clct,excepted_endpoints,9304
 clct,exceptions,16
 clct,hold_slack_ns,0.134675
 clct,max_delays_ns,12
 clct,period_ns,12.475
-clct,power_mw,175.725
-clct,setup_slack_ns,0.987863
+clct,power_mw,175.727
+clct,setup_slack_ns,0.987344
 clct,synth_cells,14570
-clct,timed_endpoints,36356
-clct,wire_length_um,2.3721e+06
+clct,timed_endpoints,36355
+clct,wire_length_um,2.37268e+06
 clct_sector,bench_bx_per_kcycle,494
 clct_sector,bench_cycles,2053
 clct_sector,bench_segments_per_kcycle,400

@@ -16,63 +16,66 @@ partition `clct_sector` placed four times.
 
 ## Targets and measured results
 
-The targets are the specification's. Every figure comes from run 12, the
-whole `make signoff` of commit `2026f55` from a clean checkout, unless its line
+The targets are the specification's. Every figure comes from run 14, the
+whole `make signoff` of commit `fa0163c` from a clean checkout, unless its line
 names another run; run records are in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Strip to trigger latency | at most 22 clocks | 20 clocks | bench, run 12 |
-| Anode latency | exactly 3 clocks | 3 clocks | bench, run 12 |
-| Throughput | at least 500 BX per 1000 clocks | 500 | top bench workload, run 12 |
-| Sector cells | about 17,000 | 19,437 synthesized, 21,184 placed | run 12 |
-| Top cells | about 15,000 | 14,570 synthesized, 25,304 placed | run 12 |
-| Cells, all levels | about 83,000 | 92,287 | run 12 |
-| Partition outline | 2:3, at most 466,000 um2 | 556.60 x 835.04 um (1.5003), 464,783 um2 | run 12 |
-| Partition utilization | 50% final (48 to 52%) | 50.20% routed | run 12, level check |
-| Channels between partitions | at most 25 um | 20.24 um | run 12, level check |
-| Partition global route | no gcell edge over capacity | **8 edges, one track each (open)** | run 12 |
-| Sector setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.400 ns (func), +1.380 ns (shift) | run 12, sign-off |
-| Sector hold at ff_n40C_1v95 | slack >= 0 | +0.125 ns | run 12, sign-off |
-| Top setup at ss_100C_1v60 | slack >= 0 | +0.988 ns (func), +1.575 ns (shift) | run 12, sign-off |
-| Top hold at ff_n40C_1v95 | slack >= 0 | +0.135 ns, after the hold repair | run 12, sign-off |
-| Flat timing, both levels | slack >= 0, both modes, ss and ff | setup +0.062 / +0.231 ns (func / shift, ss), hold +0.110 ns (ff); every bus in Cathode LCT Segment Finder: Bus Plan, section 3 | run 12 |
-| Partition port budgets | held on all four copies | 0 pins miss | run 12 |
-| Slew, top, ss_100C_1v60 | at most 1.0 ns | **2 pins over: 1.105 ns (an anode receive buffer), 1.004 ns (reset tree) (open)** | run 12, sign-off |
-| Static IR drop | 1.0% partition, 2.0% top, 3% together | 0.120%, 1.553%, 1.673% | run 12, sign-off |
-| Power, workload | none | 175.7 mW top (SRAMs estimated), 26.6 mW a partition | run 12, sign-off |
-| Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | run 12 |
-| Mutants, partition draw | 26 of 30, 14 of 20 control | 29 of 30, **12 of 20** (the 8 survivors proved equivalent by `make mutant-proofs`) | run 12 |
-| Coverage | 90% lines and branches | 99.8% / 98.0% (top), 99.6% / 98.4% (partition) | run 12 |
-| Sign-off, partition | SIGNOFF PASS | OPEN: control mutants | run 12 |
-| Sign-off, top | SIGNOFF PASS | FAIL: slew on 2 pins; levels open | run 12 |
+| Strip to trigger latency | at most 22 clocks | 20 clocks | bench, run 14 (`fa0163c`) |
+| Anode latency | exactly 3 clocks | 3 clocks | bench, run 14 (`fa0163c`) |
+| Throughput | at least 500 BX per 1000 clocks | 500 | top bench workload, run 14 (`fa0163c`) |
+| Sector cells | about 17,000 | 19,437 synthesized, 21,184 placed | run 14 (`fa0163c`) |
+| Top cells | about 15,000 | 14,570 synthesized, 25,305 placed | run 14 (`fa0163c`) |
+| Cells, all levels | about 83,000 | 92,287 | run 14 (`fa0163c`) |
+| Partition outline | 2:3, at most 466,000 um2 | 556.60 x 835.04 um (1.5003), 464,783 um2 | run 14 (`fa0163c`) |
+| Partition utilization | 50% final (48 to 52%) | 50.20% routed | run 14 (`fa0163c`), level check |
+| Channels between partitions | at most 25 um | 20.24 um | run 14 (`fa0163c`), level check |
+| Partition global route | no gcell edge over capacity | **8 edges, one track each (open)** | run 14 (`fa0163c`) |
+| Sector setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.400 ns (func), +1.380 ns (shift) | run 14 (`fa0163c`), sign-off |
+| Sector hold at ff_n40C_1v95 | slack >= 0 | +0.125 ns | run 14 (`fa0163c`), sign-off |
+| Top setup at ss_100C_1v60 | slack >= 0 | +0.987 ns (func), +1.615 ns (shift) | run 14 (`fa0163c`), sign-off |
+| Top hold at ff_n40C_1v95 | slack >= 0 | +0.135 ns, after the hold repair | run 14 (`fa0163c`), sign-off |
+| Flat timing, both levels | slack >= 0, both modes, ss and ff | setup +0.062 / +0.284 ns (func / shift, ss), hold +0.112 ns (ff); every bus in Cathode LCT Segment Finder: Bus Plan, section 3 | run 14 (`fa0163c`) |
+| Partition port budgets | held on all four copies | 0 pins miss | run 14 (`fa0163c`) |
+| Slew, top, ss_100C_1v60 | at most 1.0 ns | 0 pins over; anode bus worst 0.761 ns (flat timing) | run 14 (`fa0163c`), sign-off |
+| Static IR drop | 1.0% partition, 2.0% top, 3% together | 0.120%, 1.553%, 1.673% | run 14 (`fa0163c`), sign-off |
+| Power, workload | none | 175.7 mW top (SRAMs estimated), 26.6 mW a partition | run 14 (`fa0163c`), sign-off |
+| Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | run 14 (`fa0163c`) |
+| Mutants, partition draw | 26 of 30, 14 of 20 control | 29 of 30, **12 of 20** (the 8 survivors proved equivalent by `make mutant-proofs`) | run 14 (`fa0163c`) |
+| Coverage | 90% lines and branches | 99.8% / 98.0% (top), 99.6% / 98.4% (partition) | run 14 (`fa0163c`) |
+| Sign-off, partition | SIGNOFF PASS | **OPEN: control mutants** | run 14 (`fa0163c`) |
+| Sign-off, top | SIGNOFF PASS | **OPEN: levels (follows the partition)** | run 14 (`fa0163c`) |
 
 ## Status
 
-The block is **not signed off**. Run 12, one `make signoff` of commit
-`2026f55` from a clean checkout, gave SIGNOFF OPEN for the sector partition
-and SIGNOFF FAIL for the top. The open items stand in `signoff/pending` with
-their figures and causes:
+The block is **not signed off**. Run 14, one `make signoff` of commit
+`fa0163c` from a clean checkout, gave SIGNOFF OPEN for both levels: the
+sector partition's only open check is its control mutants, and the top's only
+open check is its levels check, which follows the partition's verdict. All
+13 own steps passed. The open items stand in `signoff/pending` with their
+figures and causes:
 
 - `clct_sector:mutants:control`, a `tool:` row: 12 of 20 control mutants
   caught against a bar of 14. The 8 survivors, the enumerator's `issue`,
-  `valid_next` and `second_valid` bits, are left undecided by the sign-off
-  command's own proof, and `make mutant-proofs` proves that none of them
-  changes a partition output from reset (scan inputs held at 0). The top's
-  levels check follows this verdict.
-- `clct:electrical:slew/*/ss_100C_1v60`: two pins of the top over the 1.0 ns
-  slew limit, found by run 12 and listed after it.
+  `valid_next` and `second_valid` bits, stay survivors of the sign-off
+  command's own proof, whose logs reach its limit of 8 time frames for six
+  and read "Networks are not equivalent" for two (rows 101 and 108).
+  `make mutant-proofs` proves that none of the 8 changes a partition output
+  (scan inputs held at 0), from reset and with `rst_n` free from a zero
+  start; why the two models differ on rows 101 and 108 was not traced. A
+  larger `patience` did not change the command's proof limits (trial 14b).
+  The top's levels check follows this verdict.
 - `sector_global_route_overflow`: the partition's global route ends 8 gcell
   edges over the adjusted capacity, one track each, with free real tracks;
-  detailed routing ends clean.
+  detailed routing ends clean. This missed after the 13 trials of run 10.
 
-Run 12's own checks also stopped on two faults of their own scripts, which
-were mended after it and run again on run 12's layouts: the equivalence
-self-test's expected exit code on the final partition netlist, and the
-level check self-test's DEF edit. `make hold-cells` still stops on run 12's
-hold repair, whose cells drive gates and not registers (a limit of the
-script). The run record is "Run 12: make signoff from a clean checkout,
-release 1.0".
+Run 12's two slew misses at the top were closed at their cause: the top's ECO
+rerouted three anode halves off met5, since their layer range lived only in
+the global route session, and it now holds them to met5 and repairs slew and
+load 5% inside the limits on its own extraction (trial 14a). The run record
+is "Run 14: anode halves held to met5 in the ECO, make signoff from a clean
+checkout".
 
 ## Tools
 
@@ -97,7 +100,7 @@ four-state reset simulation. Other targets:
 | `make flat-timing`, `make partition-budgets` | flat timing of both levels, setup and hold in both modes at ss and ff, and the partition's port budgets held against it on all four copies, each with a `-selftest` |
 | `make level-checks` | the partition's utilization (48 to 52%), the channels between partitions and the IR-drop sum of both levels, with a `-selftest` |
 | `make mutant-proofs` | the sequential proofs of the partition's surviving control mutants, with `mutant-proof-selftest` |
-| `make hold-cells` | the cells of the top's hold repair by endpoint and class, with a `-selftest` |
+| `make hold-cells` | the cells of the top's ECO (hold and slew repair) by the endpoint or gate input they serve, with a `-selftest` |
 | `make LEVEL-equiv`, `make LEVEL-scan` | equivalence with the RTL and scan shift through every chain, on the legal placement or, with `EQUIV_STAGE=final` and `SCAN_STAGE=final`, on the final netlist |
 | `make xreset` | four-state simulation: no output unknown after reset (and `xreset-selftest`) |
 | `make LEVEL-final`, `make LEVEL-handoff` | a level through clock tree, routing, fill and GDS, and its hand-off views |
@@ -129,24 +132,30 @@ The RTL is frozen from the commit that declares it ("RTL freeze" in the
 history). No RTL change was made after it: the closure work changed the
 layout scripts, the constraints' budgets and the tests.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 hands off the layouts of run 12, built from commit `2026f55`;
+Release 1.1 hands off the layouts of run 14, built from commit `fa0163c`;
 the figures of this README and of the documents come from that run. `make
-handoff` rebuilds its views. Closed: the partition outline at 50% within the
-specification's area bound, setup and hold at both levels and corners in
-both modes, flat timing and the partition budgets on all four copies, the
+handoff` rebuilds its views. It replaces release 1.0 (run 12, commit
+`2026f55`), whose top missed the slew limit on two pins. Closed: the
+partition outline at 50% within the specification's area bound, setup and
+hold at both levels and corners in both modes, slew, load and fanout at
+every corner, flat timing and the partition budgets on all four copies, the
 floorplan and level targets, scan shift through every chain and equivalence
 of both levels' final netlists, the four-state reset simulation, DRC, LVS,
-antennas and IR drop. Open: the three items above. `signoff run --release`
+antennas and IR drop. Open: the two items above. `signoff run --release`
 was run on both levels, and its last lines are in the run record.
 
 ## Known weaknesses
 
-- `make hold-cells` follows each new cell of the top's hold repair only to
-  the first existing cell, so it names no endpoint when the repair puts its
-  cells in front of gates, as on run 12 (4 cells), and it then stops.
-- The flat timing of run 12 reads +0.062 ns inside every partition, from
+- The detailed router takes single anode halves out of their row on met5:
+  in run 14 32 of the 256 halves run more than 20% over their median of
+  1,356 um, the longest 2,340 um, and the worst slew at their ends is
+  0.761 ns (flat timing) against the 1.0 ns limit.
+- The sign-off command's proof reads a difference for the partition's
+  surviving mutants 101 and 108 that the own proof, from reset and from a
+  zero start, does not find; the cause was not traced.
+- The flat timing of run 14 reads +0.062 ns inside every partition, from
   layer 0's cluster select to its Gatti unit, where the partition's own
   sign-off reads +0.400 ns with its clock ideal at its pin.
 - The proofs of the partition's surviving mutants hold the scan inputs at 0,
