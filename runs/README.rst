@@ -56,6 +56,10 @@ No.  Record                               Level       Stage reached     WNS (ns)
 14   clean_run_14 (trial 14b)             sector      mutants only      n/a         n/a       n/a     n/a       n/a    n/a
 14   clean_run_14                         sector      sign-off          +0.400      0         +0.125  8         0      217,605
 14   clean_run_14                         top         sign-off          +0.987      0         +0.135  n/a       0      332,346
+15   clean_run_15 (trial 15a)             sector      global route      n/a         n/a       n/a     4         n/a    n/a
+15   clean_run_15 (trial 15b)             sector      global route      n/a         n/a       n/a     5         n/a    n/a
+15   clean_run_15                         sector      sign-off          +0.400      0         +0.125  8         0      217,600
+15   clean_run_15                         top         sign-off          +0.987      0         +0.135  n/a       0      332,350
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.

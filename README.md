@@ -144,7 +144,10 @@ every corner, flat timing and the partition budgets on all four copies, the
 floorplan and level targets, scan shift through every chain and equivalence
 of both levels' final netlists, the four-state reset simulation, DRC, LVS,
 antennas and IR drop. Open: the two items above. `signoff run --release`
-was run on both levels, and its last lines are in the run record.
+was run on both levels in run 15 (a clean `make signoff` of `930f956` on a
+new machine, with the same recorded figures as run 14): the partition fails
+on its control mutants alone, the top on its levels check alone; see "Run 15:
+make signoff and release runs of commit 930f956 on a new machine".
 
 ## Known weaknesses
 
@@ -153,14 +156,16 @@ was run on both levels, and its last lines are in the run record.
   1,356 um, the longest 2,340 um, and the worst slew at their ends is
   0.761 ns (flat timing) against the 1.0 ns limit.
 - The sign-off command's proof reads a difference for the partition's
-  surviving mutants 101 and 108 that the own proof, from reset and from a
-  zero start, does not find; the cause was not traced.
+  surviving mutants 101 and 108 that the own proof with the scan inputs held
+  at 0 does not find. With the scan inputs free (run 15) the own proof
+  disproves 101, 102, 107, 108 and 109; the trace of 108 shows
+  `sec_segment` changing only after `sec_scan_en`, which in the RTL only
+  holds the clock gates open, has risen. The other traces were not read.
 - The flat timing of run 14 reads +0.062 ns inside every partition, from
   layer 0's cluster select to its Gatti unit, where the partition's own
   sign-off reads +0.400 ns with its clock ideal at its pin.
-- The proofs of the partition's surviving mutants hold the scan inputs at 0,
-  as the sign-off command's own proof does. With them free, induction failed
-  for three of the eight and the bounded search was stopped undecided. The
+- The proofs of the partition's surviving mutants hold the scan inputs at 0;
+  with them free five are disproved and three undecided at 900 s (run 15). The
   model changes ``rst_n`` once a cycle, so shorter reset pulses rest on the
   benches alone.
 - The last gcell edges over the partition's adjusted routing capacity (2 to
