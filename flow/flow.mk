@@ -59,7 +59,7 @@ floorplan_inputs = $(FLOW_BUILD)/$(1)/synth/$(1).v $(call level_sdc,$(1)) $($(1)
                    $(wildcard $(FLOW_DIR)/$(1)/macros.tcl $(FLOW_DIR)/$(1)/geometry.tcl \
                               $(FLOW_DIR)/$(1)/tapcell.tcl)
 pdn_inputs   = $(FLOW_BUILD)/$(1)/floorplan.hash $(FLOW_DIR)/$(1)/pdn.tcl \
-               $(wildcard $(FLOW_DIR)/$(1)/pdn_corridor.tcl)
+               $(wildcard $(FLOW_DIR)/$(1)/pdn_corridor.tcl $(FLOW_DIR)/$(1)/strap_blockage.tcl)
 place_inputs = $(FLOW_BUILD)/$(1)/pdn.hash $(FLOW_DIR)/common/scan_stitch.tcl \
                $(FLOW_DIR)/common/place_padding.tcl $(FLOW_DIR)/common/write_def.tcl \
                $(wildcard $(FLOW_DIR)/$(1)/place_padding.tcl)
@@ -242,13 +242,14 @@ $(FLOW_BUILD)/%/groute.done: $(FLOW_BUILD)/%/groute.hash
 # Detailed routing starts only when the global routes meet setup within
 # ROUTE_GATE_WNS at the slow corner and leave no more gcell edges over their
 # adjusted capacity than the level's ROUTE_GATE_OVERFLOW. The gate prints the
-# worst paths when they do not. The partition's target is no edge over; its
-# last global routes ended 2 to 16 edges over, each by one track, from one
-# small change of the placement to the next, so the gate stops above 20 and
-# names any edge over as a miss. The top's shares are set for its corridor
-# and channels, which route clean with edges over, so only its slack gates.
+# worst paths when they do not. The partition's global routes up to run 15
+# ended 2 to 16 edges over, each by one track; with its straps' columns kept
+# free of cells and the enumerator padded by three sites (trial 16d) none
+# was left, and the gate stops at any edge over. The top's shares are set
+# for its corridor and channels, which route clean with edges over, so only
+# its slack gates.
 ROUTE_GATE_WNS ?= -0.25
-ROUTE_GATE_OVERFLOW_clct_sector = 20
+ROUTE_GATE_OVERFLOW_clct_sector = 0
 ROUTE_GATE_OVERFLOW_clct        = any
 
 $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/route.hash

@@ -32,6 +32,7 @@ export CORE_AREA = 4.60 10.88 552.00 829.60
 export FOOTPRINT_TCL      = $(CLCT_FLOW_DIR)/clct_sector/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(CLCT_FLOW_DIR)/common/scan_swap.tcl
 export PDN_TCL            = $(CLCT_FLOW_DIR)/clct_sector/pdn.tcl
+export POST_PDN_TCL       = $(CLCT_FLOW_DIR)/clct_sector/strap_blockage.tcl
 
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4

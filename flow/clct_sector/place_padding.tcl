@@ -15,7 +15,11 @@ source $::env(CLCT_FLOW_DIR)/common/place_padding.tcl
 # input buffers, which hold repair makes into delay cells, get two sites on
 # each side. With one on the peak finders and the strip cells (runs 13 to
 # 15) the lowest rows stood at 52 to 64% and the last overflow lay there.
-set_placement_padding -instances [get_cells u_enumerator/*] -left 2 -right 2
+# With the straps' columns kept free of cells (strap_blockage.tcl), the one
+# edge left over lay in the middle of the enumerator, on the vertical
+# layers (trial 16c); with three sites on each side of the enumerator's
+# cells none was left (trial 16d).
+set_placement_padding -instances [get_cells u_enumerator/*] -left 3 -right 3
 set_placement_padding -instances [get_cells layer*u_peak_finder/*] -left 2 -right 2
 foreach pattern {strip* input*} {
     set cells [get_cells -quiet $pattern]

@@ -23,5 +23,15 @@ repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns
     {*}$::env(CLCT_HOLD_ARGS) -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_post_repair_timing.rpt
+# The router writes its congestion report only where gcell edges are over
+# their adjusted capacity. The gate before detailed routing reads this one,
+# so an earlier run's copy is removed first, and a marker, written once the
+# route has ended, tells the gate that the route ran and whether the report
+# was written.
+set last_report $reports/congestion_post_repair_timing.rpt
+file delete -force $last_report $last_report.status
+global_route -end_incremental -congestion_report_file $last_report
+set status [open $last_report.status w]
+puts $status "last incremental global route ended; congestion report [expr {[file exists $last_report] ? {written} : {not written}}]"
+close $status
 estimate_parasitics -global_routing

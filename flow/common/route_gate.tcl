@@ -34,17 +34,44 @@ if {$worst < $::env(CLCT_GATE_WNS)} {
 # ------------------------------------------------------------------------------
 
 # The congestion report of the last incremental global route lists each gcell
-# edge whose usage exceeds its adjusted capacity. A missing report or an entry
-# without its capacity and usage fails the gate.
+# edge whose usage exceeds its adjusted capacity. The router writes it only
+# where such edges exist, so the repair hook (global_route_repair.tcl)
+# removes an earlier copy before that route and writes a status file after
+# it. A missing or unread status file, a report that the status does not
+# name, or an entry without its capacity and usage fails the gate. Only a
+# status that says the route ended without writing the report counts as no
+# edge over.
 set report $::env(CLCT_CONGESTION_REPORT)
-if {![file readable $report]} {
-    puts "route_gate: FAIL, no congestion report $report"
+set status_file $report.status
+if {![file readable $status_file]} {
+    puts "route_gate: FAIL, no status of the last incremental global route ($status_file)"
     exit 1
 }
+set stream [open $status_file]
+set status [string trim [read $stream]]
+close $stream
 set edges 0
 set tracks 0
-set stream [open $report]
-while {[gets $stream line] >= 0} {
+if {$status eq "last incremental global route ended; congestion report not written"} {
+    if {[file exists $report]} {
+        puts "route_gate: FAIL, $report exists, but the status says it was not written"
+        exit 1
+    }
+    puts "route_gate: the last incremental global route ended and wrote no congestion report"
+    set lines {}
+} elseif {$status eq "last incremental global route ended; congestion report written"} {
+    if {![file readable $report]} {
+        puts "route_gate: FAIL, no congestion report $report"
+        exit 1
+    }
+    set stream [open $report]
+    set lines [split [read $stream] "\n"]
+    close $stream
+} else {
+    puts "route_gate: FAIL, unread status of the last incremental global route: $status"
+    exit 1
+}
+foreach line $lines {
     if {[string match "violation type:*" [string trim $line]]} {
         incr edges
     }
@@ -55,7 +82,10 @@ while {[gets $stream line] >= 0} {
         exit 1
     }
 }
-close $stream
+if {[llength $lines] && $edges == 0} {
+    puts "route_gate: FAIL, $report was written but names no gcell edge"
+    exit 1
+}
 puts "route_gate: $edges gcell edges over the adjusted capacity, $tracks tracks over"
 if {$::env(CLCT_GATE_OVERFLOW) ne "any" && $edges > $::env(CLCT_GATE_OVERFLOW)} {
     puts "route_gate: FAIL, more than $::env(CLCT_GATE_OVERFLOW) gcell edges over the adjusted capacity"
