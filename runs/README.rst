@@ -60,6 +60,13 @@ No.  Record                               Level       Stage reached     WNS (ns)
 15   clean_run_15 (trial 15b)             sector      global route      n/a         n/a       n/a     5         n/a    n/a
 15   clean_run_15                         sector      sign-off          +0.400      0         +0.125  8         0      217,600
 15   clean_run_15                         top         sign-off          +0.987      0         +0.135  n/a       0      332,350
+16   clean_run_16 (trial base)            sector      global route      +0.101      0         n/a     8         n/a    n/a
+16   clean_run_16 (trial 16a)             sector      global route      n/a         n/a       n/a     2         n/a    n/a
+16   clean_run_16 (trial 16b)             sector      global route      n/a         n/a       n/a     5         n/a    n/a
+16   clean_run_16 (trial 16c)             sector      global route      n/a         n/a       n/a     1         n/a    n/a
+16   clean_run_16 (trial 16d)             sector      detailed route    +0.192      0         n/a     0         0      n/a
+16   clean_run_16                         sector      sign-off          +0.386      0         +0.132  0         0      218,257
+16   clean_run_16                         top         sign-off          +0.717      0         +0.082  n/a       0      332,733
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.

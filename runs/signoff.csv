@@ -5,35 +5,35 @@ clct,bench_cycles,9895
 clct,bench_trigger_latency_cycles,20
 clct,bench_workload_end_ns,108878
 clct,bench_workload_start_ns,71076
-clct,cell_area_um2,332346
+clct,cell_area_um2,332733
 clct,core_area_um2,4.83135e+06
 clct,die_area_um2,4.9114e+06
-clct,excepted_endpoints,9304
+clct,excepted_endpoints,9302
 clct,exceptions,16
-clct,hold_slack_ns,0.134675
+clct,hold_slack_ns,0.082357
 clct,max_delays_ns,12
 clct,period_ns,12.475
-clct,power_mw,175.727
-clct,setup_slack_ns,0.987344
-clct,synth_cells,14570
-clct,timed_endpoints,36355
-clct,wire_length_um,2.37268e+06
+clct,power_mw,176.333
+clct,setup_slack_ns,0.716872
+clct,synth_cells,14649
+clct,timed_endpoints,36354
+clct,wire_length_um,2.56968e+06
 clct_sector,bench_bx_per_kcycle,494
 clct_sector,bench_cycles,2053
 clct_sector,bench_segments_per_kcycle,400
 clct_sector,bench_truncated_per_kcycle,169
 clct_sector,bench_workload_end_ns,25364
 clct_sector,bench_workload_start_ns,137
-clct_sector,cell_area_um2,217605
+clct_sector,cell_area_um2,218257
 clct_sector,core_area_um2,448167
 clct_sector,die_area_um2,464783
-clct_sector,excepted_endpoints,116
+clct_sector,excepted_endpoints,112
 clct_sector,exceptions,6
-clct_sector,hold_slack_ns,0.124948
+clct_sector,hold_slack_ns,0.13151
 clct_sector,max_delays_ns,6
 clct_sector,period_ns,12.475
-clct_sector,power_mw,26.555
-clct_sector,setup_slack_ns,0.399614
+clct_sector,power_mw,26.6875
+clct_sector,setup_slack_ns,0.385775
 clct_sector,synth_cells,19437
-clct_sector,timed_endpoints,10013
-clct_sector,wire_length_um,984345
+clct_sector,timed_endpoints,10011
+clct_sector,wire_length_um,988557
