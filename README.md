@@ -16,45 +16,45 @@ partition `clct_sector` placed four times.
 
 ## Targets and measured results
 
-The targets are the specification's. Every figure comes from run 14, the
-whole `make signoff` of commit `fa0163c` from a clean checkout, unless its line
+The targets are the specification's. Every figure comes from run 16, the
+whole `make signoff` of commit `96cf593` from a clean checkout, unless its line
 names another run; run records are in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Strip to trigger latency | at most 22 clocks | 20 clocks | bench, run 14 (`fa0163c`) |
-| Anode latency | exactly 3 clocks | 3 clocks | bench, run 14 (`fa0163c`) |
-| Throughput | at least 500 BX per 1000 clocks | 500 | top bench workload, run 14 (`fa0163c`) |
-| Sector cells | about 17,000 | 19,437 synthesized, 21,184 placed | run 14 (`fa0163c`) |
-| Top cells | about 15,000 | 14,570 synthesized, 25,305 placed | run 14 (`fa0163c`) |
-| Cells, all levels | about 83,000 | 92,287 | run 14 (`fa0163c`) |
-| Partition outline | 2:3, at most 466,000 um2 | 556.60 x 835.04 um (1.5003), 464,783 um2 | run 14 (`fa0163c`) |
-| Partition utilization | 50% final (48 to 52%) | 50.20% routed | run 14 (`fa0163c`), level check |
-| Channels between partitions | at most 25 um | 20.24 um | run 14 (`fa0163c`), level check |
-| Partition global route | no gcell edge over capacity | **8 edges, one track each (open)** | run 14 (`fa0163c`) |
-| Sector setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.400 ns (func), +1.380 ns (shift) | run 14 (`fa0163c`), sign-off |
-| Sector hold at ff_n40C_1v95 | slack >= 0 | +0.125 ns | run 14 (`fa0163c`), sign-off |
-| Top setup at ss_100C_1v60 | slack >= 0 | +0.987 ns (func), +1.615 ns (shift) | run 14 (`fa0163c`), sign-off |
-| Top hold at ff_n40C_1v95 | slack >= 0 | +0.135 ns, after the hold repair | run 14 (`fa0163c`), sign-off |
-| Flat timing, both levels | slack >= 0, both modes, ss and ff | setup +0.062 / +0.284 ns (func / shift, ss), hold +0.112 ns (ff); every bus in Cathode LCT Segment Finder: Bus Plan, section 3 | run 14 (`fa0163c`) |
-| Partition port budgets | held on all four copies | 0 pins miss | run 14 (`fa0163c`) |
-| Slew, top, ss_100C_1v60 | at most 1.0 ns | 0 pins over; anode bus worst 0.761 ns (flat timing) | run 14 (`fa0163c`), sign-off |
-| Static IR drop | 1.0% partition, 2.0% top, 3% together | 0.120%, 1.553%, 1.673% | run 14 (`fa0163c`), sign-off |
-| Power, workload | none | 175.7 mW top (SRAMs estimated), 26.6 mW a partition | run 14 (`fa0163c`), sign-off |
-| Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | run 14 (`fa0163c`) |
-| Mutants, partition draw | 26 of 30, 14 of 20 control | 29 of 30, **12 of 20** (the 8 survivors proved equivalent by `make mutant-proofs`) | run 14 (`fa0163c`) |
-| Coverage | 90% lines and branches | 99.8% / 98.0% (top), 99.6% / 98.4% (partition) | run 14 (`fa0163c`) |
-| Sign-off, partition | SIGNOFF PASS | **OPEN: control mutants** | run 14 (`fa0163c`) |
-| Sign-off, top | SIGNOFF PASS | **OPEN: levels (follows the partition)** | run 14 (`fa0163c`) |
+| Strip to trigger latency | at most 22 clocks | 20 clocks | bench, run 16 (`96cf593`) |
+| Anode latency | exactly 3 clocks | 3 clocks | bench, run 16 (`96cf593`) |
+| Throughput | at least 500 BX per 1000 clocks | 500 | top bench workload, run 16 (`96cf593`) |
+| Sector cells | about 17,000 | 19,437 synthesized, 21,320 placed | run 16 (`96cf593`) |
+| Top cells | about 15,000 | 14,649 synthesized, 25,249 placed | run 16 (`96cf593`) |
+| Cells, all levels | about 83,000 | 92,366 | run 16 (`96cf593`) |
+| Partition outline | 2:3, at most 466,000 um2 | 556.60 x 835.04 um (1.5003), 464,783 um2 | run 16 (`96cf593`) |
+| Partition utilization | 50% final (48 to 52%) | 50.35% routed | run 16 (`96cf593`), level check |
+| Channels between partitions | at most 25 um | 20.24 um | run 16 (`96cf593`), level check |
+| Partition global route | no gcell edge over capacity | 0 edges (route gate) | run 16 (`96cf593`) |
+| Sector setup at ss_100C_1v60, 12.475 ns | slack >= 0 | +0.386 ns (func), +0.735 ns (shift) | run 16 (`96cf593`), sign-off |
+| Sector hold at ff_n40C_1v95 | slack >= 0 | +0.132 ns | run 16 (`96cf593`), sign-off |
+| Top setup at ss_100C_1v60 | slack >= 0 | +0.717 ns (func), +2.501 ns (shift) | run 16 (`96cf593`), sign-off |
+| Top hold at ff_n40C_1v95 | slack >= 0 | +0.082 ns, after the hold repair | run 16 (`96cf593`), sign-off |
+| Flat timing, both levels | slack >= 0, both modes, ss and ff | setup +0.235 / +0.910 ns (func / shift, ss), hold +0.052 ns (ff); every bus in Cathode LCT Segment Finder: Bus Plan, section 3 | run 16 (`96cf593`) |
+| Partition port budgets | held on all four copies | 0 pins miss | run 16 (`96cf593`) |
+| Slew, top, ss_100C_1v60 | at most 1.0 ns | 0 pins over; anode bus worst 0.683 ns (flat timing) | run 16 (`96cf593`), sign-off |
+| Static IR drop | 1.0% partition, 2.0% top, 3% together | 0.132%, 1.561%, 1.693% | run 16 (`96cf593`), sign-off |
+| Power, workload | none | 176.3 mW top (SRAMs estimated), 26.7 mW a partition | run 16 (`96cf593`), sign-off |
+| Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | run 16 (`96cf593`) |
+| Mutants, partition draw | 26 of 30, 14 of 20 control | 29 of 30, **12 of 20** (the 8 survivors proved equivalent by `make mutant-proofs` with the scan inputs held at 0) | run 16 (`96cf593`) |
+| Coverage | 90% lines and branches | 99.8% / 98.0% (top), 99.6% / 98.4% (partition; 99.6% / 96.9% by its own bench alone) | run 16 (`96cf593`) |
+| Sign-off, partition | SIGNOFF PASS | **OPEN: control mutants** (release run: FAIL, mutants only) | run 16 (`96cf593`) |
+| Sign-off, top | SIGNOFF PASS | **OPEN: levels (follows the partition)** (release run: FAIL, levels only) | run 16 (`96cf593`) |
 
 ## Status
 
-The block is **not signed off**. Run 14, one `make signoff` of commit
-`fa0163c` from a clean checkout, gave SIGNOFF OPEN for both levels: the
+The block is **not signed off**. Run 16, one `make signoff` of commit
+`96cf593` from a clean checkout, gave SIGNOFF OPEN for both levels: the
 sector partition's only open check is its control mutants, and the top's only
 open check is its levels check, which follows the partition's verdict. All
-13 own steps passed. The open items stand in `signoff/pending` with their
-figures and causes:
+14 own steps passed, none open. The open item stands in `signoff/pending`
+with its figures and cause:
 
 - `clct_sector:mutants:control`, a `tool:` row: 12 of 20 control mutants
   caught against a bar of 14. The 8 survivors, the enumerator's `issue`,
@@ -62,20 +62,22 @@ figures and causes:
   command's own proof, whose logs reach its limit of 8 time frames for six
   and read "Networks are not equivalent" for two (rows 101 and 108).
   `make mutant-proofs` proves that none of the 8 changes a partition output
-  (scan inputs held at 0), from reset and with `rst_n` free from a zero
-  start; why the two models differ on rows 101 and 108 was not traced. A
-  larger `patience` did not change the command's proof limits (trial 14b).
-  The top's levels check follows this verdict.
-- `sector_global_route_overflow`: the partition's global route ends 8 gcell
-  edges over the adjusted capacity, one track each, with free real tracks;
-  detailed routing ends clean. This missed after the 13 trials of run 10.
+  with the scan inputs held at 0, from reset and with `rst_n` free from a
+  zero start. With the scan inputs free it disproves 101, 102, 107, 108 and
+  109 (99, 100 and 105 undecided at 900 s); in all five traces `sec_segment`
+  differs only after `sec_scan_en` has risen, a pin that in the RTL only
+  holds the clock gates open and that the partition's `[[inserted]]` entry
+  holds at 0. The command's rule for mutants seen only when a clock gate's
+  test pin rises did not set them aside. A larger `patience` did not change
+  the command's proof limits (trial 14b). The top's levels check follows
+  this verdict.
 
-Run 12's two slew misses at the top were closed at their cause: the top's ECO
-rerouted three anode halves off met5, since their layer range lived only in
-the global route session, and it now holds them to met5 and repairs slew and
-load 5% inside the limits on its own extraction (trial 14a). The run record
-is "Run 14: anode halves held to met5 in the ECO, make signoff from a clean
-checkout".
+The partition's global route now ends with no gcell edge over its adjusted
+capacity: soft placement blockages keep cells half a gcell clear of each
+met4 strap, whose via stacks narrow the horizontal edges of its column, and
+the enumerator's cells are padded by three sites (trials 16a to 16d). The
+route gate stops detailed routing at any edge over. The run record is
+"Run 16: strap-column blockages, make signoff of commit 96cf593".
 
 ## Tools
 
@@ -132,45 +134,55 @@ The RTL is frozen from the commit that declares it ("RTL freeze" in the
 history). No RTL change was made after it: the closure work changed the
 layout scripts, the constraints' budgets and the tests.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 hands off the layouts of run 14, built from commit `fa0163c`;
-the figures of this README and of the documents come from that run. `make
-handoff` rebuilds its views. It replaces release 1.0 (run 12, commit
-`2026f55`), whose top missed the slew limit on two pins. Closed: the
-partition outline at 50% within the specification's area bound, setup and
-hold at both levels and corners in both modes, slew, load and fanout at
-every corner, flat timing and the partition budgets on all four copies, the
-floorplan and level targets, scan shift through every chain and equivalence
-of both levels' final netlists, the four-state reset simulation, DRC, LVS,
-antennas and IR drop. Open: the two items above. `signoff run --release`
-was run on both levels in run 15 (a clean `make signoff` of `930f956` on a
-new machine, with the same recorded figures as run 14): the partition fails
-on its control mutants alone, the top on its levels check alone; see "Run 15:
-make signoff and release runs of commit 930f956 on a new machine".
+Release 1.2 hands off the layouts of run 16, built from commit `96cf593`;
+the figures of this README and the generated tables of the documents come
+from that run, and other figures in the documents name the run that made
+them. `make handoff` rebuilds its views. It replaces release 1.1 (run 14,
+commit `fa0163c`), whose partition's global route ended 8 gcell edges over
+its adjusted capacity. Closed: the partition outline at 50% within the
+specification's area bound, the partition's global route with no edge
+over, setup and hold at both levels and corners in both modes, slew, load
+and fanout at every corner, flat timing and the partition budgets on all
+four copies, the floorplan and level targets, scan shift through every
+chain and equivalence of both levels' final netlists, the four-state reset
+simulation, DRC, LVS, antennas and IR drop. Open: the control mutants
+above. `signoff run --release` was run on both levels of run 16: the
+partition fails on its control mutants alone (28 passed), the top on
+its levels check alone (30 passed).
 
 ## Known weaknesses
 
 - The detailed router takes single anode halves out of their row on met5:
-  in run 14 32 of the 256 halves run more than 20% over their median of
-  1,356 um, the longest 2,340 um, and the worst slew at their ends is
-  0.761 ns (flat timing) against the 1.0 ns limit.
+  in run 14 32 of the 256 halves ran more than 20% over their median of
+  1,356 um, the longest 2,340 um; the worst slew at their ends is 0.683 ns
+  in run 16 (flat timing) against the 1.0 ns limit. The halves' lengths
+  were not measured again in run 16.
 - The sign-off command's proof reads a difference for the partition's
   surviving mutants 101 and 108 that the own proof with the scan inputs held
-  at 0 does not find. With the scan inputs free (run 15) the own proof
-  disproves 101, 102, 107, 108 and 109; the trace of 108 shows
+  at 0 does not find. With the scan inputs free (runs 15 and 16) the own
+  proof disproves 101, 102, 107, 108 and 109; all five traces show
   `sec_segment` changing only after `sec_scan_en`, which in the RTL only
-  holds the clock gates open, has risen. The other traces were not read.
-- The flat timing of run 14 reads +0.062 ns inside every partition, from
-  layer 0's cluster select to its Gatti unit, where the partition's own
-  sign-off reads +0.400 ns with its clock ideal at its pin.
+  holds the clock gates open, has risen. Whether the command's proof sees
+  the same was not shown: its logs give no trace.
+- Flat timing reads less setup slack than the partition's own sign-off:
+  in run 14 +0.062 ns inside every partition, from layer 0's cluster select
+  to its Gatti unit, against +0.400 ns with the clock ideal at the
+  partition's pin; in run 16 +0.235 ns against +0.386 ns, on a path that
+  was not read (not a boundary path: those read +1.176 ns and more).
 - The proofs of the partition's surviving mutants hold the scan inputs at 0;
   with them free five are disproved and three undecided at 900 s (run 15). The
   model changes ``rst_n`` once a cycle, so shorter reset pulses rest on the
   benches alone.
-- The last gcell edges over the partition's adjusted routing capacity (2 to
-  16 single tracks in run 10's trials) move with every small change of the
-  placement or the constraints; they stand in ``signoff/pending``.
+- The partition's global route ends with no edge over only with the strap
+  blockages and enumerator padding of run 16; in its trials the count moved
+  between 0 and 5 with each change, as it did between 2 and 16 in run 10's.
+  A small change of the netlist or placement can bring edges back, and the
+  route gate then stops the build.
+- The top's setup slack fell from +0.987 to +0.717 ns and its wire length
+  grew 8.3% when the partition's layout changed in run 16; the cause was
+  not traced.
 - The top's port budgets count from the mean clock arrival of the top's
   registers in its sign-off and from that of both levels in flat timing,
   where the partitions' registers arrive 0.03 to 0.06 ns earlier at
