@@ -109,7 +109,7 @@ handoff: clct_sector-handoff clct-handoff
 help:
 	@echo "make cases | model-test | bench | mutants | coverage | early | pictures | ci | signoff | handoff"
 	@echo "make LEVEL-{synth,floorplan,pdn,place,legal,timing,timing-legal,verify,check,early,views,equiv,scan}"
-	@echo "make xreset | xreset-selftest | LEVEL-scan-selftest | LEVEL-equiv-selftest"
+	@echo "make xreset | xreset-selftest | LEVEL-scan-selftest | LEVEL-equiv-selftest | route-gate-selftest"
 	@echo "LEVEL is clct_sector or clct; build output goes to $(FLOW_BUILD)"
 include $(CLCT_ROOT)/tools/sim.mk
 include $(CLCT_ROOT)/tools/scan.mk

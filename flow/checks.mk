@@ -214,3 +214,63 @@ hold-cells-selftest:
 	    echo "hold cell self-test: the cut DEF was not refused"; exit 1; fi
 	grep "hold_cells: " $(HOLD_CELLS_BUILD)_selftest/cut/session.log | tail -1
 	@echo "hold cell self-test: pass"
+
+# ------------------------------------------------------------------------------
+# Route gate
+# ------------------------------------------------------------------------------
+
+# The partition's route gate (flow/common/route_gate.tcl) run again on its
+# global route database: once on the status and report of the build, which
+# it must pass, and once on each bad input, which it must fail with its own
+# line. The bad inputs are a missing status, a status that the gate does not
+# know, a status that says no report was written beside a report, a report
+# with one edge over (in the router's format), one with a line that the gate
+# cannot read, one that names no edge, and a setup limit above the slack.
+ROUTE_GATE_BUILD = $(FLOW_BUILD)/route_gate_selftest
+ROUTE_GATE_REPORT = $(call orfs_work,clct_sector)/reports/sky130hd/clct_sector/base/congestion_post_repair_timing.rpt
+route_gate_written = last incremental global route ended; congestion report written
+route_gate_kept    = last incremental global route ended; congestion report not written
+comma := ,
+
+# $(1) case folder, $(2) setup limit
+route_gate_case = CLCT_ODB=$(call orfs_results,clct_sector)/5_1_grt.odb \
+	CLCT_SDC=$(call level_sdc,clct_sector) CLCT_GATE_WNS=$(2) CLCT_EXTRA_LIBS= \
+	CLCT_GATE_OVERFLOW=$(ROUTE_GATE_OVERFLOW_clct_sector) \
+	CLCT_CONGESTION_REPORT=$(1)/congestion.rpt \
+	    $(PNR_RUN) $(FLOW_DIR)/common/route_gate.tcl > $(1)/route_gate.log 2>&1
+
+# $(1) case, $(2) setup limit, $(3) the line that the gate must print
+route_gate_bad = if $(call route_gate_case,$(ROUTE_GATE_BUILD)/$(1),$(2)); then \
+	    echo "route gate self-test: case $(1) passed the gate"; exit 1; fi; \
+	grep -F "$(3)" $(ROUTE_GATE_BUILD)/$(1)/route_gate.log
+
+.PHONY: route-gate-selftest
+route-gate-selftest: $(FLOW_BUILD)/clct_sector/groute.done
+	rm -rf $(ROUTE_GATE_BUILD)
+	for case in build no_status unknown_status stale_report edge_over unread_line no_edge slack; do \
+	    mkdir -p $(ROUTE_GATE_BUILD)/$$case; done
+	cp $(ROUTE_GATE_REPORT).status $(ROUTE_GATE_BUILD)/build/congestion.rpt.status
+	if [ -e $(ROUTE_GATE_REPORT) ]; then cp $(ROUTE_GATE_REPORT) $(ROUTE_GATE_BUILD)/build/congestion.rpt; fi
+	$(call route_gate_case,$(ROUTE_GATE_BUILD)/build,$(ROUTE_GATE_WNS)) \
+	    || { tail -5 $(ROUTE_GATE_BUILD)/build/route_gate.log; exit 1; }
+	grep -F "route_gate: pass" $(ROUTE_GATE_BUILD)/build/route_gate.log
+	echo "garbage" > $(ROUTE_GATE_BUILD)/unknown_status/congestion.rpt.status
+	echo "$(route_gate_kept)" > $(ROUTE_GATE_BUILD)/stale_report/congestion.rpt.status
+	printf 'violation type: Vertical congestion\n\tcomment: capacity:16 usage:17 congestion:1\n' \
+	    > $(ROUTE_GATE_BUILD)/stale_report/congestion.rpt
+	echo "$(route_gate_written)" > $(ROUTE_GATE_BUILD)/edge_over/congestion.rpt.status
+	cp $(ROUTE_GATE_BUILD)/stale_report/congestion.rpt $(ROUTE_GATE_BUILD)/edge_over/congestion.rpt
+	echo "$(route_gate_written)" > $(ROUTE_GATE_BUILD)/unread_line/congestion.rpt.status
+	printf 'violation type: Vertical congestion\n\tcomment: usage over capacity\n' \
+	    > $(ROUTE_GATE_BUILD)/unread_line/congestion.rpt
+	echo "$(route_gate_written)" > $(ROUTE_GATE_BUILD)/no_edge/congestion.rpt.status
+	echo "no edges" > $(ROUTE_GATE_BUILD)/no_edge/congestion.rpt
+	echo "$(route_gate_kept)" > $(ROUTE_GATE_BUILD)/slack/congestion.rpt.status
+	$(call route_gate_bad,no_status,$(ROUTE_GATE_WNS),route_gate: FAIL$(comma) no status)
+	$(call route_gate_bad,unknown_status,$(ROUTE_GATE_WNS),route_gate: FAIL$(comma) unread status)
+	$(call route_gate_bad,stale_report,$(ROUTE_GATE_WNS),but the status says it was not written)
+	$(call route_gate_bad,edge_over,$(ROUTE_GATE_WNS),route_gate: FAIL$(comma) more than $(ROUTE_GATE_OVERFLOW_clct_sector) gcell edges)
+	$(call route_gate_bad,unread_line,$(ROUTE_GATE_WNS),route_gate: FAIL$(comma) unread line)
+	$(call route_gate_bad,no_edge,$(ROUTE_GATE_WNS),names no gcell edge)
+	$(call route_gate_bad,slack,5.0,route_gate: FAIL$(comma) setup WNS is below)
+	@echo "route gate self-test: pass"

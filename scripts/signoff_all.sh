@@ -5,7 +5,8 @@
 # ==============================================================================
 
 # The partition is built and signed off first, since the top merges its
-# hand-off set and the top's levels check reads its verdict. The own checks
+# hand-off set and the top's levels check reads its verdict. The partition's
+# route gate is run again on its global route with bad inputs. The own checks
 # follow on the final netlists and layouts: floorplan, equivalence, scan
 # shift, four-state reset, the proofs of the partition's surviving mutants,
 # the cells of the top's hold repair, flat timing, the partition budgets
@@ -40,6 +41,7 @@ verdict() {
 
 step sector_build   flow clct_sector-handoff
 step sector_global_route_overflow no_overflow clct_sector
+step route_gate     flow route-gate-selftest
 step sector_signoff signoff run signoff/clct_sector.toml -j "$JOBS" --record --out build/signoff/clct_sector
 verdict sector_signoff
 step top_build      flow clct-handoff
