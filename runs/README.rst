@@ -67,6 +67,13 @@ No.  Record                               Level       Stage reached     WNS (ns)
 16   clean_run_16 (trial 16d)             sector      detailed route    +0.192      0         n/a     0         0      n/a
 16   clean_run_16                         sector      sign-off          +0.386      0         +0.132  0         0      218,257
 16   clean_run_16                         top         sign-off          +0.717      0         +0.082  n/a       0      332,733
+17   clean_run_17 (trial 17a)             top         global route      +0.675      0         n/a     n/a       n/a    n/a
+17   clean_run_17 (trial 17b)             top         legal placement   n/a         n/a       n/a     n/a       n/a    n/a
+17   clean_run_17 (trial 17c)             top         global route      +0.357      0         n/a     n/a       n/a    n/a
+17   clean_run_17                         sector      sign-off          +0.386      0         +0.132  0         0      218,257
+17   clean_run_17                         top         sign-off          +0.717      0         +0.082  n/a       0      332,733
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.
+Trials 17a and 17c give the slack of an own timing session on the global
+routes (the route gate's method), not a route gate's log.

@@ -28,6 +28,7 @@ step sector_plan  make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct_sector-che
 step sector_equiv make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct_sector-equiv clct_sector-equiv-selftest
 step sector_scan  make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct_sector-scan clct_sector-scan-selftest
 step sector_early make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct_sector-early
+step route_gate   make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" route-gate-selftest
 step top_synth    make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct-synth
 step top_early    signoff run signoff/clct.toml --early build/clct/synth/clct.v --out build/clct/early_synth
 step xreset       make xreset xreset-selftest

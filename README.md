@@ -18,7 +18,10 @@ partition `clct_sector` placed four times.
 
 The targets are the specification's. Every figure comes from run 16, the
 whole `make signoff` of commit `96cf593` from a clean checkout, unless its line
-names another run; run records are in [runs/](runs/README.rst).
+names another run. Run 17, the same of commit `06e8ce2` (which adds the route
+gate's self-test), gave every figure that the sign-off command records again,
+the same layouts and the same own figures. Run records are in
+[runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,12 +52,13 @@ names another run; run records are in [runs/](runs/README.rst).
 
 ## Status
 
-The block is **not signed off**. Run 16, one `make signoff` of commit
-`96cf593` from a clean checkout, gave SIGNOFF OPEN for both levels: the
-sector partition's only open check is its control mutants, and the top's only
-open check is its levels check, which follows the partition's verdict. All
-14 own steps passed, none open. The open item stands in `signoff/pending`
-with its figures and cause:
+The block is **not signed off**. Runs 16 and 17, each one `make signoff`
+from a clean checkout (commits `96cf593` and `06e8ce2`), gave SIGNOFF OPEN for
+both levels: the sector partition's only open check is its control mutants,
+and the top's only open check is its levels check, which follows the
+partition's verdict. All own steps passed, none open (14 in run 16; 15 in run
+17, with the route gate's self-test). The open item stands in
+`signoff/pending` with its figures and cause:
 
 - `clct_sector:mutants:control`, a `tool:` row: 12 of 20 control mutants
   caught against a bar of 14. The 8 survivors, the enumerator's `issue`,
@@ -69,15 +73,19 @@ with its figures and cause:
   holds the clock gates open and that the partition's `[[inserted]]` entry
   holds at 0. The command's rule for mutants seen only when a clock gate's
   test pin rises did not set them aside. A larger `patience` did not change
-  the command's proof limits (trial 14b). The top's levels check follows
-  this verdict.
+  the command's proof limits (trial 14b). Tried again in run 17 (version
+  1.6d): the same 12 of 20 and the same 8 survivors. The top's levels check
+  follows this verdict.
 
 The partition's global route now ends with no gcell edge over its adjusted
 capacity: soft placement blockages keep cells half a gcell clear of each
 met4 strap, whose via stacks narrow the horizontal edges of its column, and
 the enumerator's cells are padded by three sites (trials 16a to 16d). The
-route gate stops detailed routing at any edge over. The run record is
-"Run 16: strap-column blockages, make signoff of commit 96cf593".
+route gate stops detailed routing at any edge over; `make
+route-gate-selftest`, a step of `make signoff` since run 17, shows it
+failing on seven bad inputs. The run records are "Run 16: strap-column
+blockages, make signoff of commit 96cf593" and "Run 17: route gate
+self-test, make signoff of commit 06e8ce2".
 
 ## Tools
 
@@ -92,8 +100,9 @@ The test command is `bash .ci/run`. It installs pytest and runs `make ci`:
 the model's own tests, the sign-off command's lock, design, bench, coverage
 (both levels) and mutant checks, the sector through legal placement with its
 stage and floorplan checks, the equivalence proof and scan shift simulation
-of the placed sector, the early constraint checks of both levels and the
-four-state reset simulation. Other targets:
+of the placed sector, the early constraint checks of both levels, the
+sector's clock tree and global route with the route gate's self-test, and
+the four-state reset simulation. Other targets:
 
 | Command | Result |
 |---|---|
@@ -101,6 +110,7 @@ four-state reset simulation. Other targets:
 | `make handoff` | the hand-off sets of both levels in `build/LEVEL/handoff/`: GDS, abstract LEF with antenna values, Liberty for each corner written in a session of its own without drivers, SPEF for each corner, netlists (the top's `clct_full.v` holds both levels), SDC of the modes |
 | `make flat-timing`, `make partition-budgets` | flat timing of both levels, setup and hold in both modes at ss and ff, and the partition's port budgets held against it on all four copies, each with a `-selftest` |
 | `make level-checks` | the partition's utilization (48 to 52%), the channels between partitions and the IR-drop sum of both levels, with a `-selftest` |
+| `make route-gate-selftest` | the partition's route gate run again on its global route: it must pass on the build's own status and fail on seven bad inputs (missing or unknown status, stale report, one edge over, an unread line, a report without edges, a setup limit above the slack) |
 | `make mutant-proofs` | the sequential proofs of the partition's surviving control mutants, with `mutant-proof-selftest` |
 | `make hold-cells` | the cells of the top's ECO (hold and slew repair) by the endpoint or gate input they serve, with a `-selftest` |
 | `make LEVEL-equiv`, `make LEVEL-scan` | equivalence with the RTL and scan shift through every chain, on the legal placement or, with `EQUIV_STAGE=final` and `SCAN_STAGE=final`, on the final netlist |
@@ -169,8 +179,14 @@ its levels check alone (30 passed).
 - Flat timing reads less setup slack than the partition's own sign-off:
   in run 14 +0.062 ns inside every partition, from layer 0's cluster select
   to its Gatti unit, against +0.400 ns with the clock ideal at the
-  partition's pin; in run 16 +0.235 ns against +0.386 ns, on a path that
-  was not read (not a boundary path: those read +1.176 ns and more).
+  partition's pin; in run 16 +0.235 ns against +0.386 ns. Run 16's flat
+  worst path lies inside each partition, from a fit engine's `sums_mask`
+  register through its weights and product tree to `a_round`. Timed in the
+  partition alone on run 16's netlist (in run 17), it reads +0.237 ns with
+  the hand-off SPEF (the flow's extraction with the kit's maximum rules,
+  which flat timing reads) and +0.492 ns with the sign-off command's own
+  SPEF, so the difference is in the extraction, not in the top's clock.
+  Flat timing is the more pessimistic of the two.
 - The proofs of the partition's surviving mutants hold the scan inputs at 0;
   with them free five are disproved and three undecided at 900 s (run 15). The
   model changes ``rst_n`` once a cycle, so shorter reset pulses rest on the
@@ -181,8 +197,28 @@ its levels check alone (30 passed).
   A small change of the netlist or placement can bring edges back, and the
   route gate then stops the build.
 - The top's setup slack fell from +0.987 to +0.717 ns and its wire length
-  grew 8.3% when the partition's layout changed in run 16; the cause was
-  not traced.
+  grew 8.3% when the partition's layout changed in run 16. Traced in run
+  17's trials: the top's placement follows both the partition's timing
+  views (through timing-driven placement) and the top's netlist, which
+  synthesis builds against those views. Run 15's top rebuilt placed at
+  2.158e6 um of HPWL; with run 16's top netlist and run 15's views, 2.239e6;
+  run 16, 2.316e6. The strip input unit's cells moved a median 70 um in x,
+  and the strip ports' input buffers lie a median 101 um from their pins
+  against 42. Its pedestal read path (`station_index` to `slice_read_data`)
+  became the top's worst: +0.357 ns at global route, against +0.675 ns for
+  the worst of run 15's rebuild (trial 17a, in the readout). The top's
+  clock tree also keeps to the buf family in run 16 (the tree builder's own
+  warning: 26% more latency; insertion 4.49 ns against 3.88 ns in run 14);
+  trial 17c built it from the clkbuf family, which lowered the latency by
+  about 1 ns but left the setup slack at global route unchanged (+0.357
+  ns), and was not taken.
+- The partition's shift-mode setup slack fell from +1.380 to +0.735 ns in
+  run 16. Its worst path runs from the `rst_n` port through the reset
+  synchronizer's test bypass to the reset pins, under the mode's 6 ns
+  maximum delay. In run 16 the synchronizer was placed near the north edge
+  (y = 797 um), about 800 um from the pin on the south edge (run 15 rebuilt:
+  y = 386 um), and the path gained three buffers and a weak final driver
+  (buf_2, 21 loads, 0.88 ns).
 - The top's port budgets count from the mean clock arrival of the top's
   registers in its sign-off and from that of both levels in flat timing,
   where the partitions' registers arrive 0.03 to 0.06 ns earlier at
