@@ -158,9 +158,10 @@ and fanout at every corner, flat timing and the partition budgets on all
 four copies, the floorplan and level targets, scan shift through every
 chain and equivalence of both levels' final netlists, the four-state reset
 simulation, DRC, LVS, antennas and IR drop. Open: the control mutants
-above. `signoff run --release` was run on both levels of run 16: the
-partition fails on its control mutants alone (28 passed), the top on
-its levels check alone (30 passed).
+above. `signoff run --release` was run on both levels of runs 16 and 17:
+the partition fails on its control mutants alone (28 passed), the top on
+its levels check alone (30 passed). Run 17 gave the same layouts and
+figures, so release 1.2 stays run 16's.
 
 ## Known weaknesses
 
