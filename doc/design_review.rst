@@ -40,7 +40,7 @@ DR-4   high      Accepts dropped at a full FIFO misalign       Four words for ev
                  every later event                             for an accept that found the FIFO full,   accepts with ``rdo_ready`` held low
                                                                in order
 DR-5   medium    An accept soon after reset reads words never  Accepts reaching back before the reset    bench run ``l1a_after_reset``; four-state
-                 written since that reset                      give "no data" words, not decoded or      reset run ``make xreset`` (CI, runs 12, 14)
+                 written since that reset                      give "no data" words, not decoded or      reset run ``make xreset`` (CI, runs 12, 14 to 17)
                                                                counted
 DR-6   high      A reset of one side of the APB toggle         Four-phase handshake, the clk reset       bench runs ``handshake_reset``,
                  handshake replays or delays an access         passed to pclk synchronously and          ``clk_reset`` and ``apb_reset``, with an
@@ -56,7 +56,7 @@ DR-9   medium    An outline sized from the synthesized area    Outline sized for
                                                                                                          52% (runs 10, 12, 14)
 DR-10  low       Floorplan coordinates off the SRAM and        Partition size and spacing on the 0.46,   floorplan and stage checks of the placed
                  routing grids                                 0.92 and 2.72 um grids, SRAM top edges    top (run 4); global and detailed route of
-                                                                                                         the top, 0 faults (runs 7 to 9, 11 to 14)
+                                                                                                         the top, 0 faults (runs 7 to 9, 11 to 17)
                                                                0.8 um above a multiple of 6.9 um
 R-1    high      A noise cluster in key layer 2 leaves the     Seeds from layer pairs 2-3, 1-4 and 0-5,  bench case ``key_layer_noise``
                  single seed (6, 3), and a good five-layer     duplicates removed, ranked by charge

@@ -137,7 +137,9 @@ off. The top's hold repair mends the run 16 hold misses at global route
 jobs, 204 s) gave the same verdict as runs 15 and 16: 12 of 20 control
 mutants caught (0 proved equivalent, 2 set aside: 97 and 103), the same 8
 survivors (99, 100, 101, 102, 105, 107, 108 and 109), and 29 of 30 of the
-whole draw. The ``tool:`` row stands.
+whole draw. The ``tool:`` row stands. The same command was run once more
+on commit ``eadc8eb`` with the same version (8 jobs, 192 s) and gave the same
+verdict, the same two set aside and the same 8 survivors.
 
 The partition's timing views were checked against the sign-off command's
 note on views written with several corners loaded: each corner's view is
