@@ -8,6 +8,7 @@ JOBS      ?= 6
 
 include $(CLCT_ROOT)/flow/flow.mk
 include $(CLCT_ROOT)/flow/checks.mk
+include $(CLCT_ROOT)/flow/eco.mk
 
 .DEFAULT_GOAL := help
 
