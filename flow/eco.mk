@@ -21,3 +21,131 @@ $(ECO_SRC)/src.done: $(ECO_SRC)/src.hash
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/src.done
+
+# ------------------------------------------------------------------------------
+# Synthesis of revision 2
+# ------------------------------------------------------------------------------
+
+# The top's synthesis, on the patched RTL, with the partition as a black box
+ECO_DIR = $(FLOW_BUILD)/clct_eco
+ECO_RTL = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(RTL_FILES)))
+
+$(ECO_DIR)/synth.hash: $(ECO_SRC)/src.done $(SRAM_LIB) $(SRAM_LEF) $(FLOW_BUILD)/clct_sector/handoff.done FORCE
+	$(call update_hash,$(ECO_RTL) $(call level_sdc,clct) $(TOOLS_DIR)/synth.tcl $(clct_LIBS) $(clct_LEFS), \
+	    $(clct_PARAMS) $(clct_BOXES))
+
+$(ECO_DIR)/synth.done: $(ECO_DIR)/synth.hash
+	rm -rf $(@D)/synth
+	$(SYNTH_RUN) top clct out $(@D)/synth sdc $(call level_sdc,clct) \
+	    rtl "$(ECO_RTL)" libs "$(clct_LIBS)" lefs "$(clct_LEFS)" params "$(clct_PARAMS)" \
+	    blackboxes "$(clct_BOXES)" \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+	touch $@
+
+.PHONY: clct_eco-synth
+clct_eco-synth: $(ECO_DIR)/synth.done
+
+# ------------------------------------------------------------------------------
+# Patch of the routed top
+# ------------------------------------------------------------------------------
+
+# The cones of the registers that eco/registers.txt names, and of the new
+# registers, taken from revision 2's netlist
+ECO_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(clct_LEFS)
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/synth.done $(FLOW_BUILD)/clct/synth.done $(CLCT_ROOT)/eco/registers.txt \
+                      $(CLCT_ROOT)/scripts/eco_cones.py
+	$(PYTHON3) $(CLCT_ROOT)/scripts/eco_cones.py --new $(ECO_DIR)/synth/clct.v \
+	    --old $(FLOW_BUILD)/clct/synth/clct.v --registers $(CLCT_ROOT)/eco/registers.txt \
+	    --lef $(ECO_LEFS) --out $@.new || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# The new registers take their clock from the leaf nets of these ungated
+# registers of the configuration block, and join the scan chain of one of its
+# registers.
+ECO_CLOCK_PEERS = u_config/truncated_count* u_config/corrected_count* u_config/failed_count* \
+                  u_config/dropped_count* u_config/error_sector*
+ECO_LINK_CELLS  = u_config/*
+
+# The layer adjustments of the top's global route (flow/clct/global_route.tcl)
+ECO_LAYER_ADJUST = met1 0.35 met2 0.35 met3 0.10 met4 0.10 met5 0.00
+
+# Density and options of the placement of the new cells. The band between
+# the SRAMs and the partitions that holds the sorter and the configuration
+# block is full: placed at 0.8 without regard to routes, the new cells left
+# 461 gcell edges over capacity; at 0.6 with the routes judged, 313.
+ECO_DENSITY    = 0.60
+ECO_PLACE_ARGS = -routability_driven
+
+# The inverter that restores the polarity of a source that the old cones
+# took inverted
+ECO_INVERTER = sky130_fd_sc_hd__inv_2
+
+# Setup margin of the timing repair of the new logic. Run 18's first routed
+# patch was repaired to 0 on estimated wires and read -0.274 ns once routed.
+ECO_SETUP_MARGIN = 0.30
+
+# Gcell edges over capacity that detailed routing may start with. The top's
+# own global route leaves edges over and routes clean; the ECO's routes with
+# 313 edges over closed at 0 violations in the first call of the router.
+ECO_GATE_OVERFLOW = 400
+
+clct_eco_SETTINGS = $(clct_SETTINGS)
+clct_eco_GDS      = $(clct_GDS)
+
+$(ECO_DIR)/eco.hash: $(FLOW_BUILD)/clct/final.done FORCE
+	$(call update_hash,$(ECO_DIR)/patch.tcl $(call orfs_results,clct)/5_route.odb \
+	    $(FLOW_DIR)/common/function_eco.tcl $(clct_SETTINGS),$(ECO_CLOCK_PEERS) $(ECO_LINK_CELLS) $(ECO_LAYER_ADJUST) \
+	    $(ECO_DENSITY) $(ECO_PLACE_ARGS) $(ECO_GATE_OVERFLOW) $(ECO_INVERTER) $(ECO_HOLD_MARGIN) \
+	    $(PNR_HOLD_ARGS) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SETUP_MARGIN) \
+	    $(clct_ECO_LAYER_NETS) $(clct_ECO_LAYERS))
+
+$(ECO_DIR)/eco.hash: $(ECO_DIR)/patch.tcl
+
+$(ECO_DIR)/eco.done: $(ECO_DIR)/eco.hash
+	rm -rf $(call orfs_work,clct_eco)
+	mkdir -p $(@D)/eco $(call orfs_results,clct_eco)
+	cp $(call orfs_results,clct)/5_route.sdc $(call orfs_results,clct_eco)/5_route.sdc
+	CLCT_ODB=$(call orfs_results,clct)/5_route.odb CLCT_ECO_ODB=$(call orfs_results,clct_eco)/5_route.odb \
+	CLCT_ECO_PATCH=$(ECO_DIR)/patch.tcl CLCT_ECO_DIR=$(@D)/eco CLCT_SDC=$(call level_sdc,clct) \
+	CLCT_SLOW_LIBS="$(call eco_libs,clct,ss_100C_1v60)" CLCT_FAST_LIBS="$(call eco_libs,clct,ff_n40C_1v95)" \
+	CLCT_FILL_CELLS="$(ECO_FILL_CELLS)" CLCT_DONT_USE="$(ECO_DONT_USE)" \
+	CLCT_TOOL_SETTINGS="$(clct_SETTINGS)" CLCT_ECO_LAYER_NETS="$(clct_ECO_LAYER_NETS)" \
+	CLCT_ECO_LAYERS="$(clct_ECO_LAYERS)" CLCT_ECO_CLOCK_PEERS="$(ECO_CLOCK_PEERS)" \
+	CLCT_ECO_LINK_CELLS="$(ECO_LINK_CELLS)" CLCT_ECO_LAYER_ADJUST="$(ECO_LAYER_ADJUST)" \
+	CLCT_ECO_DENSITY=$(ECO_DENSITY) CLCT_ECO_PLACE_ARGS="$(ECO_PLACE_ARGS)" \
+	CLCT_ECO_GATE_OVERFLOW=$(ECO_GATE_OVERFLOW) CLCT_ECO_INVERTER=$(ECO_INVERTER) \
+	CLCT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CLCT_HOLD_ARGS="$(PNR_HOLD_ARGS)" \
+	CLCT_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CLCT_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	CLCT_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    $(PNR_RUN) $(FLOW_DIR)/common/function_eco.tcl > $(@D)/eco.log 2>&1 \
+	    || { tail -20 $(@D)/eco.log; exit 1; }
+	grep -h "FLW-097[0-9]\|FLW-095[13]" $(@D)/eco.log
+	touch $@
+
+$(ECO_DIR)/final.hash: $(ECO_DIR)/eco.done FORCE
+	$(call update_hash,$(ECO_DIR)/eco.hash $(FLOW_DIR)/common/gds_pins.py $(clct_GDS))
+
+.PHONY: clct_eco-eco clct_eco-final
+clct_eco-eco:   $(ECO_DIR)/eco.done
+clct_eco-final: $(ECO_DIR)/final.done
+
+# ------------------------------------------------------------------------------
+# Frozen table of the ECO's sign-off
+# ------------------------------------------------------------------------------
+
+# Written from the ECO's cell record into signoff/, where it is committed.
+# eco-frozen-check fails when the committed table is not the one that the
+# build's record gives.
+ECO_FROZEN = $(CLCT_ROOT)/signoff/clct_eco_frozen.toml
+eco_frozen = $(PYTHON3) $(CLCT_ROOT)/scripts/eco_frozen.py --cells $(ECO_DIR)/eco/cells.txt \
+	--start build/clct/final.def --registers 'u_config.dup_*' --out $(1)
+
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO_DIR)/eco.done
+	$(call eco_frozen,$(ECO_FROZEN))
+
+eco-frozen-check: $(ECO_DIR)/eco.done
+	$(call eco_frozen,$(ECO_DIR)/frozen.toml)
+	cmp $(ECO_DIR)/frozen.toml $(ECO_FROZEN)
