@@ -36,13 +36,19 @@ Function                            Unit
 ``segment_from_fit``                26-bit segment packing
 ``sector_detail``                   whole sector, with its intermediate results
 ``sort_segments``                   sorter with the boundary-duplicate rule
+``window_from_register``            fields of ``DUP_WINDOW`` (revision 2)
 ``hsiao_encode``, ``hsiao_decode``  (32,26) SEC-DED code with ``HSIAO_COLUMNS``
 ``process_bx``                      one BX: raw charges in, segments and pair out
 ==================================  =============================================
 
 ``process_bx`` takes the six layers' raw charges, the pedestals, the six
-thresholds, the chi-square cut, the enable bits and FIT_ENGINES, and returns
-the four sector segments and the pair (best, second) as integers.
+thresholds, the chi-square cut, the enable bits, FIT_ENGINES and the
+boundary-duplicate window, and returns the four sector segments and the pair
+(best, second) as integers. The window is a ``DuplicateWindow`` of position
+window, slope window and enable, the fields of revision 2's ``DUP_WINDOW``
+register. It defaults to ``DEFAULT_WINDOW`` (24, 16, 1), which is the
+register's reset value and release 1.2's fixed rule, so the model gives
+release 1.2's outputs wherever the window is not given.
 
 2. Tables
 =========
@@ -77,6 +83,9 @@ model takes the reading below.
   gives the same order and so the same result.
 - The sorter ranks more layers first and compares slopes as signed values.
   A dropped duplicate still takes part in the judgement of its other pair.
+- Both window comparisons include the limit, so a window of 0 merges only
+  equal positions and slopes. Because only the lower-ranked segment of a
+  pair is dropped, the best segment never depends on the window.
 - A disabled sector gives 0 in every bit, including the truncation flag.
 
 4. Case files
@@ -135,7 +144,30 @@ fit_stress                single-candidate fits in two sectors per BX with a cut
 charge_rank               two tracks per sector with missed layers and displaced hits, giving
                           more candidates than the budget, with peak charges from 40 to 1023
                           and near ties between the last issued and the first waiting candidate
+window_half_strip         two six-layer tracks half a strip apart at a boundary and a five-layer
+                          track in an outer sector; the default window merges the pair, so
+                          one of them and the outer track are sent
+window_narrow             the strips of window_half_strip with ``DUP_WINDOW`` 0x00011008 (a
+                          position window of 1/4 strip); both tracks of the pair are sent
+window_apart              pairs at a boundary that the default window keeps apart, by position
+                          alone (about 1 to 1.6 strip) or by slope alone; both tracks are sent
+window_wide               the strips of window_apart with ``DUP_WINDOW`` 0x00011828 (40 and
+                          24), which merges every pair
+window_slope              the strips of window_apart with ``DUP_WINDOW`` 0x0001103F (63 and
+                          16), which keeps only the pairs apart by slope
+window_off                the strips of boundary_inclined with ``DUP_WINDOW`` 0x00003F3F (enable
+                          0, both windows at 63); where both sectors fit the boundary track,
+                          both fits are sent
 ========================  ===================================================================
+
+The window cases are revision 2 cases, since their configuration writes
+``DUP_WINDOW``. Their geometries are drawn at random and kept when the model
+gives the intended split under both the case's window and the default one.
+Positions in window_apart are matched within 1/4 strip, because the shared
+overlap strip pulls the fits of two close tracks towards each other. The
+testbench also plays window_half_strip with the outputs of window_narrow as a
+second set, to follow a ``DUP_WINDOW`` write in mid-traffic, so the two cases
+must send the same best segment and a different second one in every BX.
 
 The generator prints one line per case, which for FIT_ENGINES = 1 gives the
 figures in the following table. Truncated counts the sector segments with
@@ -156,11 +188,18 @@ thresholds_pedestals      28     4 / 4 / 4 / 4          0          0
 sector_enable             12     12 / 0 / 12 / 0        0          0
 fit_stress                96     31 / 32 / 24 / 24      0          0
 charge_rank               116    57 / 59 / 51 / 58      225        0
+window_half_strip         24     16 / 16 / 16 / 24      3          24
+window_narrow             24     16 / 16 / 16 / 24      3          0
+window_apart              24     16 / 16 / 16 / 24      25         0
+window_wide               24     16 / 16 / 16 / 24      25         24
+window_slope              24     16 / 16 / 16 / 24      25         12
+window_off                48     28 / 28 / 28 / 48      0          0
 ========================  =====  =====================  =========  =======
 
 Every directed BX also carries its physical intent (which sector reports
-which track with how many layers), and the generator checks the model's
-output against it. It exits with an error when an intent is not met.
+which track with how many layers, or which two sectors' segments are sent),
+and the generator checks the model's output against it. It exits with an
+error when an intent is not met.
 
 The two stress cases place each cluster through its peak charge and
 neighbour ratio, so that its Gatti position is known exactly, and they are
@@ -183,7 +222,8 @@ gives identical files. The model's own tests run with
 ``python3 -m pytest -q model/test_model.py``. They check the three tables
 against their derivations, every single-bit error of random words for
 correction and every double error for detection, the unit rules on small
-hand-made inputs, the intents of every directed case for 1, 2 and 3 fit
-engines, the rounding edges and charge bits of the stress cases, and that
-the committed case files equal a fresh run. Three of them
+hand-made inputs, the window rules against release 1.2's fixed rule, the
+intents of every directed case for 1, 2 and 3 fit engines, the rounding
+edges and charge bits of the stress cases, and that the committed case files
+equal a fresh run. Three of them
 corrupt a table on purpose and require the check to fail.

@@ -421,12 +421,27 @@ def sector_segment(strips, thresholds, chi2_cut, enable, index, fit_engines):
 # =============================================================================
 
 
-def boundary_duplicates(lower, upper):
+# Boundary-duplicate window: position and slope limits and the enable, as in
+# the DUP_WINDOW register. The reset value is release 1.2's fixed rule.
+DuplicateWindow = namedtuple("DuplicateWindow", "position slope enable")
+DEFAULT_WINDOW = DuplicateWindow(24, 16, 1)
+
+
+def window_register(window):
+    return (window.enable & 1) << 16 | (window.slope & 0x3f) << 8 | (window.position & 0x3f)
+
+
+def window_from_register(value):
+    return DuplicateWindow(value & 0x3f, value >> 8 & 0x3f, value >> 16 & 1)
+
+
+def boundary_duplicates(lower, upper, window=DEFAULT_WINDOW):
     first = unpack_segment(lower)
     second = unpack_segment(upper)
-    if not (first.valid and second.valid):
+    if not (window.enable and first.valid and second.valid):
         return False
-    return abs(first.position - second.position) <= 24 and abs(first.slope - second.slope) <= 16
+    return (abs(first.position - second.position) <= window.position
+            and abs(first.slope - second.slope) <= window.slope)
 
 
 def segment_rank(segments, sector):
@@ -434,11 +449,11 @@ def segment_rank(segments, sector):
     return (-fields.layers, fields.quality, sector)
 
 
-def sort_segments(segments):
+def sort_segments(segments, window=DEFAULT_WINDOW):
     # returns best, second and the sectors dropped as duplicates
     dropped = set()
     for sector in range(SECTORS - 1):
-        if boundary_duplicates(segments[sector], segments[sector + 1]):
+        if boundary_duplicates(segments[sector], segments[sector + 1], window):
             pair = (sector, sector + 1)
             dropped.add(max(pair, key=lambda k: segment_rank(segments, k)))
 
@@ -489,7 +504,7 @@ def readout_word(event, status, sector, segment):
 # =============================================================================
 
 
-def process_bx(raw, pedestals, thresholds, chi2_cut, enables, fit_engines=1):
+def process_bx(raw, pedestals, thresholds, chi2_cut, enables, fit_engines=1, window=DEFAULT_WINDOW):
     # returns the four sector segments and the trigger pair (best, second)
     charges = subtract_pedestals(raw, pedestals)
     segments = [sector_segment(sector_strips(charges, index),
@@ -499,5 +514,5 @@ def process_bx(raw, pedestals, thresholds, chi2_cut, enables, fit_engines=1):
                                index,
                                fit_engines)
                 for index in range(SECTORS)]
-    best, second, _ = sort_segments(segments)
+    best, second, _ = sort_segments(segments, window)
     return segments, (best, second)

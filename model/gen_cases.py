@@ -19,6 +19,7 @@ DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tests", "cases")
 
 ADDRESS_ENABLE = 0x004
 ADDRESS_CHI2_CUT = 0x008
+ADDRESS_DUP_WINDOW = 0x01c
 ADDRESS_THRESHOLD = 0x020
 ADDRESS_PEDESTAL = 0x400
 ADDRESS_END = 0xfff
@@ -37,6 +38,7 @@ class Configuration:
     def __init__(self):
         self.enables = 0xf
         self.chi2_cut = 64
+        self.window = model.DEFAULT_WINDOW
         self.thresholds = [16] * model.LAYERS
         self.pedestals = [[0] * model.CHIP_STRIPS for _ in range(model.LAYERS)]
         self.writes = []
@@ -47,6 +49,8 @@ class Configuration:
             self.enables = data & 0xf
         elif address == ADDRESS_CHI2_CUT:
             self.chi2_cut = data & 0xff
+        elif address == ADDRESS_DUP_WINDOW:
+            self.window = model.window_from_register(data)
         elif ADDRESS_THRESHOLD <= address < ADDRESS_THRESHOLD + 4 * model.LAYERS:
             self.thresholds[(address - ADDRESS_THRESHOLD) // 4] = data & 0x3ff
         elif ADDRESS_PEDESTAL <= address < ADDRESS_PEDESTAL + 4 * 192:
@@ -140,7 +144,8 @@ class Case:
                                                  self.config.thresholds,
                                                  self.config.chi2_cut,
                                                  self.config.enables,
-                                                 fit_engines)
+                                                 fit_engines,
+                                                 self.config.window)
             results.append((segments, trigger))
         return results
 
@@ -151,28 +156,35 @@ class Case:
 # maps to None for no valid segment, or to its allowed chip positions and
 # layer count. "trigger" lists the same for best and second. "found" lists
 # chip positions that must each appear among a sector's passing fits.
+# "pair" names two sectors whose segments must be the ones sent, in either
+# order, and "tolerance" widens the position match of the BX.
 
 
-def matches(segment, expected):
+def matches(segment, expected, tolerance=POSITION_TOLERANCE):
     fields = model.unpack_segment(segment)
     if expected is None:
         return not fields.valid
     positions, layers = expected
     if not fields.valid or fields.layers != layers:
         return False
-    return any(abs(fields.position - segment_position(x)) <= POSITION_TOLERANCE for x in positions)
+    return any(abs(fields.position - segment_position(x)) <= tolerance for x in positions)
 
 
 def check_intents(case, fit_engines, results=None):
     results = results or case.evaluate(fit_engines)
     failures = []
     for number, (raw, intent, (segments, trigger)) in enumerate(zip(case.bxs, case.intents, results)):
+        tolerance = intent.get("tolerance", POSITION_TOLERANCE)
         for sector, expected in intent.get("sectors", {}).items():
-            if not matches(segments[sector], expected):
+            if not matches(segments[sector], expected, tolerance):
                 failures.append("%s bx %d sector %d: %07x" % (case.name, number, sector, segments[sector]))
         for slot, expected in enumerate(intent.get("trigger", [])):
-            if not matches(trigger[slot], expected):
+            if not matches(trigger[slot], expected, tolerance):
                 failures.append("%s bx %d trigger %d: %07x" % (case.name, number, slot, trigger[slot]))
+        if "pair" in intent:
+            sent = sorted(trigger)
+            if 0 in sent or sent != sorted(segments[sector] for sector in intent["pair"]):
+                failures.append("%s bx %d: sent %07x %07x" % (case.name, number, trigger[0], trigger[1]))
         for sector, positions in intent.get("found", {}).items():
             charges = model.subtract_pedestals(raw, case.config.pedestals)
             detail = model.sector_detail(model.sector_strips(charges, sector),
@@ -323,6 +335,163 @@ def build_boundary_inclined():
                 event.add_track(middle, direction * slope, flat())
                 event.add_track(second, 0.1, flat(), present([number % model.LAYERS]))
                 case.add_event(event, {"trigger": [([middle], 6), ([second], 5)]})
+    return case
+
+# -----------------------------------------------------------------------------
+# Boundary-duplicate window
+# -----------------------------------------------------------------------------
+# Two tracks at a boundary and a five-layer track in an outer sector, so the
+# second segment sent is either the other boundary segment or the outer track.
+# Geometries are drawn at random and kept when the model splits them as
+# intended under the case's window and under the default one. The fits of
+# two close tracks are pulled towards each other by the shared overlap strip,
+# so pairs a strip or more apart are matched within 1/4 strip.
+
+NARROW_WINDOW = model.DuplicateWindow(8, 16, 1)
+WIDE_WINDOW = model.DuplicateWindow(40, 24, 1)
+SLOPE_WINDOW = model.DuplicateWindow(63, 16, 1)
+OFF_WINDOW = model.DuplicateWindow(63, 63, 0)
+PAIR_TOLERANCE = 8
+
+
+def outer_position(boundary):
+    return 27.3 if boundary < 20 else 3.3
+
+
+def boundary_pair(rng, boundary, kind):
+    # kind: "half" half a strip apart, "position" a strip or more apart,
+    # "slope" slopes 0.55 to 0.95 strip per layer apart
+    if kind == "half":
+        gap = 0.5
+        first = rng.choice((1, -1)) * rng.uniform(0.3, 0.8)
+        second = first + rng.uniform(-0.3, 0.3)
+    elif kind == "position":
+        gap = rng.uniform(1.0, 1.6)
+        first = rng.uniform(-0.8, 0.8)
+        second = first + rng.uniform(-0.2, 0.2)
+    else:
+        gap = rng.uniform(0.6, 1.2)
+        first = rng.uniform(-0.6, 0.6)
+        second = first + rng.choice((1, -1)) * rng.uniform(0.55, 0.95)
+    lower = boundary - gap / 2 + rng.uniform(-0.15, 0.15)
+    upper = lower + gap
+    event = Event()
+    event.add_track(lower, first, flat(rng.uniform(350, 650)))
+    event.add_track(upper, second, flat(rng.uniform(350, 650)))
+    event.add_track(outer_position(boundary), 0.1, flat(), present([rng.randrange(model.LAYERS)]))
+    return event, lower, upper
+
+
+def pair_gaps(segments, lower):
+    first = model.unpack_segment(segments[lower])
+    second = model.unpack_segment(segments[lower + 1])
+    return abs(second.position - first.position), abs(second.slope - first.slope)
+
+
+def meets(raw, intent, window):
+    trial = Case("trial", "")
+    trial.config.window = window
+    trial.add(raw, intent)
+    return not check_intents(trial, 1)
+
+
+def pair_intents(boundary, lower, upper, tolerance):
+    # both boundary segments sent, or one of them and the outer track
+    sector = int(boundary) // model.SECTOR_STRIPS
+    both = {"sectors": {sector: ([lower], 6), sector + 1: ([upper], 6)},
+            "pair": (sector, sector + 1),
+            "tolerance": tolerance}
+    one = {"sectors": both["sectors"],
+           "trigger": [([lower, upper], 6), ([outer_position(boundary)], 5)],
+           "tolerance": tolerance}
+    return both, one
+
+
+def half_strip_cases(seed=20270101, count=8):
+    # the same BXs without and with a narrow window
+    case = Case("window_half_strip", "tracks half a strip apart at a boundary, merged by the default window")
+    narrow = Case("window_narrow", "tracks half a strip apart at a boundary, both sent with a narrow window")
+    narrow.config.write(ADDRESS_DUP_WINDOW, model.window_register(NARROW_WINDOW))
+    rng = random.Random(seed)
+    for boundary in BOUNDARIES:
+        kept = 0
+        while kept < count:
+            event, lower, upper = boundary_pair(rng, boundary, "half")
+            raw = event.raw(case.config.pedestals)
+            both, one = pair_intents(boundary, lower, upper, POSITION_TOLERANCE)
+            if meets(raw, one, model.DEFAULT_WINDOW) and meets(raw, both, NARROW_WINDOW):
+                case.add(raw, one)
+                narrow.add(raw, both)
+                kept += 1
+    return case, narrow
+
+
+def build_window_half_strip():
+    return half_strip_cases()[0]
+
+
+def build_window_narrow():
+    return half_strip_cases()[1]
+
+
+def wide_cases(seed=20270102, count=4):
+    # the same BXs with the default, a wide and a slope-only window
+    apart = Case("window_apart", "tracks at a boundary kept apart by the default window")
+    wide = Case("window_wide", "tracks at a boundary kept apart by the default window, merged by a wide one")
+    slope = Case("window_slope", "tracks at a boundary kept apart by the slope window alone")
+    wide.config.write(ADDRESS_DUP_WINDOW, model.window_register(WIDE_WINDOW))
+    slope.config.write(ADDRESS_DUP_WINDOW, model.window_register(SLOPE_WINDOW))
+    config = apart.config
+    default = model.DEFAULT_WINDOW
+    rng = random.Random(seed)
+    for boundary in BOUNDARIES:
+        sector = int(boundary) // model.SECTOR_STRIPS
+        for kind in ("position", "slope"):
+            kept = 0
+            while kept < count:
+                event, lower, upper = boundary_pair(rng, boundary, kind)
+                raw = event.raw(config.pedestals)
+                both, one = pair_intents(boundary, lower, upper, PAIR_TOLERANCE)
+                segments, _ = model.process_bx(raw, config.pedestals, config.thresholds, config.chi2_cut,
+                                               config.enables, 1)
+                position_gap, slope_gap = pair_gaps(segments, sector)
+                if (position_gap > default.position) != (kind == "position"):
+                    continue
+                if (slope_gap > default.slope) != (kind == "slope"):
+                    continue
+                by_slope = one if kind == "position" else both
+                if meets(raw, both, default) and meets(raw, one, WIDE_WINDOW) and meets(raw, by_slope, SLOPE_WINDOW):
+                    apart.add(raw, both)
+                    wide.add(raw, one)
+                    slope.add(raw, by_slope)
+                    kept += 1
+    return apart, wide, slope
+
+
+def build_window_apart():
+    return wide_cases()[0]
+
+
+def build_window_wide():
+    return wide_cases()[1]
+
+
+def build_window_slope():
+    return wide_cases()[2]
+
+
+def build_window_off():
+    case = build_boundary_inclined()
+    case.name = "window_off"
+    case.description = "boundary_inclined with the duplicate rule off and both windows at 63"
+    case.config.write(ADDRESS_DUP_WINDOW, model.window_register(OFF_WINDOW))
+    # where both sectors fit the boundary track, both fits are sent
+    results = case.evaluate(1)
+    for number, (segments, _) in enumerate(results):
+        boundary = BOUNDARIES[number // 16]
+        sector = int(boundary) // model.SECTOR_STRIPS
+        if segments[sector] >> 25 & 1 and segments[sector + 1] >> 25 & 1:
+            case.intents[number] = {"pair": (sector, sector + 1)}
     return case
 
 # -----------------------------------------------------------------------------
@@ -1434,7 +1603,7 @@ def summarize(case, results, failures):
         for sector, segment in enumerate(segments):
             valid[sector] += segment >> 25 & 1
             truncated += segment & 1
-        dropped += len(model.sort_segments(segments)[2])
+        dropped += len(model.sort_segments(segments, case.config.window)[2])
     intent = "" if not any(case.intents) else ", intent %s" % ("ok" if not failures else "FAILED %d" % len(failures))
     return "%-20s %4d BX, valid %s, truncated %d, duplicates dropped %d%s" % (
         case.name, len(case.bxs), "/".join(str(count) for count in valid), truncated, dropped, intent)
@@ -1481,6 +1650,12 @@ def build_cases():
         build_sector_enable(),
         build_fit_stress(),
         build_charge_rank(),
+        build_window_half_strip(),
+        build_window_narrow(),
+        build_window_apart(),
+        build_window_wide(),
+        build_window_slope(),
+        build_window_off(),
     ]
 
 

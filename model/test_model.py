@@ -247,6 +247,55 @@ def test_sorter_duplicate_limits():
     assert not model.boundary_duplicates(base, make_segment(256, 10, 6, 0) & ~(1 << 25))
 
 
+def test_sorter_window_limits():
+    base = make_segment(255, 10, 6, 1)
+    window = model.DuplicateWindow(40, 5, 1)
+    assert model.boundary_duplicates(base, make_segment(295, 15, 6, 0), window)
+    assert model.boundary_duplicates(base, make_segment(215, 5, 6, 0), window)
+    assert not model.boundary_duplicates(base, make_segment(296, 10, 6, 0), window)
+    assert not model.boundary_duplicates(base, make_segment(256, 16, 6, 0), window)
+    assert not model.boundary_duplicates(base, make_segment(256, 4, 6, 0), window)
+    assert model.boundary_duplicates(base, base, model.DuplicateWindow(0, 0, 1))
+    assert not model.boundary_duplicates(base, base, model.DuplicateWindow(63, 63, 0))
+
+
+def test_default_window_is_the_fixed_rule():
+    rng = random.Random(7)
+    for _ in range(2000):
+        lower = make_segment(rng.randrange(200, 300), rng.randrange(-64, 64), 6, rng.randrange(32))
+        upper = make_segment(rng.randrange(240, 340), rng.randrange(-64, 64), 6, rng.randrange(32))
+        first = model.unpack_segment(lower)
+        second = model.unpack_segment(upper)
+        fixed = abs(first.position - second.position) <= 24 and abs(first.slope - second.slope) <= 16
+        assert model.boundary_duplicates(lower, upper) == fixed
+        assert model.boundary_duplicates(lower, upper, model.DEFAULT_WINDOW) == fixed
+
+
+def test_window_register_fields():
+    assert model.window_register(model.DEFAULT_WINDOW) == 0x00011018
+    assert model.window_from_register(0x00011018) == model.DEFAULT_WINDOW
+    assert model.window_from_register(0xffffffff) == model.DuplicateWindow(63, 63, 1)
+    assert model.window_from_register(0xfffec0c0) == model.DuplicateWindow(0, 0, 0)
+    assert model.window_from_register(0x5a5fe4e5) == model.DuplicateWindow(0x25, 0x24, 1)
+    config = gen_cases.Configuration()
+    config.write(gen_cases.ADDRESS_DUP_WINDOW, 0x00003f3f)
+    assert config.window == model.DuplicateWindow(63, 63, 0)
+
+
+def test_best_segment_does_not_depend_on_the_window():
+    # Only the lower-ranked segment of a pair is dropped, so the top-ranked
+    # valid segment is always sent first.
+    rng = random.Random(8)
+    windows = [model.DEFAULT_WINDOW, model.DuplicateWindow(0, 0, 1), model.DuplicateWindow(63, 63, 1),
+               model.DuplicateWindow(63, 63, 0)]
+    for _ in range(2000):
+        segments = [make_segment(256 * sector + rng.randrange(-40, 40) % 256, rng.randrange(-20, 20),
+                                 rng.choice((4, 5, 6)), rng.randrange(4)) if rng.random() < 0.8 else 0
+                    for sector in range(model.SECTORS)]
+        best = {model.sort_segments(segments, window)[0] for window in windows}
+        assert len(best) == 1
+
+
 def test_segment_fields_round_trip():
     fit = model.Fit(0x3f, 6, 271, -80, 200)
     fields = model.unpack_segment(model.segment_from_fit(fit, 3, 1))
@@ -266,6 +315,12 @@ DIRECTED = (
     gen_cases.build_thresholds_pedestals,
     gen_cases.build_sector_enable,
     gen_cases.build_fit_stress,
+    gen_cases.build_window_half_strip,
+    gen_cases.build_window_narrow,
+    gen_cases.build_window_apart,
+    gen_cases.build_window_wide,
+    gen_cases.build_window_slope,
+    gen_cases.build_window_off,
 )
 
 
@@ -281,6 +336,46 @@ def test_intent_check_catches_a_wrong_expectation():
     case = gen_cases.build_dr1_two_tracks()
     case.intents[0] = {"sectors": {0: ([3.0], 6)}}
     assert len(gen_cases.check_intents(case, 2)) == 1
+
+
+def test_window_cases_change_only_the_second_segment():
+    # The testbench plays window_half_strip and switches to window_narrow's
+    # outputs in mid-traffic, so every BX must tell the two windows apart.
+    half, narrow = gen_cases.half_strip_cases()
+    assert half.bxs == narrow.bxs
+    for (segments, default_pair), (_, narrow_pair) in zip(half.evaluate(1), narrow.evaluate(1)):
+        assert default_pair[0] == narrow_pair[0]
+        assert default_pair[1] != narrow_pair[1]
+        assert len(model.sort_segments(segments)[2]) == 1
+        assert model.sort_segments(segments, gen_cases.NARROW_WINDOW)[2] == []
+
+
+def test_window_wide_needs_each_field():
+    apart, wide, slope = gen_cases.wide_cases()
+    assert apart.bxs == wide.bxs == slope.bxs
+    default = model.DEFAULT_WINDOW
+    kinds = collections.Counter()
+    for segments, _ in wide.evaluate(1):
+        lower = [sector for sector in range(model.SECTORS - 1)
+                 if model.boundary_duplicates(segments[sector], segments[sector + 1], gen_cases.WIDE_WINDOW)]
+        assert len(lower) == 1
+        position_gap, slope_gap = gen_cases.pair_gaps(segments, lower[0])
+        kinds["position" if position_gap > default.position else "slope"] += 1
+        assert (position_gap > default.position) != (slope_gap > default.slope)
+    assert kinds["position"] == kinds["slope"] == 12
+
+
+def test_window_off_sends_both_boundary_segments():
+    off = gen_cases.build_window_off()
+    inclined = gen_cases.build_boundary_inclined()
+    pairs = 0
+    for (segments, sent), (_, default_pair) in zip(off.evaluate(1), inclined.evaluate(1)):
+        dropped = model.sort_segments(segments)[2]
+        if dropped:
+            pairs += 1
+            assert sent != default_pair
+            assert segments[dropped[0]] in sent
+    assert pairs == 36
 
 
 def test_workload_exercises_every_feature():
