@@ -7,6 +7,11 @@
 Cathode LCT Segment Finder: Interface
 =====================================
 
+This document covers release 1.2 (revision 1) and revision 2 (release 1.3)
+of ``clct``. Both have the same ports. Revision 2 adds the ``DUP_WINDOW``
+register, which sets the windows of the sorter's boundary-duplicate rule, and
+has its own ID value (section 3). Text that names no revision holds for both.
+
 1. Top-level ports
 ==================
 
@@ -86,13 +91,15 @@ listed in the following table.
 =============  ==========  ======  ============  ===========================================
 Address        Name        Access  Reset         Content
 =============  ==========  ======  ============  ===========================================
-0x000          ID          R       0xC1C70001    block identifier
+0x000          ID          R       by revision   block identifier, 0xC1C70001 in release 1.2
+                                                 and 0xC1C70002 in revision 2
 0x004          ENABLE      RW      0xF           bit k enables sector k
 0x008          CHI2_CUT    RW      64            bits 7:0, chi-square cut
 0x00C          L1A_OFFSET  RW      492           bits 8:0, L1 offset in BX, 2 to 511
 0x010          ERR_MASK    RW      0             bits flipped in an injected word
 0x014          ERR_SECTOR  RW      0             bits 3:0, sectors whose next word is flipped
 0x018          APB_STATUS  R/W1C   0             bit 0 CLK_RESET, ``pclk`` domain
+0x01C          DUP_WINDOW  RW      0x00011018    sorter's boundary-duplicate windows, revision 2 only
 0x020-0x034    THRESHOLD   RW      16            bits 9:0, threshold of layer (address - 0x20) / 4
 0x040          TRUNCATED   R/WC    0             BXs in which a sector set its truncation flag
 0x044          CORRECTED   R/WC    0             words read with status corrected
@@ -100,6 +107,19 @@ Address        Name        Access  Reset         Content
 0x04C          DROPPED     R/WC    0             accepts that found the FIFO full or an accept pending
 0x400-0x6FC    PEDESTAL    RW      0             bits 9:0, pedestal of strip s of layer L at 0x400 + 4 x (32L + s)
 =============  ==========  ======  ============  ===========================================
+
+In release 1.2 the address 0x01C is not in the map. The sorter's rule that
+uses ``DUP_WINDOW`` is given in Cathode LCT Segment Finder: Specification,
+section 6.2. The fields of the register are given in the following table. Its
+other bits read 0 and are ignored on write.
+
+=====  ========  =====  ==============================================
+Bits   Field     Reset  Content
+=====  ========  =====  ==============================================
+5:0    position  24     position window in 1/32 strip, 0 to 63
+13:8   slope     16     slope window in 1/32 strip per layer, 0 to 63
+16     enable    1      1 drops boundary duplicates, 0 drops none
+=====  ========  =====  ==============================================
 
 ``prdata`` is 0 in every cycle except the one in which ``pready`` completes a
 read, so a write or a refused access returns 0 on ``prdata``.
@@ -127,6 +147,9 @@ Case                                          Outcome
 SRAM write and L1 read in one cycle           never the same address, since ``l1a_offset`` is at least 2
 APB write and use of that configuration       the new value is used from one ``clk`` edge on; a BX can see
                                               the old value in beat 0 and the new one in beat 1
+APB write of ``DUP_WINDOW`` and a BX          the BX is sorted wholly with the windows held in its cycle 18, the
+                                              first cycle in which its sector segments reach the sorter
+                                              (Cathode LCT Segment Finder: Specification, sections 4 and 6.2)
 APB write of ``ERR_SECTOR`` and a SRAM write  a word written in the same clock as the register write is not
                                               flipped; the next one is
 Counter increment and APB clear               the clear wins; the increment of that cycle is lost
@@ -158,3 +181,5 @@ APB outputs         accesses end with ``pslverr``            0
 anode_out           3-clock pass-through continues           3-clock pass-through continues
 configuration       reset to defaults                        kept
 ==================  =======================================  =======================================
+
+The configuration row includes ``DUP_WINDOW`` in revision 2.

@@ -24,6 +24,16 @@ ships the four words of one BX on a 32-bit valid/ready readout stream. A
 128-bit anode bus passes through the block from west to east in exactly three
 clocks.
 
+This specification covers release 1.2 (revision 1) and revision 2, which is
+released as 1.3. Revision 2 is an ECO on the routed top of release 1.2 and
+changes only the configuration registers and the sorter. It adds the
+``DUP_WINDOW`` register, which sets the sorter's boundary-duplicate windows
+(section 6.2) that are fixed in release 1.2, and it has its own ID value.
+With ``DUP_WINDOW`` at its reset value, revision 2 gives the outputs of
+release 1.2 bit for bit and cycle for cycle, apart from APB accesses to the
+ID and ``DUP_WINDOW`` addresses. The latencies, the throughput and the timing
+constraints are the same in both. Text that names no revision holds for both.
+
 The block is built in sky130hd. The main clock runs at 80.16 MHz (12.475 ns),
 twice the BX rate, so every BX lasts two clocks, called beat 0 and beat 1.
 Configuration and status are reached over a 32-bit APB port on its own clock.
@@ -380,15 +390,25 @@ and the pedestal register holds zero charge.
 ----------
 
 The sorter takes the four sector segments of one BX. Two valid segments of
-adjacent sectors ``k`` and ``k+1`` are boundary duplicates when their
-positions differ by at most 24 (3/4 strip) and their slopes by at most 16.
-The position window is that wide because a steep track that crosses a
+adjacent sectors ``k`` and ``k+1`` are boundary duplicates when the enable of
+``DUP_WINDOW`` (Cathode LCT Segment Finder: Interface, section 3) is 1, their
+positions differ by at most its position window and their slopes by at most
+its slope window. With the enable at 0 no pair is a duplicate. Release 1.2
+has no ``DUP_WINDOW`` and uses fixed windows of 24 (3/4 strip) for the
+position and 16 for the slope, which are the register's reset values. The
+reset position window is that wide because a steep track that crosses a
 boundary is fitted by each sector with only one overlap strip, so the two fits
 can lie up to about 0.7 strip apart. Of
 a duplicate pair the lower-ranked segment is dropped. Every pair is judged on
 the segments as they come from the sectors. Segments are ranked by layers,
 then by smaller quality field, then by lower sector. The best two remaining
-valid segments are sent, and a missing one is sent as 26 zero bits.
+valid segments are sent, and a missing one is sent as 26 zero bits. Because
+only the lower-ranked segment of a pair is dropped, the best valid segment is
+always sent first, and the windows can change only the second segment.
+In revision 2 the duplicate flags of a BX are registered in its cycle 18,
+from the segments and windows of that cycle, and the second segment is
+chosen with them in cycle 19, while the segments are held. The window compare
+so has a cycle of its own, and the latency does not change.
 
 6.3 Trigger link
 ----------------
