@@ -145,7 +145,7 @@
  
    generate
      for (i = 0; i < 3; i = i + 1) begin : g_duplicate
-@@ -75,9 +84,9 @@
+@@ -75,19 +84,38 @@
        assign position_gap = position[i] - position[i+1];
        assign slope_gap    = slope[i] - slope[i+1];
  
@@ -157,4 +157,37 @@
 +                          & (slope_gap <= slope_window) & (slope_gap >= -slope_window);
      end
    endgenerate
+ 
++  // The flags are registered in the first cycle of a BX and used in its
++  // second, in which the segment sent second is chosen. The sector segments
++  // hold for both cycles, and the best segment never depends on the flags,
++  // since no pair drops the top-ranked valid segment. The window compare so
++  // gets a cycle of its own. The held flags are gated with the valid bits
++  // of the cycle, so that flags of the previous BX never drop a segment.
++  reg  [2:0] duplicate_held;
++  wire [2:0] duplicate_used;
++
++  always @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      duplicate_held <= 3'd0;
++    end else begin
++      duplicate_held <= duplicate;
++    end
++  end
++
++  assign duplicate_used = duplicate_held & valid[2:0] & valid[3:1];
++
+   wire [3:0] dropped;
+   wire [3:0] kept;
+ 
+-  assign dropped[0] = duplicate[0] & outranks[4*1 + 0];
+-  assign dropped[1] = (duplicate[0] & outranks[4*0 + 1]) | (duplicate[1] & outranks[4*2 + 1]);
+-  assign dropped[2] = (duplicate[1] & outranks[4*1 + 2]) | (duplicate[2] & outranks[4*3 + 2]);
+-  assign dropped[3] = duplicate[2] & outranks[4*2 + 3];
++  assign dropped[0] = duplicate_used[0] & outranks[4*1 + 0];
++  assign dropped[1] = (duplicate_used[0] & outranks[4*0 + 1]) | (duplicate_used[1] & outranks[4*2 + 1]);
++  assign dropped[2] = (duplicate_used[1] & outranks[4*1 + 2]) | (duplicate_used[2] & outranks[4*3 + 2]);
++  assign dropped[3] = duplicate_used[2] & outranks[4*2 + 3];
+ 
+   assign kept = valid & ~dropped;
  

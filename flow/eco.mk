@@ -61,12 +61,12 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/synth.done $(FLOW_BUILD)/clct/synth.done $(CLCT
 	    --lef $(ECO_LEFS) --out $@.new || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# The new registers take their clock from the leaf nets of these ungated
-# registers of the configuration block, and join the scan chain of one of its
-# registers.
+# The new registers take their clock from the leaf nets of the nearest of
+# these ungated registers of the configuration block and the sorter, and join
+# the scan chain of one of their registers.
 ECO_CLOCK_PEERS = u_config/truncated_count* u_config/corrected_count* u_config/failed_count* \
-                  u_config/dropped_count* u_config/error_sector*
-ECO_LINK_CELLS  = u_config/*
+                  u_config/dropped_count* u_config/error_sector* u_sorter/best* u_sorter/second*
+ECO_LINK_CELLS  = u_config/* u_sorter/*
 
 # The layer adjustments of the top's global route (flow/clct/global_route.tcl)
 ECO_LAYER_ADJUST = met1 0.35 met2 0.35 met3 0.10 met4 0.10 met5 0.00
@@ -86,6 +86,11 @@ ECO_INVERTER = sky130_fd_sc_hd__inv_2
 # patch was repaired to 0 on estimated wires and read -0.274 ns once routed.
 ECO_SETUP_MARGIN = 0.30
 
+# Nets whose wires the ECO's routing rounds hold as they are: the anode
+# halves. Held clock nets shut 14 pins of new cells off from the router
+# (DRT-0073), so the clock wires are left to it.
+ECO_HOLD_NETS = $(clct_ECO_LAYER_NETS)
+
 # Gcell edges over capacity that detailed routing may start with. The top's
 # own global route leaves edges over and routes clean; the ECO's routes with
 # 313 edges over closed at 0 violations in the first call of the router.
@@ -98,7 +103,7 @@ $(ECO_DIR)/eco.hash: $(FLOW_BUILD)/clct/final.done FORCE
 	$(call update_hash,$(ECO_DIR)/patch.tcl $(call orfs_results,clct)/5_route.odb \
 	    $(FLOW_DIR)/common/function_eco.tcl $(clct_SETTINGS),$(ECO_CLOCK_PEERS) $(ECO_LINK_CELLS) $(ECO_LAYER_ADJUST) \
 	    $(ECO_DENSITY) $(ECO_PLACE_ARGS) $(ECO_GATE_OVERFLOW) $(ECO_INVERTER) $(ECO_HOLD_MARGIN) \
-	    $(PNR_HOLD_ARGS) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SETUP_MARGIN) \
+	    $(PNR_HOLD_ARGS) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_NETS) \
 	    $(clct_ECO_LAYER_NETS) $(clct_ECO_LAYERS))
 
 $(ECO_DIR)/eco.hash: $(ECO_DIR)/patch.tcl
@@ -118,7 +123,7 @@ $(ECO_DIR)/eco.done: $(ECO_DIR)/eco.hash
 	CLCT_ECO_GATE_OVERFLOW=$(ECO_GATE_OVERFLOW) CLCT_ECO_INVERTER=$(ECO_INVERTER) \
 	CLCT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CLCT_HOLD_ARGS="$(PNR_HOLD_ARGS)" \
 	CLCT_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CLCT_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-	CLCT_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	CLCT_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CLCT_ECO_HOLD_NETS="$(ECO_HOLD_NETS)" \
 	    $(PNR_RUN) $(FLOW_DIR)/common/function_eco.tcl > $(@D)/eco.log 2>&1 \
 	    || { tail -20 $(@D)/eco.log; exit 1; }
 	grep -h "FLW-097[0-9]\|FLW-095[13]" $(@D)/eco.log
@@ -140,7 +145,7 @@ clct_eco-final: $(ECO_DIR)/final.done
 # build's record gives.
 ECO_FROZEN = $(CLCT_ROOT)/signoff/clct_eco_frozen.toml
 eco_frozen = $(PYTHON3) $(CLCT_ROOT)/scripts/eco_frozen.py --cells $(ECO_DIR)/eco/cells.txt \
-	--start build/clct/final.def --registers 'u_config.dup_*' --out $(1)
+	--start build/clct/final.def --registers 'u_config.dup_*' 'u_sorter.duplicate_held*' --out $(1)
 
 .PHONY: eco-frozen eco-frozen-check
 eco-frozen: $(ECO_DIR)/eco.done
@@ -149,3 +154,28 @@ eco-frozen: $(ECO_DIR)/eco.done
 eco-frozen-check: $(ECO_DIR)/eco.done
 	$(call eco_frozen,$(ECO_DIR)/frozen.toml)
 	cmp $(ECO_DIR)/frozen.toml $(ECO_FROZEN)
+
+# ------------------------------------------------------------------------------
+# Anode bus wires
+# ------------------------------------------------------------------------------
+
+# The anode halves of the ECO's layout must be wired exactly as in release
+# 1.2's. The self-test moves one segment of anode_west_0 in a copy of the
+# ECO's DEF, which must fail.
+net_lengths = $(PYTHON3) $(CLCT_ROOT)/scripts/net_lengths.py --before $(FLOW_BUILD)/clct/final.def \
+	--after $(1) --nets $(foreach net,$(clct_ECO_LAYER_NETS),'$(net)') --same
+
+.PHONY: eco-anode-wires eco-anode-wires-selftest
+eco-anode-wires: $(ECO_DIR)/final.done
+	$(call net_lengths,$(ECO_DIR)/final.def) > $(ECO_DIR)/anode_wires.txt \
+	    || { tail -5 $(ECO_DIR)/anode_wires.txt; exit 1; }
+	tail -3 $(ECO_DIR)/anode_wires.txt
+
+eco-anode-wires-selftest: $(ECO_DIR)/final.done
+	sed '/^ *- anode_west_0 /,/;/ s/ROUTED \(met[0-9]\) ( \([0-9]*\)/ROUTED \1 ( 1\2/' \
+	    $(ECO_DIR)/final.def > $(ECO_DIR)/anode_moved.def
+	! cmp -s $(ECO_DIR)/final.def $(ECO_DIR)/anode_moved.def
+	if $(call net_lengths,$(ECO_DIR)/anode_moved.def) > $(ECO_DIR)/anode_moved.txt; then \
+	    echo "anode wire self-test: the moved segment was not caught"; exit 1; fi
+	grep "^fault: anode_west_0: wires differ" $(ECO_DIR)/anode_moved.txt
+	@echo "anode wire self-test: pass"

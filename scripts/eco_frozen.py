@@ -23,7 +23,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cells", required=True, help="cells.txt of the ECO")
     parser.add_argument("--start", required=True, help="routed database of the start, as DEF")
-    parser.add_argument("--registers", required=True, help="name pattern of the new registers")
+    parser.add_argument("--registers", nargs="+", required=True, help="name patterns of the new registers")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -47,12 +47,13 @@ def main():
         stream.write("[frozen]\n")
         stream.write('start  = "%s"\n' % args.start)
         stream.write('keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]\n')
-        stream.write('reason = "the %d new registers of DUP_WINDOW (%s) are new sinks of the clock tree, on its '
+        stream.write('reason = "the %d new registers (DUP_WINDOW and the held duplicate flags) (%s) are new sinks of the clock tree, on its '
                      'leaf nets; the %d cells listed by name are those of the old fan-in cones of the changed '
                      'registers that drove nothing once the new cones were in, and were removed"\n'
-                     % (added_registers, args.registers, len(removed)))
+                     % (added_registers, ", ".join(args.registers), len(removed)))
         stream.write("except = [\n")
-        stream.write('    "%s",\n' % args.registers)
+        for pattern in args.registers:
+            stream.write('    "%s",\n' % pattern)
         for name in sorted(removed):
             stream.write('    "%s",\n' % name)
         stream.write("]\n")

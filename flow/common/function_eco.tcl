@@ -106,6 +106,80 @@ foreach inst [$block getInsts] {
         [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
 }
 
+# ------------------------------------------------------------------------------
+# Held wires
+# ------------------------------------------------------------------------------
+
+# The router moves the wires of nets near the ones it routes, whatever their
+# wire type or dont_touch. The nets of CLCT_ECO_HOLD_NETS (the anode
+# halves) are therefore made special nets for each routing round: their wires become special wires, which the router takes as fixed
+# shapes, and the wires themselves are detached and put back afterwards. The
+# clock leaf nets that may take a new register stay free.
+set held [dict create]
+set touched [dict create]
+set hold_free [dict create]
+foreach pattern $::env(CLCT_ECO_CLOCK_PEERS) {
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            dict set hold_free [[[$inst findITerm CLK] getNet] getName] 1
+        }
+    }
+}
+
+proc hold_nets {} {
+    set shape [odb::dbShape]
+    set count 0
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || [dict exists $::hold_free $name] || [dict exists $::touched $name]} {
+            continue
+        }
+        set match 0
+        foreach pattern $::env(CLCT_ECO_HOLD_NETS) {
+            if {[string match $pattern $name]} {
+                set match 1
+                break
+            }
+        }
+        set wire [$net getWire]
+        if {!$match || $wire eq "NULL"} {
+            continue
+        }
+        set special [odb::dbSWire_create $net ROUTED]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        $wire detach
+        $net setSpecial
+        dict set ::held $name $wire
+        incr count
+    }
+    eco_log 980 "$count nets held as special wires"
+}
+
+proc release_nets {} {
+    dict for {name wire} $::held {
+        set net [$::block findNet $name]
+        foreach special [$net getSWires] {
+            odb::dbSWire_destroy $special
+        }
+        $net clearSpecial
+        $wire attach $net
+    }
+    set ::held [dict create]
+}
+
 # The fill cells are taken out for the legalizer and put back afterwards
 # under their own names where no new cell stands, so that the fill of the
 # unchanged rows stays as it was.
@@ -124,6 +198,7 @@ remove_fillers
 foreach {layer adjustment} $::env(CLCT_ECO_LAYER_ADJUST) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+hold_nets
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
@@ -550,9 +625,12 @@ foreach inst $locked {
 # Clock, reset and scan of the new registers
 # ------------------------------------------------------------------------------
 
-# Each new register takes the clock leaf net of the nearest register whose
-# clock is not gated (CLCT_ECO_CLOCK_PEERS), two new registers at most a leaf,
-# and the reset net of that register. The new registers are stitched, nearest
+# Each new register takes the clock leaf net of a nearby register whose
+# clock is not gated (CLCT_ECO_CLOCK_PEERS): of the eight nearest leaves that
+# have no new register yet, the one with the fewest pins, since two new
+# registers on a leaf of run 18's first patch raised its clock slew to
+# 157 ps at tt_025C_1v80 (limit 150). It takes the reset net of that register
+# too. The new registers are stitched, nearest
 # first, into the chain link whose scan input lies nearest to them.
 set peers {}
 foreach pattern $::env(CLCT_ECO_CLOCK_PEERS) {
@@ -566,6 +644,15 @@ if {![llength $peers]} {
     utl::error FLW 964 "function_eco: no clock peer matches $::env(CLCT_ECO_CLOCK_PEERS)"
 }
 
+proc matches_any {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc distance {first second} {
     lassign [cell_center $first] x1 y1
     lassign [cell_center $second] x2 y2
@@ -576,13 +663,25 @@ set leaf_use [dict create]
 foreach name [dict keys $new_registers] {
     set inst [dict get $new_registers $name]
     set best ""
+    set best_load 0
+    set looked 0
     foreach peer [lsort -command [list apply {{inst first second} {
             expr {[distance $inst $first] - [distance $inst $second]}}} $inst] $peers] {
         set leaf [[$peer findITerm CLK] getNet]
-        if {![dict exists $leaf_use [$leaf getName]] || [dict get $leaf_use [$leaf getName]] < 2} {
+        if {[dict exists $leaf_use [$leaf getName]]} {
+            continue
+        }
+        set load [llength [$leaf getITerms]]
+        if {$best eq "" || $load < $best_load} {
             set best $peer
+            set best_load $load
+        }
+        if {[incr looked] == 8} {
             break
         }
+    }
+    if {$best eq ""} {
+        utl::error FLW 982 "function_eco: no free clock leaf for $name"
     }
     set leaf [[$best findITerm CLK] getNet]
     dict incr leaf_use [$leaf getName]
@@ -615,7 +714,7 @@ set link_distance 0
 foreach inst [$block getInsts] {
     set scan_in [$inst findITerm SCD]
     if {$scan_in eq "NULL" || [dict exists $new_registers [$inst getName]] || [$scan_in getNet] eq "NULL"
-        || ![string match $::env(CLCT_ECO_LINK_CELLS) [$inst getName]]} {
+        || ![matches_any $::env(CLCT_ECO_LINK_CELLS) [$inst getName]]} {
         continue
     }
     set driver [driver_of [$scan_in getNet]]
@@ -682,6 +781,11 @@ proc reroute_changed {} {
         }
     }
     return $changed
+}
+foreach name [dict keys $held] {
+    if {[dict exists $touched $name]} {
+        utl::error FLW 981 "function_eco: held net $name gained or lost a pin"
+    }
 }
 set rerouted [reroute_changed]
 eco_log 968 "$rerouted nets rerouted"
@@ -757,6 +861,7 @@ if {[check_antennas -report_file $dir/antennas.rpt]} {
 # aims CLCT_ECO_SETUP_MARGIN above zero, since it times the nets that it
 # changes on estimated wires. A second round follows if the routed result
 # still misses.
+release_nets
 extract_corners
 report_eco "routed"
 proc net_signature {net} {
@@ -791,6 +896,7 @@ for {set round 1} {$round <= 2 && ([worst_slack -max] < 0 || [worst_slack -min] 
             lappend held_nets $net
         }
     }
+    hold_nets
     global_route -start_incremental
     repair_design -slew_margin $::env(CLCT_ECO_SLEW_MARGIN) -cap_margin $::env(CLCT_ECO_CAP_MARGIN) -verbose
     repair_timing -setup -setup_margin $::env(CLCT_ECO_SETUP_MARGIN) -verbose
@@ -846,6 +952,7 @@ for {set round 1} {$round <= 2 && ([worst_slack -max] < 0 || [worst_slack -min] 
     if {[check_antennas -report_file $dir/antennas.rpt]} {
         utl::error FLW 979 "function_eco: antenna faults left after the repair round"
     }
+    release_nets
     extract_corners
     report_eco "repair round $round"
 }
