@@ -2,7 +2,11 @@
 # sim.mk : four-state reset simulation of the top
 # ==============================================================================
 
-XRESET_BUILD = $(FLOW_BUILD)/xreset
+# The sources and output folder can be set on the command line, as for the
+# ECO's patched copy.
+XRESET_BUILD ?= $(FLOW_BUILD)/xreset
+XRESET_RTL   ?= $(CLCT_ROOT)/rtl
+XRESET_TB    ?= $(CLCT_ROOT)/tb
 KIT_VERILOG  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 XRESET_SIM   = $(SIM_EXE) sim -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
@@ -13,7 +17,7 @@ XRESET_SIM   = $(SIM_EXE) sim -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/s
 .PHONY: xreset xreset-selftest
 xreset:
 	mkdir -p $(XRESET_BUILD)
-	$(XRESET_SIM) $(sort $(wildcard $(CLCT_ROOT)/rtl/*.v)) $(SRAM_MODEL) $(CLCT_ROOT)/tb/clct_xreset_tb.sv \
+	$(XRESET_SIM) $(sort $(wildcard $(XRESET_RTL)/*.v)) $(SRAM_MODEL) $(XRESET_TB)/clct_xreset_tb.sv \
 	    > $(XRESET_BUILD)/run.log 2>&1 || { grep -v "Writing\|Reading" $(XRESET_BUILD)/run.log | tail -20; exit 1; }
 	grep "XRESET PASS" $(XRESET_BUILD)/run.log
 
@@ -21,10 +25,10 @@ xreset:
 xreset-selftest:
 	rm -rf $(XRESET_BUILD)/bad_rtl
 	mkdir -p $(XRESET_BUILD)/bad_rtl
-	cp $(CLCT_ROOT)/rtl/*.v $(XRESET_BUILD)/bad_rtl/
+	cp $(XRESET_RTL)/*.v $(XRESET_BUILD)/bad_rtl/
 	sed -i '/fifo_count *<= 4.d0;/d' $(XRESET_BUILD)/bad_rtl/clct_readout.v
-	! cmp -s $(CLCT_ROOT)/rtl/clct_readout.v $(XRESET_BUILD)/bad_rtl/clct_readout.v
-	if $(XRESET_SIM) $(XRESET_BUILD)/bad_rtl/*.v $(SRAM_MODEL) $(CLCT_ROOT)/tb/clct_xreset_tb.sv \
+	! cmp -s $(XRESET_RTL)/clct_readout.v $(XRESET_BUILD)/bad_rtl/clct_readout.v
+	if $(XRESET_SIM) $(XRESET_BUILD)/bad_rtl/*.v $(SRAM_MODEL) $(XRESET_TB)/clct_xreset_tb.sv \
 	    > $(XRESET_BUILD)/bad.log 2>&1; then \
 	    echo "xreset-selftest: the unreset FIFO count was not caught"; exit 1; \
 	fi
