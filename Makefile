@@ -112,6 +112,9 @@ help:
 	@echo "make LEVEL-{synth,floorplan,pdn,place,legal,timing,timing-legal,verify,check,early,views,equiv,scan}"
 	@echo "make xreset | xreset-selftest | LEVEL-scan-selftest | LEVEL-equiv-selftest | route-gate-selftest"
 	@echo "LEVEL is clct_sector or clct; build output goes to $(FLOW_BUILD)"
+	@echo "make eco-src | clct_eco-{synth,eco,final,handoff,check}"
+	@echo "make clct_eco-{equiv,scan,xreset,flat-timing,partition-budgets,level-checks}[-selftest]"
 include $(CLCT_ROOT)/tools/sim.mk
 include $(CLCT_ROOT)/tools/scan.mk
 include $(CLCT_ROOT)/flow/proofs.mk
+include $(CLCT_ROOT)/flow/eco_checks.mk

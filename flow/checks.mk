@@ -18,6 +18,7 @@ doc_tables = $(PYTHON3) $(CLCT_ROOT)/scripts/doc_tables.py --target $(1) --out $
 	$(if $(DOC_RUN),--run "$(DOC_RUN)" $(foreach doc,$(3),--doc $(CLCT_ROOT)/doc/$(doc)))
 
 LEVEL_BUILD             ?= $(FLOW_BUILD)/level_checks
+LEVEL_TOP_DEF           ?= $(FLOW_BUILD)/clct/final.def
 LEVEL_REPORT_clct_sector ?= $(FLOW_BUILD)/signoff/clct_sector/report.json
 LEVEL_REPORT_clct        ?= $(FLOW_BUILD)/signoff/clct/report.json
 
@@ -158,7 +159,7 @@ level_checks = $(PYTHON3) $(CLCT_ROOT)/scripts/level_checks.py \
 
 .PHONY: level-checks level-checks-selftest
 level-checks:
-	$(call level_checks,$(FLOW_BUILD)/clct/final.def)
+	$(call level_checks,$(LEVEL_TOP_DEF))
 
 # The top's DEF with u_sector3 moved 10 um (10,000 DEF units) east, which
 # widens one channel past the limit: the channel line must turn from met to
@@ -169,17 +170,17 @@ level-checks-selftest:
 	mkdir -p $(LEVEL_BUILD)
 	awk '$$1 == "-" && $$2 == "u_sector3" && $$3 == "clct_sector" { \
 	         for (i = 4; i < NF; i++) if ($$i == "(") { $$(i + 1) += 10000; break } } { print }' \
-	    $(FLOW_BUILD)/clct/final.def > $(LEVEL_BUILD)/wide.def
+	    $(LEVEL_TOP_DEF) > $(LEVEL_BUILD)/wide.def
 	awk '$$1 == "ROW" && $$7 == "DO" { $$8 = int($$8 * 1.12) } { print }' \
 	    $(FLOW_BUILD)/clct_sector/final.def > $(LEVEL_BUILD)/sector_wide.def
 	! cmp -s $(FLOW_BUILD)/clct_sector/final.def $(LEVEL_BUILD)/sector_wide.def
-	$(call level_checks,$(FLOW_BUILD)/clct/final.def) > $(LEVEL_BUILD)/final.log || true
+	$(call level_checks,$(LEVEL_TOP_DEF)) > $(LEVEL_BUILD)/final.log || true
 	grep "^partition channels .* met$$" $(LEVEL_BUILD)/final.log
 	grep "^partition utilization .* met$$" $(LEVEL_BUILD)/final.log
 	if $(call level_checks,$(LEVEL_BUILD)/wide.def) > $(LEVEL_BUILD)/wide.log; then \
 	    echo "level check self-test: the wide channel was not caught"; exit 1; fi
 	grep "^partition channels .* MISS$$" $(LEVEL_BUILD)/wide.log
-	if $(call level_checks,$(FLOW_BUILD)/clct/final.def,$(LEVEL_BUILD)/sector_wide.def) \
+	if $(call level_checks,$(LEVEL_TOP_DEF),$(LEVEL_BUILD)/sector_wide.def) \
 	        > $(LEVEL_BUILD)/sector_wide.log; then \
 	    echo "level check self-test: the wide partition outline was not caught"; exit 1; fi
 	grep "^partition utilization .* MISS$$" $(LEVEL_BUILD)/sector_wide.log

@@ -13,10 +13,36 @@ mkdir -p "$LOGS"
 
 source scripts/steps.sh
 
+# A command that runs beside the others, with its log and exit status
+background() {
+    local name=$1
+    shift
+    ( "$@" > "$LOGS/$name.log" 2>&1; echo $? > "$LOGS/$name.rc" ) &
+}
+
+# Its verdict, once it has ended
+collect() {
+    local name=$1
+    wait "$2"
+    if [ "$(cat "$LOGS/$name.rc" 2>/dev/null)" = "0" ]; then
+        passed=$((passed + 1))
+        echo "PASS  $name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name, last lines of $LOGS/$name.log:"
+        tail -15 "$LOGS/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# Revision 2's sources, which the ECO's configuration reads
+step eco_source   make eco-src
+
 # Mutants take longest, so they run beside the flow.
-( signoff run signoff/clct.toml --only mutants -j "$JOBS" --out build/signoff/ci_mutants \
-      > "$LOGS/mutants.log" 2>&1; echo $? > "$LOGS/mutants.rc" ) &
+background mutants signoff run signoff/clct.toml --only mutants -j "$JOBS" --out build/signoff/ci_mutants
 mutants_job=$!
+background eco_mutants signoff run signoff/clct_eco.toml --only mutants -j "$JOBS" --out build/signoff/ci_eco_mutants
+eco_mutants_job=$!
 
 step model        python3 -m pytest -q model/test_model.py
 step bench        signoff run signoff/clct.toml --only lock,design,bench -j "$JOBS" --out build/signoff/ci_bench
@@ -32,16 +58,10 @@ step route_gate   make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" route-gate-self
 step top_synth    make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct-synth
 step top_early    signoff run signoff/clct.toml --early build/clct/synth/clct.v --out build/clct/early_synth
 step xreset       make xreset xreset-selftest
+step eco_bench    signoff run signoff/clct_eco.toml --only lock,design,bench -j "$JOBS" --out build/signoff/ci_eco_bench
+step eco_coverage signoff run signoff/clct_eco.toml --only coverage -j "$JOBS" --out build/signoff/ci_eco_coverage
 
-wait "$mutants_job"
-if [ "$(cat "$LOGS/mutants.rc" 2>/dev/null)" = "0" ]; then
-    passed=$((passed + 1))
-    echo "PASS  mutants"
-else
-    failed=$((failed + 1))
-    failures+=("mutants")
-    echo "FAIL  mutants, last lines of $LOGS/mutants.log:"
-    tail -15 "$LOGS/mutants.log" | sed 's/^/      /'
-fi
+collect mutants "$mutants_job"
+collect eco_mutants "$eco_mutants_job"
 
 steps_summary

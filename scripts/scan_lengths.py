@@ -6,7 +6,9 @@
 # The lengths come from the chain list of the stitching step, and its log
 # lines give each chain's ports. Every scan flop of the placed netlist must be
 # on exactly one listed chain, because a flop left off the chains would pass
-# the shift test unseen.
+# the shift test unseen. Flops that an ECO stitched into a chain of the
+# routed level are added from the ECO's insert list, which names the two
+# flops of the chain that they stand between.
 
 import argparse
 import re
@@ -22,7 +24,46 @@ def fail(message):
     sys.exit(1)
 
 
-def read_level(log_path, report_path, netlist_path):
+def read_insert(path):
+    """Flops that an ECO added to one chain, between two of its flops."""
+    after, added, before = [], [], []
+    with open(path) as insert:
+        for number, line in enumerate(insert, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 2 or fields[0] not in ("after", "new", "before"):
+                fail(f"{path}:{number}: unread line {line.strip()!r}")
+            name = fields[1].replace("\\", "")
+            {"after": after, "new": added, "before": before}[fields[0]].append(name)
+    if len(after) != 1 or len(before) != 1 or not added:
+        fail(f"{path}: {len(after)} after, {len(added)} new and {len(before)} before lines, "
+             "not one, some and one")
+    if len(set(added)) != len(added):
+        fail(f"{path}: a new flop is named twice")
+    return after[0], added, before[0]
+
+
+def apply_insert(members, ports, path):
+    """Puts the inserted flops into the chain that holds the flop after them."""
+    after, added, before = read_insert(path)
+    holders = [index for index, names in members.items() if before in names]
+    if len(holders) != 1:
+        fail(f"{path}: {before} is on {len(holders)} chains")
+    index = holders[0]
+    names = members[index]
+    position = names.index(before)
+    if position == 0 or names[position - 1] != after:
+        fail(f"{path}: {after} is not the flop ahead of {before} on chain {index}")
+    taken = [name for name in added if any(name in chain for chain in members.values())]
+    if taken:
+        fail(f"{path}: {taken[0]} is on a chain already")
+    members[index] = names[:position] + added + names[position:]
+    bit, count = ports[index]
+    ports[index] = (bit, count + len(added))
+
+
+def read_level(log_path, report_path, netlist_path, insert_path=None):
     """Chain lengths of one level, keyed by the bit of its scan input bus."""
     ports = {}
     with open(log_path) as log:
@@ -45,6 +86,8 @@ def read_level(log_path, report_path, netlist_path):
             members.setdefault(int(fields[0]), []).append(fields[1].strip().replace("\\", ""))
     if sorted(members) != sorted(ports):
         fail(f"{report_path}: chains {sorted(members)}, the log has {sorted(ports)}")
+    if insert_path:
+        apply_insert(members, ports, insert_path)
 
     flops = set()
     with open(netlist_path) as netlist:
@@ -77,13 +120,14 @@ def main():
     parser.add_argument("--log", required=True, help="log of the stitching step")
     parser.add_argument("--report", required=True, help="chain list of the stitching step")
     parser.add_argument("--netlist", required=True, help="placed netlist")
+    parser.add_argument("--insert", help="flops that an ECO stitched into one of the level's chains")
     parser.add_argument("--partition", nargs=3, metavar=("LOG", "REPORT", "NETLIST"),
                         help="the same files of a partition whose chains pass through")
     parser.add_argument("--copies", type=int, default=0,
                         help="instances of the partition, whose chains take the lowest bits")
     args = parser.parse_args()
 
-    lengths = read_level(args.log, args.report, args.netlist)
+    lengths = read_level(args.log, args.report, args.netlist, args.insert)
 
     if args.partition:
         if args.copies < 1:
