@@ -103,8 +103,8 @@ ci:
 signoff:
 	bash scripts/signoff_all.sh
 
-# The hand-off sets of both levels, under build/LEVEL/handoff
-handoff: clct_sector-handoff clct-handoff
+# The hand-off sets of both levels and of the ECO, under build/LEVEL/handoff
+handoff: clct_sector-handoff clct-handoff clct_eco-handoff
 
 .PHONY: help
 help:

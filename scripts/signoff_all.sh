@@ -64,6 +64,8 @@ step budgets        flow partition-budgets partition-budgets-selftest
 step level_checks   flow level-checks level-checks-selftest
 
 step eco_build      flow clct_eco-final
+step eco_frozen_table flow eco-frozen-check
+step eco_anode_wires flow eco-anode-wires eco-anode-wires-selftest
 step eco_handoff    flow clct_eco-handoff
 step eco_signoff    signoff run signoff/clct_eco.toml -j "$JOBS" --record --out build/signoff/clct_eco
 verdict eco_signoff
