@@ -82,9 +82,15 @@ ECO_PLACE_ARGS = -routability_driven
 # took inverted
 ECO_INVERTER = sky130_fd_sc_hd__inv_2
 
-# Setup margin of the timing repair of the new logic. Run 18's first routed
-# patch was repaired to 0 on estimated wires and read -0.274 ns once routed.
-ECO_SETUP_MARGIN = 0.30
+# Setup and slew margins of the timing repair of the new logic. Run 18's
+# first routed patch was repaired to 0 on estimated wires and read -0.274 ns
+# once routed; with the flags held and a margin of 0.30 ns the compare paths
+# kept +0.164 ns, 0.214 ns short of the partition's output budget. A
+# partition output that drives a new cell 210 um away read 0.951 ns of slew
+# here and 1.11 ns in sign-off (limit 1.0), so slew is repaired 20% inside
+# its limit.
+ECO_SETUP_MARGIN       = 0.80
+ECO_REPAIR_SLEW_MARGIN = 20
 
 # Nets whose wires the ECO's routing rounds hold as they are: the anode
 # halves. Held clock nets shut 14 pins of new cells off from the router
@@ -103,7 +109,7 @@ $(ECO_DIR)/eco.hash: $(FLOW_BUILD)/clct/final.done FORCE
 	$(call update_hash,$(ECO_DIR)/patch.tcl $(call orfs_results,clct)/5_route.odb \
 	    $(FLOW_DIR)/common/function_eco.tcl $(clct_SETTINGS),$(ECO_CLOCK_PEERS) $(ECO_LINK_CELLS) $(ECO_LAYER_ADJUST) \
 	    $(ECO_DENSITY) $(ECO_PLACE_ARGS) $(ECO_GATE_OVERFLOW) $(ECO_INVERTER) $(ECO_HOLD_MARGIN) \
-	    $(PNR_HOLD_ARGS) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_NETS) \
+	    $(PNR_HOLD_ARGS) $(ECO_REPAIR_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_NETS) \
 	    $(clct_ECO_LAYER_NETS) $(clct_ECO_LAYERS))
 
 $(ECO_DIR)/eco.hash: $(ECO_DIR)/patch.tcl
@@ -122,7 +128,7 @@ $(ECO_DIR)/eco.done: $(ECO_DIR)/eco.hash
 	CLCT_ECO_DENSITY=$(ECO_DENSITY) CLCT_ECO_PLACE_ARGS="$(ECO_PLACE_ARGS)" \
 	CLCT_ECO_GATE_OVERFLOW=$(ECO_GATE_OVERFLOW) CLCT_ECO_INVERTER=$(ECO_INVERTER) \
 	CLCT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CLCT_HOLD_ARGS="$(PNR_HOLD_ARGS)" \
-	CLCT_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CLCT_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	CLCT_ECO_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN) CLCT_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	CLCT_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CLCT_ECO_HOLD_NETS="$(ECO_HOLD_NETS)" \
 	    $(PNR_RUN) $(FLOW_DIR)/common/function_eco.tcl > $(@D)/eco.log 2>&1 \
 	    || { tail -20 $(@D)/eco.log; exit 1; }
@@ -179,3 +185,27 @@ eco-anode-wires-selftest: $(ECO_DIR)/final.done
 	    echo "anode wire self-test: the moved segment was not caught"; exit 1; fi
 	grep "^fault: anode_west_0: wires differ" $(ECO_DIR)/anode_moved.txt
 	@echo "anode wire self-test: pass"
+
+# ------------------------------------------------------------------------------
+# Sorter paths before and after
+# ------------------------------------------------------------------------------
+
+# The worst path into the sorter's registers of release 1.2 and of the ECO:
+# setup at ss_100C_1v60 in func and shift on the maximum extraction, hold at
+# ff_n40C_1v95 on the minimum one.
+sorter_session = CLCT_ODB=$(1) CLCT_SPEF=$(2)/clct_$$3.spef \
+	CLCT_MODE=$(3) CLCT_CORNER=$(4) CLCT_SDC=$(call level_sdc,clct) \
+	CLCT_EXTRA_LIBS="$(SRAM_LIB) $(PARTITION_VIEWS)/clct_sector_$(4).lib" \
+	CLCT_REPORT=$(ECO_DIR)/sorter_paths/$(5)_$(3)_$(4).rpt \
+	    $(PNR_RUN) $(CLCT_ROOT)/scripts/sorter_paths.tcl 2>&1 | grep "^sorter_paths: "
+
+.PHONY: eco-sorter-paths
+eco-sorter-paths: $(ECO_DIR)/handoff.done
+	mkdir -p $(ECO_DIR)/sorter_paths
+	for session in "func ss_100C_1v60 max" "shift ss_100C_1v60 max" "func ff_n40C_1v95 min"; do \
+	    set -- $$session; \
+	    $(call sorter_session,$(call orfs_results,clct)/6_final.odb,$(FLOW_BUILD)/clct/handoff,$$1,$$2,release) \
+	        || exit 1; \
+	    $(call sorter_session,$(call orfs_results,clct_eco)/6_final.odb,$(ECO_DIR)/handoff,$$1,$$2,eco) \
+	        || exit 1; \
+	done

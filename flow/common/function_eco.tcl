@@ -859,8 +859,8 @@ if {[check_antennas -report_file $dir/antennas.rpt]} {
 # sized or removed, and only nets that reach a new cell may be buffered;
 # every other cell and net is held with dont_touch for the round. The repair
 # aims CLCT_ECO_SETUP_MARGIN above zero, since it times the nets that it
-# changes on estimated wires. A second round follows if the routed result
-# still misses.
+# changes on estimated wires. The first round always runs, for slew and
+# load; a second follows if the routed result still misses.
 release_nets
 extract_corners
 report_eco "routed"
@@ -871,8 +871,8 @@ proc net_signature {net} {
     }
     return [lsort $pins]
 }
-for {set round 1} {$round <= 2 && ([worst_slack -max] < 0 || [worst_slack -min] < $::env(CLCT_HOLD_MARGIN))} \
-    {incr round} {
+for {set round 1} {$round == 1 || ($round <= 2 && ([worst_slack -max] < 0
+                                     || [worst_slack -min] < $::env(CLCT_HOLD_MARGIN)))} {incr round} {
     set open_nets [dict create]
     foreach inst $added {
         foreach iterm [$inst getITerms] {
