@@ -209,3 +209,22 @@ eco-sorter-paths: $(ECO_DIR)/handoff.done
 	    $(call sorter_session,$(call orfs_results,clct_eco)/6_final.odb,$(ECO_DIR)/handoff,$$1,$$2,eco) \
 	        || exit 1; \
 	done
+
+# ------------------------------------------------------------------------------
+# Picture of the changed region
+# ------------------------------------------------------------------------------
+
+# The band between the SRAM row and the partition row, in um, that holds the
+# sorter and the configuration block, routed, before and after the ECO
+ECO_PICTURE_AREA = 900 940 2100 1140
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_DIR)/final.done
+	mkdir -p doc/pictures
+	for layout in clct clct_eco; do \
+	    QT_QPA_PLATFORM=offscreen CLCT_DEF=$(FLOW_BUILD)/$$layout/final.def \
+	    CLCT_EXTRA_LEFS="$(PICTURE_LEFS_clct)" CLCT_IMAGE_AREA="$(ECO_PICTURE_AREA)" \
+	    CLCT_IMAGE=$(CLCT_ROOT)/doc/pictures/$${layout}_band.png CLCT_IMAGE_WIDTH=900 \
+	        openroad -exit -no_init $(FLOW_DIR)/common/save_image.tcl > $(ECO_DIR)/picture_$$layout.log 2>&1 \
+	        || { tail -5 $(ECO_DIR)/picture_$$layout.log; exit 1; }; \
+	done

@@ -625,24 +625,12 @@ foreach inst $locked {
 # Clock, reset and scan of the new registers
 # ------------------------------------------------------------------------------
 
-# Each new register takes the clock leaf net of a nearby register whose
-# clock is not gated (CLCT_ECO_CLOCK_PEERS): of the eight nearest leaves that
-# have no new register yet, the one with the fewest pins, since two new
-# registers on a leaf of run 18's first patch raised its clock slew to
-# 157 ps at tt_025C_1v80 (limit 150). It takes the reset net of that register
-# too. The new registers are stitched, nearest
-# first, into the chain link whose scan input lies nearest to them.
-set peers {}
-foreach pattern $::env(CLCT_ECO_CLOCK_PEERS) {
-    foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
-            lappend peers $inst
-        }
-    }
-}
-if {![llength $peers]} {
-    utl::error FLW 964 "function_eco: no clock peer matches $::env(CLCT_ECO_CLOCK_PEERS)"
-}
+# Each new register takes the clock leaf net, one new register a leaf, whose
+# buffer is nearest to it, among the leaves of the registers whose clock is
+# not gated (CLCT_ECO_CLOCK_PEERS), and the reset net of that leaf's
+# register. Two new registers on a leaf raised its slew to 157 ps at
+# tt_025C_1v80 (limit 150) in run 18's first patch, and a leaf chosen for its
+# few pins but far away to 313 ps.
 
 proc matches_any {patterns name} {
     foreach pattern $patterns {
@@ -660,24 +648,27 @@ proc distance {first second} {
 }
 
 set leaf_use [dict create]
+set leaf_peer [dict create]
+foreach peer $peers {
+    set leaf [[$peer findITerm CLK] getNet]
+    set driver [driver_of $leaf]
+    if {$driver ne "" && ![dict exists $leaf_peer [$leaf getName]]} {
+        dict set leaf_peer [$leaf getName] [list $peer [$driver getInst]]
+    }
+}
 foreach name [dict keys $new_registers] {
     set inst [dict get $new_registers $name]
     set best ""
-    set best_load 0
-    set looked 0
-    foreach peer [lsort -command [list apply {{inst first second} {
-            expr {[distance $inst $first] - [distance $inst $second]}}} $inst] $peers] {
-        set leaf [[$peer findITerm CLK] getNet]
-        if {[dict exists $leaf_use [$leaf getName]]} {
+    set best_distance 0
+    dict for {leaf_name entry} $leaf_peer {
+        lassign $entry peer buffer
+        if {[dict exists $leaf_use $leaf_name]} {
             continue
         }
-        set load [llength [$leaf getITerms]]
-        if {$best eq "" || $load < $best_load} {
+        set gap [distance $inst $buffer]
+        if {$best eq "" || $gap < $best_distance} {
             set best $peer
-            set best_load $load
-        }
-        if {[incr looked] == 8} {
-            break
+            set best_distance $gap
         }
     }
     if {$best eq ""} {

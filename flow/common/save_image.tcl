@@ -10,4 +10,8 @@ foreach lef $::env(CLCT_EXTRA_LEFS) {
 }
 read_def $::env(CLCT_DEF)
 
-save_image -width $::env(CLCT_IMAGE_WIDTH) $::env(CLCT_IMAGE)
+set area {}
+if {[info exists ::env(CLCT_IMAGE_AREA)]} {
+    set area [list -area $::env(CLCT_IMAGE_AREA)]
+}
+save_image {*}$area -width $::env(CLCT_IMAGE_WIDTH) $::env(CLCT_IMAGE)
