@@ -630,7 +630,19 @@ foreach inst $locked {
 # not gated (CLCT_ECO_CLOCK_PEERS), and the reset net of that leaf's
 # register. Two new registers on a leaf raised its slew to 157 ps at
 # tt_025C_1v80 (limit 150) in run 18's first patch, and a leaf chosen for its
-# few pins but far away to 313 ps.
+# few pins but far away to 313 ps. The new registers are stitched, nearest
+# first, into the chain link whose scan input lies nearest to them.
+set clock_peers {}
+foreach pattern $::env(CLCT_ECO_CLOCK_PEERS) {
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
+            lappend clock_peers $inst
+        }
+    }
+}
+if {![llength $clock_peers]} {
+    utl::error FLW 964 "function_eco: no clock peer matches $::env(CLCT_ECO_CLOCK_PEERS)"
+}
 
 proc matches_any {patterns name} {
     foreach pattern $patterns {
@@ -649,7 +661,7 @@ proc distance {first second} {
 
 set leaf_use [dict create]
 set leaf_peer [dict create]
-foreach peer $peers {
+foreach peer $clock_peers {
     set leaf [[$peer findITerm CLK] getNet]
     set driver [driver_of $leaf]
     if {$driver ne "" && ![dict exists $leaf_peer [$leaf getName]]} {
