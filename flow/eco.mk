@@ -61,11 +61,10 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/synth.done $(FLOW_BUILD)/clct/synth.done $(CLCT
 	    --lef $(ECO_LEFS) --out $@.new || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# The new registers take their clock from the leaf nets of the nearest of
-# these ungated registers of the configuration block and the sorter, and join
-# the scan chain of one of their registers.
-ECO_CLOCK_PEERS = u_config/truncated_count* u_config/corrected_count* u_config/failed_count* \
-                  u_config/dropped_count* u_config/error_sector* u_sorter/best* u_sorter/second*
+# The new registers take their clock from the leaf nets of the nearest
+# registers of the configuration block and the sorter that no clock gate
+# drives, and join the scan chain of one of their registers.
+ECO_CLOCK_PEERS = u_config/* u_sorter/*
 ECO_LINK_CELLS  = u_config/* u_sorter/*
 
 # The layer adjustments of the top's global route (flow/clct/global_route.tcl)

@@ -627,15 +627,44 @@ foreach inst $locked {
 
 # Each new register takes the clock leaf net, one new register a leaf, whose
 # buffer is nearest to it, among the leaves of the registers whose clock is
-# not gated (CLCT_ECO_CLOCK_PEERS), and the reset net of that leaf's
-# register. Two new registers on a leaf raised its slew to 157 ps at
+# not gated by a clock gate, of the blocks named in CLCT_ECO_CLOCK_PEERS,
+# and the reset net of that leaf's register. Two new registers on a leaf raised its slew to 157 ps at
 # tt_025C_1v80 (limit 150) in run 18's first patch, and a leaf chosen for its
-# few pins but far away to 313 ps. The new registers are stitched, nearest
+# few pins but far away to 313 ps, and in run 19 the nearest free leaf of a
+# few named registers, 400 um away, to 307 ps. The new registers are stitched, nearest
 # first, into the chain link whose scan input lies nearest to them.
+# A clock net is gated when a clock gate lies behind it, through the tree's
+# buffers and inverters.
+proc gated_clock {net} {
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {clkp_} $master]} {
+            return 1
+        }
+        if {![regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_} $master]} {
+            return 0
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 set clock_peers {}
 foreach pattern $::env(CLCT_ECO_CLOCK_PEERS) {
     foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
+        if {![string match $pattern [$inst getName]] || [$inst findITerm RESET_B] eq "NULL"
+            || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+            continue
+        }
+        if {![gated_clock [[$inst findITerm CLK] getNet]]} {
             lappend clock_peers $inst
         }
     }
