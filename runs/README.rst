@@ -72,8 +72,22 @@ No.  Record                               Level       Stage reached     WNS (ns)
 17   clean_run_17 (trial 17c)             top         global route      +0.357      0         n/a     n/a       n/a    n/a
 17   clean_run_17                         sector      sign-off          +0.386      0         +0.132  0         0      218,257
 17   clean_run_17                         top         sign-off          +0.717      0         +0.082  n/a       0      332,733
+18   eco_release_1_3 (trial 18a)          top ECO     global route      n/a         n/a       n/a     n/a       n/a    n/a
+18   eco_release_1_3 (trial 18b)          top ECO     detailed route    n/a         n/a       n/a     792       6,000  n/a
+18   eco_release_1_3 (trial 18c)          top ECO     global route      n/a         n/a       n/a     461       n/a    n/a
+18   eco_release_1_3 (trial 18d)          top ECO     detailed route    -5.454      n/a       +0.108  313       0      n/a
+18   eco_release_1_3 (trial 18e)          top ECO     detailed route    -0.274      n/a       +0.108  313       0      n/a
+18   eco_release_1_3 (trial 18f)          top ECO     partial sign-off  +0.270      n/a       +0.108  313       0      n/a
+18   eco_release_1_3 (trial 18g)          top ECO     sign-off          +0.164      n/a       +0.107  361       0      n/a
+18   eco_release_1_3 (trial 18h)          top ECO     detailed route    +0.565      n/a       +0.107  n/a       0      n/a
+18   eco_release_1_3 (trial 18i)          top ECO     detailed route    +0.573      n/a       +0.107  n/a       0      n/a
+19   eco_release_1_3                      top ECO     sign-off          @S19        0         @H19    375       0      @A19
+20   eco_release_1_3                      top ECO     sign-off          @S20        0         @H20    n/a       0      @A20
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.
+The ECO's trial rows give its own session's extraction, overflow the gcell
+edges of its incremental global route's report; its sign-off rows give the
+sign-off command's slack.
 Trials 17a and 17c give the slack of an own timing session on the global
 routes (the route gate's method), not a route gate's log.

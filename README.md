@@ -10,7 +10,10 @@ link, keeps every segment with SEC-DED check bits in four 512x32 SRAMs for the
 L1 latency, and ships the four words of a BX on a readout stream for each L1
 accept. A 128-bit anode bus passes through in exactly three clocks. It is
 built in sky130hd at 80.16 MHz, as a top level `clct` and a hardened sector
-partition `clct_sector` placed four times.
+partition `clct_sector` placed four times. Revision 2, released as 1.3,
+makes the sorter's boundary-duplicate window a configuration register; it is
+made as a functional ECO on release 1.2's routed top (see Revision 2 and
+release 1.3 below).
 
 ![Top level routed: partition row with the anode corridor, SRAM row, anode stations in the margins](doc/pictures/clct_routed.png)
 
@@ -77,6 +80,12 @@ partition's verdict. All own steps passed, none open (14 in run 16; 15 in run
   1.6d): the same 12 of 20 and the same 8 survivors. The top's levels check
   follows this verdict.
 
+Revision 2 (release 1.3, the ECO on release 1.2's top) is **not signed off**
+either: its sign-off in run 20 leaves the clock slew of the leaves that took
+its new registers, the slew and load of one repair buffer's net and its size
+goals open, and two partition output pins miss their budget by up to
+0.043 ns; see Revision 2 and release 1.3 below.
+
 The partition's global route now ends with no gcell edge over its adjusted
 capacity: soft placement blockages keep cells half a gcell clear of each
 met4 strap, whose via stacks narrow the horizontal edges of its column, and
@@ -118,6 +127,9 @@ the four-state reset simulation. Other targets:
 | `make LEVEL-final`, `make LEVEL-handoff` | a level through clock tree, routing, fill and GDS, and its hand-off views |
 | `make flat-timing partition-budgets integration-tables DOC_RUN="run N"` | the generated tables of the floorplan, bus plan and integration documents, from run N |
 | `make cases`, `make bench`, `make mutants`, `make early`, `make pictures-routed` | test cases from the model, function checks, early constraint checks, layout pictures |
+| `make eco-src`, `make clct_eco-final`, `make clct_eco-handoff` | revision 2's sources (release 1.2's `rtl/` and `tb/` with the patches of `eco/`), the ECO on release 1.2's routed top through fill and GDS, and its hand-off set |
+| `make clct_eco-check`, `clct_eco-equiv`, `clct_eco-scan`, `clct_eco-xreset`, `clct_eco-flat-timing`, `clct_eco-partition-budgets`, `clct_eco-level-checks` | the own checks on the ECO's layout and revision 2's RTL, each with a `-selftest` |
+| `make eco-anode-wires`, `make eco-frozen-check`, `make eco-sorter-paths`, `make eco-pictures` | the anode halves against release 1.2's wires (with a `-selftest`), the committed frozen table against the ECO's cell record, the sorter's worst paths before and after, pictures of the changed band |
 
 `build/` is a work folder and is not committed. Every stage is redone when the
 content of its inputs changes.
@@ -127,7 +139,8 @@ content of its inputs changes.
 | Folder | Content |
 |---|---|
 | `doc/` | specification, interface, floorplan, bus plan, integration notes, design review, model notes |
-| `rtl/` | Verilog of both levels, one module per file |
+| `rtl/` | Verilog of both levels, one module per file (release 1.2, frozen) |
+| `eco/` | revision 2's RTL and testbench patches, and the registers whose cones the ECO replaces |
 | `model/` | bit-exact reference model, case generator and its tests |
 | `tests/cases/` | generated test inputs and expected outputs |
 | `tb/` | top-level testbench, the partition's bench, scan and four-state benches |
@@ -163,13 +176,101 @@ the partition fails on its control mutants alone (28 passed), the top on
 its levels check alone (30 passed). Run 17 gave the same layouts and
 figures, so release 1.2 stays run 16's.
 
+## Revision 2 and release 1.3
+
+Revision 2 adds the configuration register DUP_WINDOW at 0x01C (position
+window, slope window and enable of the sorter's boundary-duplicate rule;
+reset value 0x00011018, release 1.2's fixed windows), and its ID reads
+0xC1C70002 (Cathode LCT Segment Finder: Interface, section 3; Specification,
+section 6.2). The sorter registers the duplicate flags in a BX's first
+cycle and chooses the second segment with them in its second. At the reset
+values every output is release 1.2's, bit for bit and cycle for cycle, but
+for APB accesses to the ID and to 0x01C; the latencies and the throughput do
+not change, and no timing exception is added.
+
+`rtl/` and `tb/` stay release 1.2's, and `make` rebuilds release 1.2 from
+them. Revision 2's RTL and testbench changes stand as patches in `eco/`,
+which `make eco-src` applies to a copy in the build folder. The ECO is a
+scripted stage on release 1.2's routed top after its hold repair
+(`flow/common/function_eco.tcl`): the changed registers' fan-in cones of the
+resynthesized netlist replace the old ones, the dead cells are removed, the
+new cells are placed with every other cell locked, only changed nets are
+rerouted, with the anode halves held, and only the new logic is repaired.
+Release 1.2 has no spare cells, so the ECO adds cells on every layer. Its
+sign-off configuration is `signoff/clct_eco.toml` (clct-eco), with the top's
+locked limits, a frozen table generated from the ECO's cell record, and goals
+for the patch's size. The partitions, SRAMs, anode wires, the clock tree's
+cells, the ports, pins, pin order and outline do not change, so the abstract
+and its pins are release 1.2's (`make clct_eco-handoff` compares them). The
+trials and the whole run are in "Runs 18 and 19: functional ECO of revision
+2, release 1.3".
+
+The targets of revision 2 beside release 1.2's are given in the following
+table. Revision 2's figures come from run 20, the ECO of commit `08b6191`
+rebuilt and signed off on the build of run 19, the whole `make signoff` of
+commit `9d39450`, which rebuilt release 1.2, applied the ECO and missed the
+clock slew by more (307 ps); release 1.2's steps of run 19 stand for run 20,
+since none of their inputs changed.
+
+| Target | Limit | Release 1.2 (run 16) | Revision 2 (run 20) |
+|---|---|---|---|
+| Strip to trigger latency | at most 22 clocks | 20 clocks | 20 clocks (bench) |
+| Anode latency | exactly 3 clocks | 3 clocks | 3 clocks (bench) |
+| Throughput | at least 500 BX per 1000 clocks | 500 | 500 (bench) |
+| Outputs at DUP_WINDOW's reset value | release 1.2's, bit for bit | n/a | every existing bench run and case passes unchanged |
+| Top cells | about 15,000 | 14,649 synthesized | {synth_cells} synthesized, ECO: {cells_added} added, {cells_removed} removed, {cells_moved} moved, {cells_resized} resized |
+| ECO size goals | set before the first routed run | n/a | **cells added {cells_added} (goal 1,000), nets rerouted {nets_rerouted} (goal 1,600)**, cells removed {cells_removed} (goal 1,093), moved {cells_moved}, resized {cells_resized} |
+| Top setup at ss_100C_1v60 | slack >= 0 | +0.717 ns (func), +2.501 ns (shift) | {setup_func} ns (func), {setup_shift} ns (shift) |
+| Top hold at ff_n40C_1v95 | slack >= 0 | +0.082 ns | {hold} ns |
+| Sorter's worst path, setup at ss / hold at ff | slack >= 0 | +1.177 ns (func), +28.702 ns (shift), hold +0.348 ns | +0.522 ns (func, `duplicate_held[1]`), +28.047 ns (shift), hold +0.384 ns |
+| Flat timing, both levels | slack >= 0 | setup +0.235 / +0.910 ns, hold +0.052 ns | setup +0.235 / +0.900 ns, hold +0.052 ns |
+| Partition port budgets | held on all four copies | 0 pins miss | **2 pins miss (u_sector2 `sec_segment[16]` by 0.043 ns, `[15]` by 0.002 ns)** |
+| Slew and load, ss_100C_1v60 | 1.0 ns, the cells' limits | 0 pins over | **2 pins over: 1.526 ns behind one repair buffer at 83.03 fF (81.49)** |
+| Clock slew, tt_025C_1v80 | at most 150 ps | met | **214.64 ps at a new register, 110 of 5,915 pins over** |
+| Anode halves | unchanged | median 1,346 um, longest 2,152 um (run 19's measure) | all 256 wired as in release 1.2 (`make eco-anode-wires`) |
+| Static IR drop, top | 2.0% | 1.561% | {ir}% |
+| Power, workload | none | 176.3 mW top | {power} mW top |
+| Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | {mutants} |
+| Coverage | 90% lines and branches | 99.8% / 98.0% | {lines}% / {branches}% |
+| Scan chains | every chain shifts | 21 chains | 21 chains, chain 17 1,470 flops with the 16 new ones (`make clct_eco-scan`) |
+| Equivalence | ECO netlist against the patched RTL | n/a | both proofs EQUIVALENT (`make clct_eco-equiv`) |
+| Sign-off | SIGNOFF PASS | OPEN: levels | **{verdict}** |
+
+Closed for revision 2: the function of DUP_WINDOW with the bench's seven
+new checks, the mutant and coverage bars on the patched RTL and bench,
+equivalence of the ECO's netlist with the patched RTL, scan shift through
+every chain, the four-state reset, setup and hold at both levels in both
+modes, flat timing, the frozen ports, pins, pin order, outline, placement and
+clock tree cells, the anode wires, antennas and IR drop@@DRCLVS@@. Open, each in
+`signoff/pending` with its figure: the size goals (cells added, nets
+rerouted), two partition output pins 0.043 ns short of their budget, two
+pins over the slew limit behind one repair buffer with its load over limit,
+and the clock slew of the leaves that took the new registers (214.64 ps
+against 150 ps at tt_025C_1v80). The ECO's verdict can be no better than OPEN while the partition's
+control-mutant row stands (levels).
+
+### Release 1.3
+
+Release 1.3 hands off the ECO of run 20, built from commit `08b6191` on
+release 1.2's routed top; `make handoff` also builds its views (GDS, flat
+netlist, SPEF per corner, SDC, Liberty) under `build/clct_eco/handoff`. The
+abstract and its pins are release 1.2's, so the partitions and the top's
+footprint for integration do not change. `signoff run --release` on the
+ECO's configuration (run 20) ended:
+
+```
+@@RELEASE@@
+```
+
 ## Known weaknesses
 
 - The detailed router takes single anode halves out of their row on met5:
   in run 14 32 of the 256 halves ran more than 20% over their median of
   1,356 um, the longest 2,340 um; the worst slew at their ends is 0.683 ns
-  in run 16 (flat timing) against the 1.0 ns limit. The halves' lengths
-  were not measured again in run 16.
+  in run 16 (flat timing) against the 1.0 ns limit. Measured again from
+  release 1.2's final DEF in run 19 (`make eco-anode-wires`, the sum of its
+  wire segments): median 1,346 um, longest 2,152 um; the ECO keeps every
+  half's wires.
 - The sign-off command's proof reads a difference for the partition's
   surviving mutants 101 and 108 that the own proof with the scan inputs held
   at 0 does not find. With the scan inputs free (runs 15 and 16) the own
@@ -234,8 +335,27 @@ figures, so release 1.2 stays run 16's.
   power figures that touch them are estimates.
 - Rounded fit weights can lose a five-layer track within about 0.005 strip
   of a sector boundary in both sectors (146 of 37,863 points of a fine scan).
-- The sorter's 3/4-strip duplicate window, needed for steep tracks across a
-  boundary, also merges two real tracks closer than that at a boundary.
+- Revision 2's ECO reroutes whole the clock leaves that take its new
+  registers, and their slew at tt_025C_1v80 rose to 214.64 ps (limit 150) in
+  run 20; the leaves' routes were not held or repaired. One timing-repair
+  buffer drives a 362 um two-pin wire (83.03 fF, 1.526 ns of slew), which
+  the ECO's own extraction read within its margins; the cause of the long
+  wire was not traced. Both stand in `signoff/pending`.
+- The ECO's sign-off of run 20 is not part of a whole `make signoff`:
+  release 1.2's steps come from run 19 on the same build, with the same
+  inputs.
+- The ECO's compare paths leave two partition output pins up to 0.043 ns
+  short of their budget; the margin of the ECO's timing repair (0.80 ns) was
+  set from run 18's trials, not derived.
+- The ECO's size goals were set before its first routed run and missed: the
+  sign-off counts the nets that the router moved beside the ECO's, and the
+  repair of the new cones added some 180 cells.
+- The pictures of the ECO's band show the routed layout, in which the new
+  cells cannot be told from the old ones.
+- In release 1.2 the sorter's 3/4-strip duplicate window, needed for steep
+  tracks across a boundary, also merges two real tracks closer than that at
+  a boundary. Revision 2 makes the window a register, whose reset value
+  keeps that behaviour.
 - The chi-square clamp and saturation are never reached from real strips, so
   no test exercises them.
 - CLK_RESET reads 1 after power-up unless presetn is released more than 16
