@@ -81,8 +81,8 @@ No.  Record                               Level       Stage reached     WNS (ns)
 18   eco_release_1_3 (trial 18g)          top ECO     sign-off          +0.164      n/a       +0.107  361       0      n/a
 18   eco_release_1_3 (trial 18h)          top ECO     detailed route    +0.565      n/a       +0.107  n/a       0      n/a
 18   eco_release_1_3 (trial 18i)          top ECO     detailed route    +0.573      n/a       +0.107  n/a       0      n/a
-19   eco_release_1_3                      top ECO     sign-off          @S19        0         @H19    375       0      @A19
-20   eco_release_1_3                      top ECO     sign-off          @S20        0         @H20    n/a       0      @A20
+19   eco_release_1_3                      top ECO     sign-off          +0.627      0         +0.084    375       0      335,770
+20   eco_release_1_3                      top ECO     sign-off          +0.512      0         +0.083    n/a       0      335,692
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.

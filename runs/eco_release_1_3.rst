@@ -171,10 +171,101 @@ run 19 stand, since no input of theirs changed. The ECO's log:
    [INFO FLW-0951] function_eco: after the ECO, setup WNS 0.522 ns, hold WNS 0.107 ns
    [INFO FLW-0973] function_eco: cells added 1060, removed 645, resized 0, moved 0; nets rerouted 2338
 
-@@RUN20@@
+The ECO's sign-off of run 20 (``--record``):
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, equiv, crossings, placement, grid,
+         antenna, frozen, parasitics, slack, corners, bench, rtl, coverage,
+         routing, macros, exceptions, constrained, sdc, power, lvs, ir,
+         gatesim, mutants
+   FAIL  electrical  slew/func/ss_100C_1v60: 2 pins over; worst
+         eco_u_config/_1097_/A2 1.526 ns (at most 1), load_slew12227/X
+         capacitance/func/ss_100C_1v60: load_slew12227/X 83.03 fF (at most 81.49)
+         (the same in shift)
+   FAIL  clocks      slew/func/tt_025C_1v80: 214.64 ps (at most 150),
+         u_config/dup_slope[0]$_DFFE_PN0P_/CLK; 110 of 5915 pins over
+         (the same in shift)
+   PASS  drc         3 of 3 items passed, 2632 s
+   OPEN  levels, goals (cells_added, nets_rerouted 2903)
+   SIGNOFF FAIL clct-eco (not signed off): 27 passed; failed: clocks,
+         electrical; open: levels, goals
+
+The electrical and clocks rows of ``signoff/pending`` were written while the
+run went on, so it judged them as failures; the ``--release`` run beside it
+ended with SIGNOFF FAIL, failed: clocks, electrical, levels, goals.
+
+Both failures are now pending rows. The repair buffer ``load_slew12227``
+drives a 362 um two-pin wire on met1 to met4 to ``eco_u_config/_1097_``,
+whose pins the router reached with difficulty in trial 18g (DRT-0073 with
+the clock nets held); why the wire is that long was not traced. The clock
+leaves that took a new register are rerouted whole, some longer than before
+(``clknet_leaf_196_clk``: 134 um on met1 and met2 in release 1.2, 267 um up
+to met5 after the ECO); holding or repairing the leaves was not tried.
+
+The own checks of run 20 on the ECO:
+
+.. code-block:: text
+
+   clct_eco-check          20 passed, 0 failed
+   clct_eco-equiv          outputs and registers: EQUIVALENT (exit 0); self-test
+                           NOT-EQUIVALENT (exit 1) and INCONCLUSIVE (exit 2)
+   clct_eco-scan           SCAN PASS: 21 chains shifted 7606 cycles; chain 17
+                           1,470 flops (1,454 and the 16 new); self-tests caught
+                           the swapped, cut and bypassed copies
+   clct_eco-xreset         XRESET PASS: 231 clk cycles checked; self-test caught
+   clct_eco-flat-timing    setup +0.235 / +0.900 ns (func / shift, ss),
+                           hold +0.329 / +0.052 ns (ss / ff); self-test pass
+   clct_eco-partition-budgets  FAIL: u_sector2 sec_segment[16] -0.043 ns,
+                           [15] -0.002 ns at ss_100C_1v60, both modes (pending)
+   eco-anode-wires         PASS, 256 nets, 0 faults; self-test pass
+   eco-frozen-check        the committed table equals the build's
+
+The worst paths into the sorter's registers (``make eco-sorter-paths``):
+
+.. code-block:: text
+
+   release 1.2  func  ss_100C_1v60 setup +1.177 ns at u_sorter/second[0]
+   ECO          func  ss_100C_1v60 setup +0.522 ns at u_sorter/duplicate_held[1]
+   release 1.2  shift ss_100C_1v60 setup +28.702 ns at u_sorter/second[0]
+   ECO          shift ss_100C_1v60 setup +28.047 ns at u_sorter/duplicate_held[1]
+   release 1.2  func  ff_n40C_1v95 hold  +0.348 ns at u_sorter/second[14]
+   ECO          func  ff_n40C_1v95 hold  +0.384 ns at u_sorter/second[3]
+
+The patch against its goals and release 1.2, by the sign-off command's
+figures of run 20 where it gives them, is given in the following table.
+
+================================  ==============  ==========================
+Figure                            Goal            Run 20
+================================  ==============  ==========================
+cells added                       at most 1,000   1,042 by the sign-off
+                                                  (1,060 by the ECO's record:
+                                                  880 patch cells, the rest
+                                                  repair buffers and antenna
+                                                  diodes)
+cells removed                     at most 1,093   645
+cells moved                       0               0
+cells resized                     0               0
+nets rerouted                     at most 1,600   2,903 by the sign-off
+                                                  (2,338 by the ECO's count)
+anode halves changed              0               0 of 256
+new registers                     n/a             16 (13 DUP_WINDOW, 3 flags)
+================================  ==============  ==========================
+
+The pictures ``doc/pictures/clct_band.png`` (release 1.2) and
+``doc/pictures/clct_eco_band.png`` (run 20) show the band between the SRAM
+row and the partition row, x 900 to 2,100 um, routed; the new cells cannot be
+told from the old ones in them.
 
 
 5. Not checked
 ==============
 
-@@UNCHECKED@@
+- Run 20 is the ECO's build and sign-off on run 19's build, not a whole
+  ``make signoff`` of its commit.
+- The clock leaves' slew and the one repair buffer's net were not mended.
+- The ECO session's own slew and load read within the margins where the
+  sign-off read 1.526 ns; the difference was not traced.
+- The repair's setup margin of 0.80 ns comes from trials 18f to 18h.
+- The bench's mid-traffic check places the switching edge within one of two
+  clk edges; a delay of a few clk would pass it.

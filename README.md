@@ -218,30 +218,30 @@ since none of their inputs changed.
 | Anode latency | exactly 3 clocks | 3 clocks | 3 clocks (bench) |
 | Throughput | at least 500 BX per 1000 clocks | 500 | 500 (bench) |
 | Outputs at DUP_WINDOW's reset value | release 1.2's, bit for bit | n/a | every existing bench run and case passes unchanged |
-| Top cells | about 15,000 | 14,649 synthesized | {synth_cells} synthesized, ECO: {cells_added} added, {cells_removed} removed, {cells_moved} moved, {cells_resized} resized |
-| ECO size goals | set before the first routed run | n/a | **cells added {cells_added} (goal 1,000), nets rerouted {nets_rerouted} (goal 1,600)**, cells removed {cells_removed} (goal 1,093), moved {cells_moved}, resized {cells_resized} |
-| Top setup at ss_100C_1v60 | slack >= 0 | +0.717 ns (func), +2.501 ns (shift) | {setup_func} ns (func), {setup_shift} ns (shift) |
-| Top hold at ff_n40C_1v95 | slack >= 0 | +0.082 ns | {hold} ns |
+| Top cells | about 15,000 | 14,649 synthesized | 14805 synthesized, ECO: 1042 added, 645 removed, 0 moved, 0 resized |
+| ECO size goals | set before the first routed run | n/a | **cells added 1042 (goal 1,000), nets rerouted 2903 (goal 1,600)**, cells removed 645 (goal 1,093), moved 0, resized 0 |
+| Top setup at ss_100C_1v60 | slack >= 0 | +0.717 ns (func), +2.501 ns (shift) | +0.512 ns (func), +2.483 ns (shift) |
+| Top hold at ff_n40C_1v95 | slack >= 0 | +0.082 ns | +0.083 ns |
 | Sorter's worst path, setup at ss / hold at ff | slack >= 0 | +1.177 ns (func), +28.702 ns (shift), hold +0.348 ns | +0.522 ns (func, `duplicate_held[1]`), +28.047 ns (shift), hold +0.384 ns |
 | Flat timing, both levels | slack >= 0 | setup +0.235 / +0.910 ns, hold +0.052 ns | setup +0.235 / +0.900 ns, hold +0.052 ns |
 | Partition port budgets | held on all four copies | 0 pins miss | **2 pins miss (u_sector2 `sec_segment[16]` by 0.043 ns, `[15]` by 0.002 ns)** |
 | Slew and load, ss_100C_1v60 | 1.0 ns, the cells' limits | 0 pins over | **2 pins over: 1.526 ns behind one repair buffer at 83.03 fF (81.49)** |
 | Clock slew, tt_025C_1v80 | at most 150 ps | met | **214.64 ps at a new register, 110 of 5,915 pins over** |
 | Anode halves | unchanged | median 1,346 um, longest 2,152 um (run 19's measure) | all 256 wired as in release 1.2 (`make eco-anode-wires`) |
-| Static IR drop, top | 2.0% | 1.561% | {ir}% |
-| Power, workload | none | 176.3 mW top | {power} mW top |
-| Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | {mutants} |
-| Coverage | 90% lines and branches | 99.8% / 98.0% | {lines}% / {branches}% |
+| Static IR drop, top | 2.0% | 1.561% | 1.561% |
+| Power, workload | none | 176.3 mW top | 176.7 mW top |
+| Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | 27 of 30 (90%), 20 of 20 control |
+| Coverage | 90% lines and branches | 99.8% / 98.0% | 99.8% / 98.0% |
 | Scan chains | every chain shifts | 21 chains | 21 chains, chain 17 1,470 flops with the 16 new ones (`make clct_eco-scan`) |
 | Equivalence | ECO netlist against the patched RTL | n/a | both proofs EQUIVALENT (`make clct_eco-equiv`) |
-| Sign-off | SIGNOFF PASS | OPEN: levels | **{verdict}** |
+| Sign-off | SIGNOFF PASS | OPEN: levels | **FAIL clct-eco (not signed off): 27 passed; failed: clocks, electrical; open: levels, goals; not applicable: rebuilt, faults, record** |
 
 Closed for revision 2: the function of DUP_WINDOW with the bench's seven
 new checks, the mutant and coverage bars on the patched RTL and bench,
 equivalence of the ECO's netlist with the patched RTL, scan shift through
 every chain, the four-state reset, setup and hold at both levels in both
 modes, flat timing, the frozen ports, pins, pin order, outline, placement and
-clock tree cells, the anode wires, antennas and IR drop@@DRCLVS@@. Open, each in
+clock tree cells, the anode wires, antennas and IR drop, LVS and DRC. Open, each in
 `signoff/pending` with its figure: the size goals (cells added, nets
 rerouted), two partition output pins 0.043 ns short of their budget, two
 pins over the slew limit behind one repair buffer with its load over limit,
@@ -259,7 +259,9 @@ footprint for integration do not change. `signoff run --release` on the
 ECO's configuration (run 20) ended:
 
 ```
-@@RELEASE@@
+N/A   faults       no [[fault]] is listed for this run
+PASS  record       21 of 21 items passed, 0 s
+SIGNOFF FAIL clct-eco (not signed off): 28 passed; failed: clocks, electrical, levels, goals; not applicable: rebuilt, faults
 ```
 
 ## Known weaknesses
