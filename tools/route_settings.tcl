@@ -19,3 +19,22 @@ set_opt_config -keep_port_buffers 1
 proc keep_on_layers {nets layers} {
     set_net_routing -layers $layers $nets
 }
+
+# Holds nets to a greatest length of wire in microns, one value a net, in
+# global and detailed routing; such nets are routed first.
+proc keep_within_length {lengths} {
+    dict for {name length} $lengths {
+        set net [get_nets -quiet $name]
+        if {[llength $net] != 1} {
+            error "keep_within_length: no single net $name"
+        }
+        set_net_routing -max_length [format %.1f $length] $net
+    }
+}
+
+# Drops the length holds of keep_within_length from the named nets.
+proc free_length {names} {
+    foreach name $names {
+        set_net_routing -reset [get_nets $name]
+    }
+}
