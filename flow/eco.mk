@@ -63,9 +63,16 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/synth.done $(FLOW_BUILD)/clct/synth.done $(CLCT
 
 # The new registers take their clock from the leaf nets of the nearest
 # registers of the configuration block and the sorter that no clock gate
-# drives, and join the scan chain of one of their registers.
-ECO_CLOCK_PEERS = u_config/* u_sorter/*
-ECO_LINK_CELLS  = u_config/* u_sorter/*
+# drives, and join the scan chain of one of their registers. Each leaf that
+# takes a new register keeps its wire and is held within its length in the
+# start plus twice the branch and ECO_LEAF_ALLOWANCE um.
+ECO_CLOCK_PEERS     = u_config/* u_sorter/*
+ECO_LINK_CELLS      = u_config/* u_sorter/*
+ECO_LEAF_ALLOWANCE  = 20
+
+# Rerouted nets of two or three pins over this many um of bounding box are
+# held within 1.25 times it plus 20 um.
+ECO_LONG_NET = 100
 
 # The layer adjustments of the top's global route (flow/clct/global_route.tcl)
 ECO_LAYER_ADJUST = met1 0.35 met2 0.35 met3 0.10 met4 0.10 met5 0.00
@@ -91,6 +98,17 @@ ECO_INVERTER = sky130_fd_sc_hd__inv_2
 ECO_SETUP_MARGIN       = 0.80
 ECO_REPAIR_SLEW_MARGIN = 20
 
+# The partition's output budget for the setup repair (the sec_segment
+# budget of the partition's sign-off configuration, 10.2 ns), the mean clock
+# arrival of each copy's registers at ss_100C_1v60 in func (flat timing of
+# release 1.2 in run 19; the partitions and the clock tree do not change),
+# the setup uncertainty of the top's constraints, and the budget slack that
+# the repair aims for beyond the clock reconvergence pessimism.
+ECO_OUTPUT_BUDGETS   = sec_segment* 10.2
+ECO_SECTOR_MEANS     = u_sector0 4.2408 u_sector1 4.2360 u_sector2 4.2535 u_sector3 4.2101
+ECO_SETUP_UNCERTAINTY = 0.37
+ECO_BUDGET_MARGIN    = 0.10
+
 # Nets whose wires the ECO's routing rounds hold as they are: the anode
 # halves. Held clock nets shut 14 pins of new cells off from the router
 # (DRT-0073), so the clock wires are left to it.
@@ -109,7 +127,8 @@ $(ECO_DIR)/eco.hash: $(FLOW_BUILD)/clct/final.done FORCE
 	    $(FLOW_DIR)/common/function_eco.tcl $(clct_SETTINGS),$(ECO_CLOCK_PEERS) $(ECO_LINK_CELLS) $(ECO_LAYER_ADJUST) \
 	    $(ECO_DENSITY) $(ECO_PLACE_ARGS) $(ECO_GATE_OVERFLOW) $(ECO_INVERTER) $(ECO_HOLD_MARGIN) \
 	    $(PNR_HOLD_ARGS) $(ECO_REPAIR_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_NETS) \
-	    $(clct_ECO_LAYER_NETS) $(clct_ECO_LAYERS))
+	    $(clct_ECO_LAYER_NETS) $(clct_ECO_LAYERS) $(ECO_LEAF_ALLOWANCE) $(ECO_LONG_NET) \
+	    $(ECO_OUTPUT_BUDGETS) $(ECO_SECTOR_MEANS) $(ECO_SETUP_UNCERTAINTY) $(ECO_BUDGET_MARGIN))
 
 $(ECO_DIR)/eco.hash: $(ECO_DIR)/patch.tcl
 
@@ -129,9 +148,12 @@ $(ECO_DIR)/eco.done: $(ECO_DIR)/eco.hash
 	CLCT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CLCT_HOLD_ARGS="$(PNR_HOLD_ARGS)" \
 	CLCT_ECO_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN) CLCT_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	CLCT_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CLCT_ECO_HOLD_NETS="$(ECO_HOLD_NETS)" \
+	CLCT_ECO_LEAF_ALLOWANCE=$(ECO_LEAF_ALLOWANCE) CLCT_ECO_LONG_NET=$(ECO_LONG_NET) \
+	CLCT_ECO_OUTPUT_BUDGETS="$(ECO_OUTPUT_BUDGETS)" CLCT_ECO_SECTOR_MEANS="$(ECO_SECTOR_MEANS)" \
+	CLCT_ECO_SETUP_UNCERTAINTY=$(ECO_SETUP_UNCERTAINTY) CLCT_ECO_BUDGET_MARGIN=$(ECO_BUDGET_MARGIN) \
 	    $(PNR_RUN) $(FLOW_DIR)/common/function_eco.tcl > $(@D)/eco.log 2>&1 \
 	    || { tail -20 $(@D)/eco.log; exit 1; }
-	grep -h "FLW-097[0-9]\|FLW-095[13]" $(@D)/eco.log
+	grep -h "FLW-097[0-9]\|FLW-095[13]\|FLW-098[3457]" $(@D)/eco.log
 	touch $@
 
 $(ECO_DIR)/final.hash: $(ECO_DIR)/eco.done FORCE

@@ -625,14 +625,17 @@ foreach inst $locked {
 # Clock, reset and scan of the new registers
 # ------------------------------------------------------------------------------
 
-# Each new register takes the clock leaf net, one new register a leaf, whose
-# buffer is nearest to it, among the leaves of the registers whose clock is
-# not gated by a clock gate, of the blocks named in CLCT_ECO_CLOCK_PEERS,
-# and the reset net of that leaf's register. Two new registers on a leaf raised its slew to 157 ps at
-# tt_025C_1v80 (limit 150) in run 18's first patch, and a leaf chosen for its
-# few pins but far away to 313 ps, and in run 19 the nearest free leaf of a
-# few named registers, 400 um away, to 307 ps. The new registers are stitched, nearest
-# first, into the chain link whose scan input lies nearest to them.
+# Each new register takes a clock leaf net, one new register a leaf, among
+# the leaves of the registers whose clock is not gated by a clock gate, of
+# the blocks named in CLCT_ECO_CLOCK_PEERS, and the reset net of that
+# leaf's register. The leaf chosen is the free one with a register nearest
+# to the new one, and the new register then moves next to that register,
+# so that the leaf gains a short branch only. Two new registers on a leaf
+# raised its slew to 157 ps at tt_025C_1v80 (limit 150) in run 18's first
+# patch; in run 20 leaves chosen by the distance to their buffer, up to
+# 95 um from their registers and rerouted whole, came to 215 ps. The new
+# registers are stitched, nearest first, into the chain link whose scan
+# input lies nearest to them.
 # A clock net is gated when a clock gate lies behind it, through the tree's
 # buffers and inverters.
 proc gated_clock {net} {
@@ -697,19 +700,56 @@ foreach peer $clock_peers {
         dict set leaf_peer [$leaf getName] [list $peer [$driver getInst]]
     }
 }
+# The registers of each free leaf, and the length of its wire in the start
+proc wire_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0.0
+    }
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set length 0
+    while {[$shapes next $shape]} {
+        if {![$shape isVia]} {
+            set dx [$shape getDX]
+            set dy [$shape getDY]
+            incr length [expr {max($dx, $dy) - min($dx, $dy)}]
+        }
+    }
+    return [expr {$length / 1000.0}]
+}
+set leaf_sinks [dict create]
+set leaf_length [dict create]
+foreach leaf_name [dict keys $leaf_peer] {
+    set net [$block findNet $leaf_name]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"
+            && [regexp {^sky130_fd_sc_hd__s?e?df} [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    dict set leaf_sinks $leaf_name $sinks
+    dict set leaf_length $leaf_name [wire_length $net]
+}
+set clock_leaves [dict create]
 foreach name [dict keys $new_registers] {
     set inst [dict get $new_registers $name]
     set best ""
+    set best_sink ""
     set best_distance 0
     dict for {leaf_name entry} $leaf_peer {
-        lassign $entry peer buffer
         if {[dict exists $leaf_use $leaf_name]} {
             continue
         }
-        set gap [distance $inst $buffer]
-        if {$best eq "" || $gap < $best_distance} {
-            set best $peer
-            set best_distance $gap
+        foreach sink [dict get $leaf_sinks $leaf_name] {
+            set gap [distance $inst $sink]
+            if {$best eq "" || $gap < $best_distance} {
+                set best [lindex $entry 0]
+                set best_sink $sink
+                set best_distance $gap
+            }
         }
     }
     if {$best eq ""} {
@@ -725,8 +765,40 @@ foreach name [dict keys $new_registers] {
         }
     }
     join_pin [$inst findITerm SCE] [[$best findITerm SCE] getNet]
-    eco_log 965 "$name clocked from [$leaf getName] beside [$best getName]"
+    # Next to the leaf's nearest register, in its row; the legalizer below
+    # takes it to the nearest free sites.
+    set sink_box [$best_sink getBBox]
+    $inst setOrient [$best_sink getOrient]
+    $inst setLocation [$sink_box xMax] [$sink_box yMin]
+    dict set clock_leaves [$leaf getName] [list $inst $best_sink]
+    eco_log 965 [format "%s clocked from %s beside %s, %.1f um from it where placed" \
+        $name [$leaf getName] [$best_sink getName] [expr {$best_distance / 1000.0}]]
 }
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_registers [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+# The leaves keep their wires, and the router adds the branch to the new
+# register (global_route -end_incremental: the detailed route goes on from
+# what is left of a net's wires). Each leaf is held within its length in
+# the start plus twice the branch and CLCT_ECO_LEAF_ALLOWANCE um.
+set leaf_limits [dict create]
+dict for {leaf_name pair} $clock_leaves {
+    lassign $pair inst sink
+    set branch [expr {[distance $inst $sink] / 1000.0}]
+    set limit [expr {[dict get $leaf_length $leaf_name] + 2.0 * $branch + $::env(CLCT_ECO_LEAF_ALLOWANCE)}]
+    dict set leaf_limits $leaf_name $limit
+    eco_log 983 [format "%s: %.1f um of wire in the start, branch %.1f um, held within %.1f um" \
+        $leaf_name [dict get $leaf_length $leaf_name] $branch $limit]
+}
+keep_within_length $leaf_limits
 
 # The chain link: a scan flop of the new registers' clock domain
 # (CLCT_ECO_LINK_CELLS) whose scan input comes from another register's
@@ -798,7 +870,7 @@ eco_log 967 "[llength $order] new registers stitched ahead of [$link getName]"
 # ------------------------------------------------------------------------------
 
 proc reroute_changed {} {
-    set changed 0
+    set changed {}
     foreach net [$::block getNets] {
         set name [$net getName]
         if {[$net isSpecial]} {
@@ -806,13 +878,53 @@ proc reroute_changed {} {
         }
         if {[dict exists $::touched $name] || ![dict exists $::terms $name]
             || [dict get $::terms $name] != [llength [$net getITerms]]} {
-            if {[$net getWire] ne "NULL"} {
+            if {[$net getWire] ne "NULL" && ![dict exists $::clock_leaves $name]} {
                 odb::dbWire_destroy [$net getWire]
             }
-            incr changed
+            lappend changed $net
         }
     }
     return $changed
+}
+
+# A rerouted net of two or three pins whose bounding box is over
+# CLCT_ECO_LONG_NET um is held within 1.25 times the box plus 20 um (for
+# such nets the shortest tree is the box's half perimeter). In run 20 the
+# router led a 181 um net of a repair buffer round the crowded band in
+# 362 um, whose load then broke the slew and capacitance limits that the
+# repair had met on the estimate.
+proc hold_long_nets {nets} {
+    set limits [dict create]
+    foreach net $nets {
+        set pins [concat [$net getITerms] [$net getBTerms]]
+        if {[llength $pins] < 2 || [llength $pins] > 3 || [dict exists $::clock_leaves [$net getName]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            set box [$pin getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set box_length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                               + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+        if {$box_length > $::env(CLCT_ECO_LONG_NET)} {
+            dict set limits [$net getName] [expr {1.25 * $box_length + 20.0}]
+        }
+    }
+    keep_within_length $limits
+    set ::long_nets [concat $::long_nets [dict keys $limits]]
+    eco_log 984 "[dict size $limits] long nets of two or three pins held within their length"
+}
+
+# The holds are dropped before each timing repair, which leaves a held net
+# unbuffered: in a trial that held them through the repair, 72 pins broke
+# the slew limit behind partition outputs that had gained a far load.
+set long_nets {}
+proc free_long_nets {} {
+    free_length $::long_nets
+    set ::long_nets {}
 }
 foreach name [dict keys $held] {
     if {[dict exists $touched $name]} {
@@ -820,7 +932,8 @@ foreach name [dict keys $held] {
     }
 }
 set rerouted [reroute_changed]
-eco_log 968 "$rerouted nets rerouted"
+eco_log 968 "[llength $rerouted] nets rerouted, [dict size $clock_leaves] clock leaves of them on their wires"
+hold_long_nets $rerouted
 
 # Detailed routing starts only when no more gcell edges than
 # CLCT_ECO_GATE_OVERFLOW are left over capacity.
@@ -903,8 +1016,59 @@ proc net_signature {net} {
     }
     return [lsort $pins]
 }
+# The partition's output budget. The flat timing of both levels holds the
+# top's share of a partition output path to the budget B of the partition's
+# sign-off configuration, counted from the mean clock arrival M of that
+# copy's registers (CLCT_ECO_SECTOR_MEANS, at the slow corner), which the
+# top's own timing does not see. For the setup repair alone, each such pin
+# is therefore the start of a path with a greatest delay of
+# B - M + U + setup margin - CLCT_ECO_BUDGET_MARGIN (U the setup
+# uncertainty): slack there equals the budget's slack less the clock
+# reconvergence pessimism, plus the setup margin less the budget margin.
+# The paths are put back as they were before the hold repair, extraction
+# and every report; the sign-off constraints have no such line. In run 20
+# the repair without it left two pins of u_sector2 0.043 ns short.
+set budget_pins [dict create]
+foreach {instance mean} $::env(CLCT_ECO_SECTOR_MEANS) {
+    foreach {pattern budget} $::env(CLCT_ECO_OUTPUT_BUDGETS) {
+        foreach pin [get_pins $instance/$pattern] {
+            dict set budget_pins $pin [expr {$budget - $mean + $::env(CLCT_ECO_SETUP_UNCERTAINTY)
+                                             + $::env(CLCT_ECO_SETUP_MARGIN) - $::env(CLCT_ECO_BUDGET_MARGIN)}]
+        }
+    }
+}
+if {![dict size $budget_pins]} {
+    utl::error FLW 986 "function_eco: no partition output matches $::env(CLCT_ECO_OUTPUT_BUDGETS)"
+}
+proc budget_paths {{margin ""}} {
+    if {$margin eq ""} {
+        set margin $::env(CLCT_ECO_SETUP_MARGIN)
+    }
+    dict for {pin limit} $::budget_pins {
+        set_max_delay [expr {$limit - $::env(CLCT_ECO_SETUP_MARGIN) + $margin}] -from $pin
+    }
+}
+# The worst slack of the budget paths without the setup margin: below 0, a
+# pin keeps less than the budget margin and the clock reconvergence
+# pessimism of its budget.
+proc budget_slack {} {
+    budget_paths 0
+    set worst ""
+    dict for {pin limit} $::budget_pins {
+        set slack [get_property $pin slack_max]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    unset_path_exceptions -from [dict keys $::budget_pins]
+    return $worst
+}
+proc limits_broken {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
 for {set round 1} {$round == 1 || ($round <= 2 && ([worst_slack -max] < 0
-                                     || [worst_slack -min] < $::env(CLCT_HOLD_MARGIN)))} {incr round} {
+                                     || [worst_slack -min] < $::env(CLCT_HOLD_MARGIN)
+                                     || [limits_broken] || [budget_slack] < 0))} {incr round} {
     set open_nets [dict create]
     foreach inst $added {
         foreach iterm [$inst getITerms] {
@@ -929,9 +1093,14 @@ for {set round 1} {$round == 1 || ($round <= 2 && ([worst_slack -max] < 0
         }
     }
     hold_nets
+    free_long_nets
     global_route -start_incremental
     repair_design -slew_margin $::env(CLCT_ECO_SLEW_MARGIN) -cap_margin $::env(CLCT_ECO_CAP_MARGIN) -verbose
+    budget_paths
+    eco_log 987 [format "%d partition outputs held to their budget, worst setup slack %.3f ns with it" \
+        [dict size $budget_pins] [worst_slack -max]]
     repair_timing -setup -setup_margin $::env(CLCT_ECO_SETUP_MARGIN) -verbose
+    unset_path_exceptions -from [dict keys $::budget_pins]
     if {[worst_slack -min] < $::env(CLCT_HOLD_MARGIN)} {
         repair_timing -hold -hold_margin $::env(CLCT_HOLD_MARGIN) {*}$::env(CLCT_HOLD_ARGS) -verbose
     }
@@ -954,7 +1123,7 @@ for {set round 1} {$round == 1 || ($round <= 2 && ([worst_slack -max] < 0
         $inst setPlacementStatus PLACED
     }
 
-    set repaired 0
+    set repaired {}
     foreach net [$block getNets] {
         set name [$net getName]
         if {[$net isSpecial]} {
@@ -966,10 +1135,11 @@ for {set round 1} {$round == 1 || ($round <= 2 && ([worst_slack -max] < 0
                 odb::dbWire_destroy [$net getWire]
             }
             dict set touched $name 1
-            incr repaired
+            lappend repaired $net
         }
     }
-    eco_log 978 "timing repair changed $repaired nets"
+    eco_log 978 "timing repair changed [llength $repaired] nets"
+    hold_long_nets $repaired
     global_route -end_incremental
     route_until_clean
     set rounds 0
@@ -987,6 +1157,8 @@ for {set round 1} {$round == 1 || ($round <= 2 && ([worst_slack -max] < 0
     release_nets
     extract_corners
     report_eco "repair round $round"
+    eco_log 985 [format "repair round %d leaves %d slew and %d capacitance violations, budget slack %.3f ns" \
+        $round [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [budget_slack]]
 }
 
 # Fill cells of the start that overlap no cell go back; the gaps left are
