@@ -98,6 +98,17 @@ ECO_INVERTER = sky130_fd_sc_hd__inv_2
 ECO_SETUP_MARGIN       = 0.80
 ECO_REPAIR_SLEW_MARGIN = 20
 
+# Loads of the ECO's cells whose slew in the ECO's own extraction exceeds
+# ECO_SLEW_CHECK ns: their nets get a chain of ECO_MEND_BUFFER, one every
+# ECO_MEND_SPAN um, to the loads over ECO_FAR_LOAD um from the driver, and
+# another repair round follows.
+# The sign-off's extraction read up to 1.35 times the session's wire
+# capacitance on single nets in run 21, where 0.70 ns reads about 0.95.
+ECO_SLEW_CHECK  = 0.70
+ECO_FAR_LOAD    = 100
+ECO_MEND_BUFFER = sky130_fd_sc_hd__buf_4
+ECO_MEND_SPAN   = 250
+
 # The partition's output budget for the setup repair (the sec_segment
 # budget of the partition's sign-off configuration, 10.2 ns), the mean clock
 # arrival of each copy's registers at ss_100C_1v60 in func (flat timing of
@@ -128,7 +139,8 @@ $(ECO_DIR)/eco.hash: $(FLOW_BUILD)/clct/final.done FORCE
 	    $(ECO_DENSITY) $(ECO_PLACE_ARGS) $(ECO_GATE_OVERFLOW) $(ECO_INVERTER) $(ECO_HOLD_MARGIN) \
 	    $(PNR_HOLD_ARGS) $(ECO_REPAIR_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_NETS) \
 	    $(clct_ECO_LAYER_NETS) $(clct_ECO_LAYERS) $(ECO_LEAF_ALLOWANCE) $(ECO_LONG_NET) \
-	    $(ECO_OUTPUT_BUDGETS) $(ECO_SECTOR_MEANS) $(ECO_SETUP_UNCERTAINTY) $(ECO_BUDGET_MARGIN))
+	    $(ECO_OUTPUT_BUDGETS) $(ECO_SECTOR_MEANS) $(ECO_SETUP_UNCERTAINTY) $(ECO_BUDGET_MARGIN) \
+	    $(ECO_SLEW_CHECK) $(ECO_FAR_LOAD) $(ECO_MEND_BUFFER) $(ECO_MEND_SPAN))
 
 $(ECO_DIR)/eco.hash: $(ECO_DIR)/patch.tcl
 
@@ -151,9 +163,11 @@ $(ECO_DIR)/eco.done: $(ECO_DIR)/eco.hash
 	CLCT_ECO_LEAF_ALLOWANCE=$(ECO_LEAF_ALLOWANCE) CLCT_ECO_LONG_NET=$(ECO_LONG_NET) \
 	CLCT_ECO_OUTPUT_BUDGETS="$(ECO_OUTPUT_BUDGETS)" CLCT_ECO_SECTOR_MEANS="$(ECO_SECTOR_MEANS)" \
 	CLCT_ECO_SETUP_UNCERTAINTY=$(ECO_SETUP_UNCERTAINTY) CLCT_ECO_BUDGET_MARGIN=$(ECO_BUDGET_MARGIN) \
+	CLCT_ECO_SLEW_CHECK=$(ECO_SLEW_CHECK) CLCT_ECO_FAR_LOAD=$(ECO_FAR_LOAD) CLCT_ECO_MEND_BUFFER=$(ECO_MEND_BUFFER) \
+	CLCT_ECO_MEND_SPAN=$(ECO_MEND_SPAN) \
 	    $(PNR_RUN) $(FLOW_DIR)/common/function_eco.tcl > $(@D)/eco.log 2>&1 \
 	    || { tail -20 $(@D)/eco.log; exit 1; }
-	grep -h "FLW-097[0-9]\|FLW-095[13]\|FLW-098[3457]" $(@D)/eco.log
+	grep -h "FLW-097[0-9]\|FLW-095[13]\|FLW-098[34578]" $(@D)/eco.log
 	touch $@
 
 $(ECO_DIR)/final.hash: $(ECO_DIR)/eco.done FORCE

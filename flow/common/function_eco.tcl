@@ -892,7 +892,8 @@ proc reroute_changed {} {
 # such nets the shortest tree is the box's half perimeter). In run 20 the
 # router led a 181 um net of a repair buffer round the crowded band in
 # 362 um, whose load then broke the slew and capacitance limits that the
-# repair had met on the estimate.
+# repair had met on the estimate. Held also to met2 to met5, 28 loads broke
+# the slew limit after the first repair round (trial 21f).
 proc hold_long_nets {nets} {
     set limits [dict create]
     foreach net $nets {
@@ -1063,14 +1064,118 @@ proc budget_slack {} {
     unset_path_exceptions -from [dict keys $::budget_pins]
     return $worst
 }
+# Nets of the ECO's cells whose extracted slew at a load exceeds
+# CLCT_ECO_SLEW_CHECK ns get a chain of buffers towards the loads over
+# CLCT_ECO_FAR_LOAD um from their driver, ahead of each repair round after
+# the first, since the repair sees the estimate of a wire, not its
+# extraction; such a net also calls for that round. A single buffer halfway
+# left a 1,000 um net at 0.89 ns (trial 21g). The sign-off's
+# extraction read up to 1.35 times the ECO session's wire capacitance on
+# single nets (run 21: a 471 um net of a new cell, 0.126 against 0.094 pF,
+# 1.025 ns of slew in the sign-off where the session read it within its
+# margin), with a median of 0.98 over all nets.
+proc slow_loads {} {
+    set loads {}
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]] || [string match *__diode_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]
+                || [dict exists $::clock_leaves [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[llength $pin] != 1} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $::env(CLCT_ECO_SLEW_CHECK)} {
+                dict lappend loads [$net getName] $iterm
+            }
+        }
+    }
+    return $loads
+}
+# A chain of buffers, one every CLCT_ECO_MEND_SPAN um from the driver
+# towards the far loads' centre, the last driving the far loads.
+proc far_loads {net driver} {
+    lassign [pin_center $driver] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [pin_center $iterm] lx ly
+        if {abs($lx - $dx) + abs($ly - $dy) > 1000 * $::env(CLCT_ECO_FAR_LOAD)} {
+            lappend far $iterm
+        }
+    }
+    return $far
+}
+set mended 0
+proc mend_slow_nets {} {
+    set nets 0
+    set buffers 0
+    dict for {name slow} [slow_loads] {
+        set net [$::block findNet $name]
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set far [far_loads $net $driver]
+        if {![llength $far]} {
+            continue
+        }
+        set names [lmap iterm $far {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        set x 0.0
+        set y 0.0
+        foreach iterm $far {
+            lassign [pin_center $iterm] lx ly
+            set x [expr {$x + $lx / [llength $far]}]
+            set y [expr {$y + $ly / [llength $far]}]
+        }
+        lassign [pin_center $driver] px py
+        set span [expr {1000.0 * $::env(CLCT_ECO_MEND_SPAN)}]
+        set length [expr {abs($x - $px) + abs($y - $py)}]
+        set steps [expr {max(1, int(ceil($length / $span)) - 1)}]
+        for {set step 1} {$step <= $steps} {incr step} {
+            set share [expr {double($step) / ($steps + 1)}]
+            set bx [expr {($px + $share * ($x - $px)) / 1000.0}]
+            set by [expr {($py + $share * ($y - $py)) / 1000.0}]
+            insert_buffer -buffer_cell $::env(CLCT_ECO_MEND_BUFFER) -load_pins [get_pins $names] \
+                -location [list $bx $by] -buffer_name eco_mend -net_name eco_mend
+            incr buffers
+        }
+        incr nets
+    }
+    incr ::mended $buffers
+    eco_log 988 "$nets slow nets of the ECO's cells given $buffers buffers towards their far loads"
+}
+proc mendable {} {
+    set count 0
+    dict for {name slow} [slow_loads] {
+        set net [$::block findNet $name]
+        set driver [driver_of $net]
+        if {$driver ne "" && [llength [far_loads $net $driver]]} {
+            incr count
+        }
+    }
+    return $count
+}
 proc limits_broken {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 for {set round 1} {$round == 1 || ($round <= 2 && ([worst_slack -max] < 0
                                      || [worst_slack -min] < $::env(CLCT_HOLD_MARGIN)
-                                     || [limits_broken] || [budget_slack] < 0))} {incr round} {
+                                     || [limits_broken] || [budget_slack] < 0
+                                     || [mendable]))} {incr round} {
     set open_nets [dict create]
-    foreach inst $added {
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]] || [string match *__diode_* [[$inst getMaster] getName]]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -1078,9 +1183,12 @@ for {set round 1} {$round == 1 || ($round <= 2 && ([worst_slack -max] < 0
             }
         }
     }
+    if {$round > 1} {
+        mend_slow_nets
+    }
     set held_cells {}
     foreach inst [$block getInsts] {
-        if {![dict exists $is_added [$inst getName]] && ![$inst isDoNotTouch]} {
+        if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend held_cells $inst
         }
@@ -1157,8 +1265,9 @@ for {set round 1} {$round == 1 || ($round <= 2 && ([worst_slack -max] < 0
     release_nets
     extract_corners
     report_eco "repair round $round"
-    eco_log 985 [format "repair round %d leaves %d slew and %d capacitance violations, budget slack %.3f ns" \
-        $round [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [budget_slack]]
+    eco_log 985 [format "repair round %d leaves %d slew and %d capacitance violations, %d nets with far loads over %.2f ns of slew, budget slack %.3f ns" \
+        $round [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [mendable] \
+        $::env(CLCT_ECO_SLEW_CHECK) [budget_slack]]
 }
 
 # Fill cells of the start that overlap no cell go back; the gaps left are
