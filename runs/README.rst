@@ -83,6 +83,17 @@ No.  Record                               Level       Stage reached     WNS (ns)
 18   eco_release_1_3 (trial 18i)          top ECO     detailed route    +0.573      n/a       +0.107  n/a       0      n/a
 19   eco_release_1_3                      top ECO     sign-off          +0.627      0         +0.084    375       0      335,770
 20   eco_release_1_3                      top ECO     sign-off          +0.512      0         +0.083    n/a       0      335,692
+21   eco_release_1_3 (trial 21a)          top ECO     detailed route    +0.310      n/a       +0.107  348       0      n/a
+21   eco_release_1_3 (trial 21b)          top ECO     detailed route    +0.454      n/a       +0.107  348       0      n/a
+21   eco_release_1_3 (trial 21c)          top ECO     detailed route    +0.412      n/a       +0.107  348       0      n/a
+21   eco_release_1_3 (trial 21d)          top ECO     detailed route    +0.443      n/a       +0.107  348       0      n/a
+21   eco_release_1_3 (trial 21d)          top ECO     partial sign-off  +0.547      0         +0.084  n/a       0      335,810
+21   eco_release_1_3 (trial 21e)          top ECO     detailed route    +0.457      n/a       +0.107  348       0      n/a
+21   eco_release_1_3 (trial 21f)          top ECO     detailed route    +0.391      n/a       +0.107  350       0      n/a
+21   eco_release_1_3 (trial 21g)          top ECO     detailed route    +0.435      n/a       +0.107  348       0      n/a
+21   eco_release_1_3 (trial 21h)          top ECO     detailed route    +0.442      n/a       +0.107  348       0      n/a
+21   eco_release_1_3 (trial 21h)          top ECO     partial sign-off  +0.549      0         +0.083  n/a       0      336,290
+22   eco_release_1_3                      top ECO     sign-off          +0.549      0         +0.083  n/a       0      336,288
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.

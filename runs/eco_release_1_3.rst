@@ -4,7 +4,7 @@
    ===========================================================================
 
 ==============================================================================
-Runs 18 and 19: functional ECO of revision 2, release 1.3
+Runs 18 to 22: functional ECO of revision 2, release 1.3
 ==============================================================================
 
 Revision 2 makes the sorter's boundary-duplicate window a configuration
@@ -14,7 +14,10 @@ commit ``96cf593``), after its hold repair, with the partitions, SRAMs,
 anode bus wires and clock tree cells left as they are. Release 1.2 has no
 spare cells, so the ECO adds cells on every layer. Run 18 holds the trials of
 the ECO stage (``flow/common/function_eco.tcl``), run 19 the whole ``make
-signoff`` that rebuilds release 1.2, applies the ECO and signs it off.
+signoff`` that rebuilds release 1.2, applies the ECO and signs it off, and
+run 20 the ECO of a later commit on run 19's build. Run 21 holds the trials
+that mended run 20's open items, and run 22 the whole ``make signoff`` of
+their commit.
 
 1. The patch
 ============
@@ -258,14 +261,237 @@ row and the partition row, x 900 to 2,100 um, routed; the new cells cannot be
 told from the old ones in them.
 
 
-5. Not checked
+6. Run 21: trials on the clock leaves, long nets and the budget
+===============================================================
+
+Run 21 holds the trials of the ECO stage after run 20, each on release 1.2's
+``5_route.odb`` at 8 threads, as in run 18, with the figures of the ECO's
+own session (setup at ss_100C_1v60 in the flow's mode, hold at ff_n40C_1v95).
+Clock slew (tt) is the worst slew at a flip-flop's clock pin at
+tt_025C_1v80, timed on an own extraction with the kit's nominal rules
+(release 1.2 reads 145.9 ps that way, 145.4 ps by the sign-off); budget is
+the worst slack of the partition's ``sec_segment`` outputs against their
+budget, less the clock reconvergence pessimism, by an own session on the
+trial's extraction.
+
+=====  ==========================================  ========  =========  ========  ==========================================
+Trial  Change                                      Overflow  Setup      Hold      Result
+=====  ==========================================  ========  =========  ========  ==========================================
+21a    leaf of the nearest register, the new       348       +0.310     +0.107    72 loads over
+       register moved beside it, the leaf's                                       the slew limit behind partition outputs
+       wire kept and held to a length; rerouted                                   whose held nets the repair left
+       nets of 2 or 3 pins over 100 um held                                       unbuffered; 1,280 cells added
+       within 1.25 times their box
+21b    holds dropped before each repair            348       +0.454     +0.107    no slew or load miss in the session;
+                                                                                  clock slew (tt) 146 ps on one new leaf;
+                                                                                  budget -0.17 ns at u_sector2
+21c    setup repair against the partition's        348       +0.412     +0.107    budget -0.06 ns at u_sector2
+       output budget
+21d    a second round while the budget misses      348       +0.443     +0.107    budget +0.05 ns or more on every copy;
+                                                                                  clock slew (tt) 145.8 ps; sign-off
+                                                                                  groups: see below
+21e    repair 30% inside the slew limit, 20%       348       +0.457     +0.107    a 722 um net between two repair buffers,
+       inside the load limit                                                      held to its length, ran 644 um on met1
+                                                                                  (0.826 ns); 1,116 cells added; not taken
+21f    21e, long nets held to met2 to met5 too     350       +0.391     +0.107    28 loads over the slew limit after the
+                                                                                  first round, 1,313 cells added; not taken
+21g    21d, and a buffer halfway on nets of the    348       +0.435     +0.107    42 nets buffered; a 1,000 um net left at
+       ECO's cells with a load over 0.70 ns                                       0.89 ns; 1,135 cells added
+       more than 100 um from the driver
+21h    21g with a chain of buffers, one every      348       +0.442     +0.107    42 nets, 65 buffers; worst load of an
+       250 um                                                                     ECO cell 0.840 ns, behind a release
+                                                                                  register that the ECO does not size;
+                                                                                  1,143 cells added; taken
+=====  ==========================================  ========  =========  ========  ==========================================
+
+21a to 21d mend the clock leaves and the budget. Each new register now takes
+the free leaf with a register nearest to it (not the leaf with the nearest
+buffer) and is placed beside that register, so that the leaf needs a branch
+of 6 to 28 um after legalization. The leaf's wire is kept: global routing's
+incremental update, then detailed routing, goes on from what is left of a
+net's wires and adds the branch. In 21b the 16 leaves came out 1 to 28 um
+longer than in release 1.2 (``clknet_leaf_196_clk`` 134.4 to 137.1 um, on
+met1 and met2 as before; 268 um up to met5 in run 20). Each leaf is also
+held within its start length plus twice the branch and 20 um. Rerouted nets
+of two or three pins over 100 um of bounding box are held within 1.25 times
+it plus 20 um, since the router had led run 20's repair-buffer net round
+the crowded band in twice its length; in 21a the holds stayed on through
+the timing repair, which left the held nets unbuffered, so they are now
+dropped before each repair and set again on the nets that it changes. The
+setup repair now times each ``sec_segment`` output of a partition copy as
+the start of a path whose greatest delay is the partition's output budget
+(10.2 ns) less the copy's mean register clock arrival at ss_100C_1v60 in
+release 1.2's flat timing of run 19, plus the setup uncertainty and the
+repair's margin less 0.10 ns; those paths stand in the repair's session only
+and are taken back before the hold repair and every report. A second round
+follows while that budget misses (21d).
+
+The ECO of 21d, built by ``make clct_eco-final``, was checked by the sign-off
+command's groups that read the layout (``--only`` clocks, electrical,
+frozen, slack, corners, parasitics, placement, routing, antenna, macros,
+goals, levels; not a sign-off): clocks passed (145.43 ps, release 1.2's own
+worst pin), and the own partition budgets passed (0 pins miss), but
+electrical failed on four loads of one 471 um net of a new cell at 1.025 ns
+(limit 1.0). That net's wire capacitance is 0.126 pF in the sign-off's
+extraction and 0.094 pF in the ECO session's; over all nets of more than
+20 fF the sign-off reads a median of 0.98 times the session, and up to 1.48
+on single nets (met3 and met5 alike). 21e to 21h answer that: wider repair
+margins added cells and left a held 722 um net on met1 (21e), layers for the
+held nets made the first round worse (21f), one buffer halfway left a
+1,000 um net at 0.89 ns (21g). 21h, taken, gives every net of the ECO's cells
+whose extracted slew at a load exceeds 0.70 ns, with loads over 100 um from
+the driver, a chain of buf_4 cells every 250 um towards those loads ahead of
+the second round, and the second round now also sizes and buffers the cells
+that the first one added. The two nets left over 0.70 ns are driven by
+release 1.2's registers, which the ECO does not size. The same groups on
+21h's build (commit ``11807ae``) all passed: clocks 145.43 ps, electrical
+19 of 19, setup +0.549 ns, hold +0.083 ns (the groups above but goals and
+levels); the own partition budgets passed
+with +0.125 ns or more on every ``sec_segment`` pin.
+
+7. Run 22: make signoff, release 1.3
+====================================
+
+Run 22 is ``make signoff`` of commit ``ddc4b56`` in a checkout with all
+committed and nothing else, on the build folder of run 17, whose stages of
+release 1.2 were up to date (their inputs' content had not changed), so the
+partition's and the top's builds were taken as they stood and their
+sign-offs run again; the ECO's build of run 21's trial 21h (commit
+``11807ae``, whose ECO inputs ``ddc4b56`` keeps) was taken as it stood too
+(91 minutes in all). The steps:
+
+.. code-block:: text
+
+   PASS  sector_build, sector_global_route_overflow, route_gate
+   PASS  sector_signoff (618 s)
+         SIGNOFF OPEN clct_sector (not signed off): 27 passed; open: mutants
+   PASS  top_build, top_signoff (1951 s)
+         SIGNOFF OPEN clct (not signed off): 29 passed; open: levels
+   PASS  floorplan, equiv, scan, xreset, mutant_proofs, hold_cells,
+         flat_timing, budgets, level_checks (release 1.2's own checks)
+   PASS  eco_build, eco_frozen_table, eco_anode_wires, eco_handoff
+   PASS  eco_signoff (1861 s)
+         OPEN  levels, goals (cells_added 1111, nets_rerouted 2995)
+         SIGNOFF OPEN clct-eco (not signed off): 29 passed; open: levels, goals
+   PASS  eco_floorplan, eco_equiv, eco_scan, eco_xreset, eco_flat_timing,
+         eco_budgets, eco_level_checks
+   27 passed, 0 failed
+
+The ECO's log:
+
+.. code-block:: text
+
+   [INFO FLW-0962] function_eco: 880 cells and 925 nets added, 66 registers moved to new cones
+   [INFO FLW-0963] function_eco: 645 cells of the old cones removed, 665 nets left empty and removed
+   [INFO FLW-0968] function_eco: 1511 nets rerouted, 16 clock leaves of them on their wires
+   [INFO FLW-0976] function_eco: 348 gcell edges over capacity after the incremental global route
+   [INFO FLW-0951] function_eco: routed, setup WNS -3.219 ns, hold WNS 0.106 ns
+   [INFO FLW-0985] function_eco: repair round 1 leaves 0 slew and 0 capacitance violations, 42 nets with far loads over 0.70 ns of slew, budget slack -0.155 ns
+   [INFO FLW-0988] function_eco: 42 slow nets of the ECO's cells given 65 buffers towards their far loads
+   [INFO FLW-0985] function_eco: repair round 2 leaves 0 slew and 0 capacitance violations, 2 nets with far loads over 0.70 ns of slew, budget slack -0.043 ns
+   [INFO FLW-0951] function_eco: after the ECO, setup WNS 0.442 ns, hold WNS 0.107 ns
+   [INFO FLW-0973] function_eco: cells added 1143, removed 645, resized 0, moved 0; nets rerouted 2407
+
+The budget slack of the log is less the budget margin of 0.10 ns and the
+clock reconvergence pessimism; the own partition budgets, which count from
+the copies' mean clock arrival in flat timing, read +0.125 ns or more.
+
+The ECO's sign-off of run 22 (``--record``): lock, size, design,
+structure, crossings, equiv, bench, grid, placement, parasitics,
+electrical, antenna, corners, slack, frozen, rtl, macros, coverage, power,
+gatesim, routing, ir, clocks, exceptions, constrained, sdc, mutants, lvs and
+drc passed; levels (the partition's verdict) and goals (cells_added 1,111
+against 1,000, nets_rerouted 2,995 against 1,600) stand open in
+``signoff/pending``. Figures: setup +0.549 ns (func) and +2.488 ns (shift)
+at ss_100C_1v60, hold +0.083 ns, clock slew 145.43 ps (a pin of release
+1.2's, as in its own sign-off), IR drop 1.561%, power 176.6 mW, mutants 27 of
+30 and 20 of 20 control, coverage 99.8% of lines and 98.0% of branches.
+
+The own checks of run 22 on the ECO:
+
+.. code-block:: text
+
+   clct_eco-equiv          both proofs EQUIVALENT (exit 0); self-test
+                           NOT-EQUIVALENT (exit 1)
+   clct_eco-scan           SCAN PASS: 21 chains shifted 7606 cycles; self-tests
+                           caught the swapped, cut and bypassed copies
+   clct_eco-xreset         XRESET PASS: 231 clk cycles checked; self-test caught
+   clct_eco-flat-timing    setup +0.235 / +0.904 ns (func / shift, ss),
+                           hold +0.328 / +0.052 ns (ss / ff); self-test pass
+   clct_eco-partition-budgets  PASS, 0 pins miss their budget; sec_segment
+                           +0.143, +0.185, +0.208, +0.125 ns (u_sector0 to 3)
+   eco-anode-wires         PASS, 256 nets, 0 faults (median 1,346 um, longest
+                           2,152 um, as in release 1.2)
+   eco-frozen-check        the committed table equals the build's
+
+The worst paths into the sorter's registers (``make eco-sorter-paths``, on
+run 22's build):
+
+.. code-block:: text
+
+   release 1.2  func  ss_100C_1v60 setup +1.177 ns at u_sorter/second[0]
+   ECO          func  ss_100C_1v60 setup +0.442 ns at u_sorter/duplicate_held[0]
+   release 1.2  shift ss_100C_1v60 setup +28.702 ns at u_sorter/second[0]
+   ECO          shift ss_100C_1v60 setup +27.967 ns at u_sorter/duplicate_held[0]
+   release 1.2  func  ff_n40C_1v95 hold  +0.348 ns at u_sorter/second[14]
+   ECO          func  ff_n40C_1v95 hold  +0.382 ns at u_sorter/second[3]
+
+The patch against its goals and release 1.2, by the sign-off command's
+figures of runs 20 and 22:
+
+================================  ==============  ================  ================
+Figure                            Goal            Run 20            Run 22
+================================  ==============  ================  ================
+cells added                       at most 1,000   1,042             1,111 (1,143 by
+                                                                    the ECO's record:
+                                                                    880 patch cells,
+                                                                    the rest repair
+                                                                    buffers, 65 of
+                                                                    them in chains,
+                                                                    and antenna
+                                                                    diodes)
+cells removed                     at most 1,093   645               645
+cells moved                       0               0                 0
+cells resized                     0               0                 0
+nets rerouted                     at most 1,600   2,903             2,995 (2,407 by
+                                                                    the ECO's count)
+anode halves changed              0               0 of 256          0 of 256
+clock slew, tt_025C_1v80          at most 150 ps  214.64 ps         145.43 ps
+slew over 1.0 ns, ss_100C_1v60    0 pins          2                 0
+partition budgets missed          0 pins          2                 0
+new registers                     n/a             16                16
+================================  ==============  ================  ================
+
+The picture ``doc/pictures/clct_eco_band.png`` now shows run 22's ECO
+(``doc/pictures/clct_band.png``, release 1.2, is unchanged); as before, the
+new cells cannot be told from the old ones in it. ``signoff run --release``
+on the ECO's configuration, run on run 22's build after it, ended:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed (clct_sector: build/signoff/clct_sector/report.json says OPEN)
+   FAIL  goals        7 of 9 items passed (cells_added 1111, nets_rerouted 2995)
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL clct-eco (not signed off): 30 passed; failed: levels, goals; not applicable: rebuilt, faults
+
+8. Not checked
 ==============
 
 - Run 20 is the ECO's build and sign-off on run 19's build, not a whole
-  ``make signoff`` of its commit.
-- The clock leaves' slew and the one repair buffer's net were not mended.
-- The ECO session's own slew and load read within the margins where the
-  sign-off read 1.526 ns; the difference was not traced.
+  ``make signoff`` of its commit; run 22 is, on run 17's build folder, not
+  from a clean checkout.
+- Why the sign-off's extraction reads up to 1.48 times the ECO session's
+  wire capacitance on single nets (median 0.98) was not traced; the ECO
+  keeps 0.30 ns of slew in hand on the long nets of its cells for it, by
+  its own extraction.
+- The ECO's session does not time the clock leaves at tt_025C_1v80, where
+  the sign-off judges their slew; by an own extraction with the kit's
+  nominal rules the worst flip-flop on a leaf that took a new register read
+  145.8 ps in trial 21d, and release 1.2's worst 145.9 ps.
+- The copies' mean clock arrivals that the setup repair's budget paths use
+  are release 1.2's of run 19, written in ``flow/eco.mk``; run 20's flat
+  timing of the ECO read them up to 4 ps later.
 - The repair's setup margin of 0.80 ns comes from trials 18f to 18h.
 - The bench's mid-traffic check places the switching edge within one of two
   clk edges; a delay of a few clk would pass it.

@@ -60,7 +60,9 @@ from a clean checkout (commits `96cf593` and `06e8ce2`), gave SIGNOFF OPEN for
 both levels: the sector partition's only open check is its control mutants,
 and the top's only open check is its levels check, which follows the
 partition's verdict. All own steps passed, none open (14 in run 16; 15 in run
-17, with the route gate's self-test). The open item stands in
+17, with the route gate's self-test). Run 22, `make signoff` of commit
+`ddc4b56` on the build folder of run 17, whose release 1.2 stages were up to
+date, gave the same verdicts for both levels. The open item stands in
 `signoff/pending` with its figures and cause:
 
 - `clct_sector:mutants:control`, a `tool:` row: 12 of 20 control mutants
@@ -76,15 +78,16 @@ partition's verdict. All own steps passed, none open (14 in run 16; 15 in run
   holds the clock gates open and that the partition's `[[inserted]]` entry
   holds at 0. The command's rule for mutants seen only when a clock gate's
   test pin rises did not set them aside. A larger `patience` did not change
-  the command's proof limits (trial 14b). Tried again in run 17 (version
-  1.6d): the same 12 of 20 and the same 8 survivors. The top's levels check
-  follows this verdict.
+  the command's proof limits (trial 14b). Tried again in run 17 and in run
+  21 (version 1.6d): the same 12 of 20 and the same 8 survivors. The top's
+  levels check follows this verdict.
 
 Revision 2 (release 1.3, the ECO on release 1.2's top) is **not signed off**
-either: its sign-off in run 20 leaves the clock slew of the leaves that took
-its new registers, the slew and load of one repair buffer's net and its size
-goals open, and two partition output pins miss their budget by up to
-0.043 ns; see Revision 2 and release 1.3 below.
+either: in run 22, `make signoff` of commit `ddc4b56`, its sign-off gave
+SIGNOFF OPEN clct-eco (29 passed; open: levels, goals). Beside the levels
+check, which follows the partition, only its size goals stay open (cells added and nets rerouted, against goals set
+before its first routed run); every own step passed. See Revision 2 and
+release 1.3 below.
 
 The partition's global route now ends with no gcell edge over its adjusted
 capacity: soft placement blockages keep cells half a gcell clear of each
@@ -194,75 +197,84 @@ which `make eco-src` applies to a copy in the build folder. The ECO is a
 scripted stage on release 1.2's routed top after its hold repair
 (`flow/common/function_eco.tcl`): the changed registers' fan-in cones of the
 resynthesized netlist replace the old ones, the dead cells are removed, the
-new cells are placed with every other cell locked, only changed nets are
-rerouted, with the anode halves held, and only the new logic is repaired.
+new cells are placed with every other cell locked, each new register beside
+a register of the clock leaf that it takes, only changed nets are rerouted,
+with the anode halves held and the clock leaves on their wires, and only the
+new logic is repaired, against the partition's output budget too.
 Release 1.2 has no spare cells, so the ECO adds cells on every layer. Its
 sign-off configuration is `signoff/clct_eco.toml` (clct-eco), with the top's
 locked limits, a frozen table generated from the ECO's cell record, and goals
 for the patch's size. The partitions, SRAMs, anode wires, the clock tree's
 cells, the ports, pins, pin order and outline do not change, so the abstract
 and its pins are release 1.2's (`make clct_eco-handoff` compares them). The
-trials and the whole run are in "Runs 18 and 19: functional ECO of revision
+trials and the whole runs are in "Runs 18 to 22: functional ECO of revision
 2, release 1.3".
 
 The targets of revision 2 beside release 1.2's are given in the following
-table. Revision 2's figures come from run 20, the ECO of commit `08b6191`
-rebuilt and signed off on the build of run 19, the whole `make signoff` of
-commit `9d39450`, which rebuilt release 1.2, applied the ECO and missed the
-clock slew by more (307 ps); release 1.2's steps of run 19 stand for run 20,
-since none of their inputs changed.
+table. Revision 2's figures come from run 22, the whole `make signoff` of
+commit `ddc4b56`, which rebuilt release 1.2 from its up-to-date stages on
+run 17's build folder, applied the ECO, signed it off with `--record` and ran
+the own checks on it (27 of 27 steps passed, 91 minutes).
 
-| Target | Limit | Release 1.2 (run 16) | Revision 2 (run 20) |
+| Target | Limit | Release 1.2 (run 16) | Revision 2 (run 22) |
 |---|---|---|---|
 | Strip to trigger latency | at most 22 clocks | 20 clocks | 20 clocks (bench) |
 | Anode latency | exactly 3 clocks | 3 clocks | 3 clocks (bench) |
 | Throughput | at least 500 BX per 1000 clocks | 500 | 500 (bench) |
 | Outputs at DUP_WINDOW's reset value | release 1.2's, bit for bit | n/a | every existing bench run and case passes unchanged |
-| Top cells | about 15,000 | 14,649 synthesized | 14805 synthesized, ECO: 1042 added, 645 removed, 0 moved, 0 resized |
-| ECO size goals | set before the first routed run | n/a | **cells added 1042 (goal 1,000), nets rerouted 2903 (goal 1,600)**, cells removed 645 (goal 1,093), moved 0, resized 0 |
-| Top setup at ss_100C_1v60 | slack >= 0 | +0.717 ns (func), +2.501 ns (shift) | +0.512 ns (func), +2.483 ns (shift) |
+| Top cells | about 15,000 | 14,649 synthesized | 14,805 synthesized, ECO: 1,111 added, 645 removed, 0 moved, 0 resized |
+| ECO size goals | set before the first routed run | n/a | **cells added 1,111 (goal 1,000), nets rerouted 2,995 (goal 1,600)**, cells removed 645 (goal 1,093), moved 0, resized 0 |
+| Top setup at ss_100C_1v60 | slack >= 0 | +0.717 ns (func), +2.501 ns (shift) | +0.549 ns (func), +2.488 ns (shift) |
 | Top hold at ff_n40C_1v95 | slack >= 0 | +0.082 ns | +0.083 ns |
-| Sorter's worst path, setup at ss / hold at ff | slack >= 0 | +1.177 ns (func), +28.702 ns (shift), hold +0.348 ns | +0.522 ns (func, `duplicate_held[1]`), +28.047 ns (shift), hold +0.384 ns |
-| Flat timing, both levels | slack >= 0 | setup +0.235 / +0.910 ns, hold +0.052 ns | setup +0.235 / +0.900 ns, hold +0.052 ns |
-| Partition port budgets | held on all four copies | 0 pins miss | **2 pins miss (u_sector2 `sec_segment[16]` by 0.043 ns, `[15]` by 0.002 ns)** |
-| Slew and load, ss_100C_1v60 | 1.0 ns, the cells' limits | 0 pins over | **2 pins over: 1.526 ns behind one repair buffer at 83.03 fF (81.49)** |
-| Clock slew, tt_025C_1v80 | at most 150 ps | met | **214.64 ps at a new register, 110 of 5,915 pins over** |
+| Sorter's worst path, setup at ss / hold at ff (`make eco-sorter-paths`) | slack >= 0 | +1.177 ns (func), +28.702 ns (shift), hold +0.348 ns | +0.442 ns (func, `duplicate_held[0]`), +27.967 ns (shift), hold +0.382 ns |
+| Flat timing, both levels | slack >= 0 | setup +0.235 / +0.910 ns, hold +0.052 ns | setup +0.235 / +0.904 ns, hold +0.052 ns |
+| Partition port budgets | held on all four copies | 0 pins miss | 0 pins miss; `sec_segment` +0.125 ns or more |
+| Slew and load, ss_100C_1v60 | 1.0 ns, the cells' limits | 0 pins over | 0 pins over |
+| Clock slew, tt_025C_1v80 | at most 150 ps | 145.43 ps | 145.43 ps (the same release 1.2 pin) |
 | Anode halves | unchanged | median 1,346 um, longest 2,152 um (run 19's measure) | all 256 wired as in release 1.2 (`make eco-anode-wires`) |
 | Static IR drop, top | 2.0% | 1.561% | 1.561% |
-| Power, workload | none | 176.3 mW top | 176.7 mW top |
+| Power, workload | none | 176.3 mW top | 176.6 mW top |
 | Mutants, top draw | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | 27 of 30 (90%), 20 of 20 control |
 | Coverage | 90% lines and branches | 99.8% / 98.0% | 99.8% / 98.0% |
 | Scan chains | every chain shifts | 21 chains | 21 chains, chain 17 1,470 flops with the 16 new ones (`make clct_eco-scan`) |
 | Equivalence | ECO netlist against the patched RTL | n/a | both proofs EQUIVALENT (`make clct_eco-equiv`) |
-| Sign-off | SIGNOFF PASS | OPEN: levels | **FAIL clct-eco (not signed off): 27 passed; failed: clocks, electrical; open: levels, goals; not applicable: rebuilt, faults, record** |
+| Sign-off | SIGNOFF PASS | OPEN: levels | **OPEN clct-eco (not signed off): 29 passed; open: levels, goals; not applicable: rebuilt, faults, record** |
 
 Closed for revision 2: the function of DUP_WINDOW with the bench's seven
 new checks, the mutant and coverage bars on the patched RTL and bench,
 equivalence of the ECO's netlist with the patched RTL, scan shift through
 every chain, the four-state reset, setup and hold at both levels in both
-modes, flat timing, the frozen ports, pins, pin order, outline, placement and
-clock tree cells, the anode wires, antennas and IR drop, LVS and DRC. Open, each in
-`signoff/pending` with its figure: the size goals (cells added, nets
-rerouted), two partition output pins 0.043 ns short of their budget, two
-pins over the slew limit behind one repair buffer with its load over limit,
-and the clock slew of the leaves that took the new registers (214.64 ps
-against 150 ps at tt_025C_1v80). The ECO's verdict can be no better than OPEN while the partition's
-control-mutant row stands (levels).
+modes, flat timing, the partition budgets, slew and load, the clock slew,
+the frozen ports, pins, pin order, outline, placement and clock tree cells,
+the anode wires, antennas and IR drop, LVS and DRC. Run 20's open clock
+slew, slew and load, and budget items were mended in run 21's trials (see
+the run record): each new register now takes a clock leaf beside one of its
+registers and the leaf keeps its wire, long nets of the ECO's cells are held
+to their length and given buffers where the ECO's extraction reads over
+0.70 ns, and the setup repair times the partition outputs against their
+budget. Open, each in `signoff/pending` with its figure: the size goals
+(cells added, nets rerouted), which the goals set before the first routed
+run did not foresee. The ECO's verdict can be no better than OPEN while the
+partition's control-mutant row stands (levels).
 
 ### Release 1.3
 
-Release 1.3 hands off the ECO of run 20, built from commit `08b6191` on
+Release 1.3 hands off the ECO of run 22, built from commit `ddc4b56` on
 release 1.2's routed top; `make handoff` also builds its views (GDS, flat
 netlist, SPEF per corner, SDC, Liberty) under `build/clct_eco/handoff`. The
 abstract and its pins are release 1.2's, so the partitions and the top's
 footprint for integration do not change. `signoff run --release` on the
-ECO's configuration (run 20) ended:
+ECO's configuration (run 22, after the whole run, on its build) ended:
 
 ```
 N/A   faults       no [[fault]] is listed for this run
 PASS  record       21 of 21 items passed, 0 s
-SIGNOFF FAIL clct-eco (not signed off): 28 passed; failed: clocks, electrical, levels, goals; not applicable: rebuilt, faults
+SIGNOFF FAIL clct-eco (not signed off): 30 passed; failed: levels, goals; not applicable: rebuilt, faults
 ```
+
+Under `--release` an open item fails, so the two open items (levels, goals)
+read as failures there; every other check of the ECO passed (30, with the
+record's).
 
 ## Known weaknesses
 
@@ -337,21 +349,22 @@ SIGNOFF FAIL clct-eco (not signed off): 28 passed; failed: clocks, electrical, l
   power figures that touch them are estimates.
 - Rounded fit weights can lose a five-layer track within about 0.005 strip
   of a sector boundary in both sectors (146 of 37,863 points of a fine scan).
-- Revision 2's ECO reroutes whole the clock leaves that take its new
-  registers, and their slew at tt_025C_1v80 rose to 214.64 ps (limit 150) in
-  run 20; the leaves' routes were not held or repaired. One timing-repair
-  buffer drives a 362 um two-pin wire (83.03 fF, 1.526 ns of slew), which
-  the ECO's own extraction read within its margins; the cause of the long
-  wire was not traced. Both stand in `signoff/pending`.
-- The ECO's sign-off of run 20 is not part of a whole `make signoff`:
-  release 1.2's steps come from run 19 on the same build, with the same
-  inputs.
-- The ECO's compare paths leave two partition output pins up to 0.043 ns
-  short of their budget; the margin of the ECO's timing repair (0.80 ns) was
-  set from run 18's trials, not derived.
+- The ECO's own session reads less wire capacitance than the sign-off's
+  extraction on some nets: a median of 0.98 times over all nets, but up to
+  1.48 times on single nets (run 21), whose cause was not traced. The ECO
+  keeps 0.30 ns of slew in hand on the long nets of its cells for it (its
+  own extraction's worst load of an ECO cell, 0.840 ns, is behind a release
+  1.2 register that the ECO does not size); the sign-off read no pin over.
+- The ECO's setup repair times the partition outputs against their budget
+  with the copies' mean clock arrivals of release 1.2's flat timing (run
+  19), written in `flow/eco.mk`; the margin of the ECO's timing repair
+  (0.80 ns) was set from run 18's trials, not derived.
+- The ECO's session does not time the clock leaves at tt_025C_1v80, where the
+  sign-off judges their slew; the new leaves read up to 145.8 ps by an own
+  extraction with the kit's nominal rules in trial 21d, 4 ps under the limit.
 - The ECO's size goals were set before its first routed run and missed: the
   sign-off counts the nets that the router moved beside the ECO's, and the
-  repair of the new cones added some 180 cells.
+  repair of the new cones added some 230 cells (run 22).
 - The pictures of the ECO's band show the routed layout, in which the new
   cells cannot be told from the old ones.
 - In release 1.2 the sorter's 3/4-strip duplicate window, needed for steep
