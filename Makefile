@@ -22,6 +22,7 @@ cases:
 
 model-test:
 	$(PYTHON3) -m pytest -q model/test_model.py
+	cd scripts && $(PYTHON3) -m pytest -q -p no:cacheprovider test_eco_cones.py
 
 # ------------------------------------------------------------------------------
 # Function checks of the sign-off command

@@ -54,11 +54,18 @@ clct_eco-synth: $(ECO_DIR)/synth.done
 # registers, taken from revision 2's netlist
 ECO_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(clct_LEFS)
 
+# Nets of the new cones that carry the function of an input or of a net of
+# the old cones (by simulation of both netlists, with the kit's typical
+# Liberty) are taken from there, so that only the logic that differs is
+# patched: in run 22 the whole cones were replaced (880 cells).
+ECO_FUNCTION_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/synth.done $(FLOW_BUILD)/clct/synth.done $(CLCT_ROOT)/eco/registers.txt \
-                      $(CLCT_ROOT)/scripts/eco_cones.py
+                      $(CLCT_ROOT)/scripts/eco_cones.py $(FLOW_BUILD)/clct/final.done
 	$(PYTHON3) $(CLCT_ROOT)/scripts/eco_cones.py --new $(ECO_DIR)/synth/clct.v \
 	    --old $(FLOW_BUILD)/clct/synth/clct.v --registers $(CLCT_ROOT)/eco/registers.txt \
-	    --lef $(ECO_LEFS) --out $@.new || { rm -f $@.new; exit 1; }
+	    --lef $(ECO_LEFS) --liberty $(ECO_FUNCTION_LIB) --placed $(call orfs_results,clct)/6_final.v --work $(ECO_DIR)/cones \
+	    --out $@.new || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
 # The new registers take their clock from the leaf nets of the nearest
@@ -125,6 +132,14 @@ ECO_BUDGET_MARGIN    = 0.10
 # (DRT-0073), so the clock wires are left to it.
 ECO_HOLD_NETS = $(clct_ECO_LAYER_NETS)
 
+# For each call of the detailed router every other routed net is held as
+# special wires, but for the nets of the ECO's own cells and those with a
+# wire or via on li1 or met1 within ECO_PIN_ROOM um of such a cell; nets
+# within ECO_FAULT_ROOM um of a fault that a call leaves are freed for the
+# next call.
+ECO_PIN_ROOM   = 0.2
+ECO_FAULT_ROOM = 2.0
+
 # Gcell edges over capacity that detailed routing may start with. The top's
 # own global route leaves edges over and routes clean; the ECO's routes with
 # 313 edges over closed at 0 violations in the first call of the router.
@@ -140,7 +155,7 @@ $(ECO_DIR)/eco.hash: $(FLOW_BUILD)/clct/final.done FORCE
 	    $(PNR_HOLD_ARGS) $(ECO_REPAIR_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_NETS) \
 	    $(clct_ECO_LAYER_NETS) $(clct_ECO_LAYERS) $(ECO_LEAF_ALLOWANCE) $(ECO_LONG_NET) \
 	    $(ECO_OUTPUT_BUDGETS) $(ECO_SECTOR_MEANS) $(ECO_SETUP_UNCERTAINTY) $(ECO_BUDGET_MARGIN) \
-	    $(ECO_SLEW_CHECK) $(ECO_FAR_LOAD) $(ECO_MEND_BUFFER) $(ECO_MEND_SPAN))
+	    $(ECO_SLEW_CHECK) $(ECO_FAR_LOAD) $(ECO_MEND_BUFFER) $(ECO_MEND_SPAN) $(ECO_PIN_ROOM) $(ECO_FAULT_ROOM))
 
 $(ECO_DIR)/eco.hash: $(ECO_DIR)/patch.tcl
 
@@ -164,10 +179,10 @@ $(ECO_DIR)/eco.done: $(ECO_DIR)/eco.hash
 	CLCT_ECO_OUTPUT_BUDGETS="$(ECO_OUTPUT_BUDGETS)" CLCT_ECO_SECTOR_MEANS="$(ECO_SECTOR_MEANS)" \
 	CLCT_ECO_SETUP_UNCERTAINTY=$(ECO_SETUP_UNCERTAINTY) CLCT_ECO_BUDGET_MARGIN=$(ECO_BUDGET_MARGIN) \
 	CLCT_ECO_SLEW_CHECK=$(ECO_SLEW_CHECK) CLCT_ECO_FAR_LOAD=$(ECO_FAR_LOAD) CLCT_ECO_MEND_BUFFER=$(ECO_MEND_BUFFER) \
-	CLCT_ECO_MEND_SPAN=$(ECO_MEND_SPAN) \
+	CLCT_ECO_MEND_SPAN=$(ECO_MEND_SPAN) CLCT_ECO_PIN_ROOM=$(ECO_PIN_ROOM) CLCT_ECO_FAULT_ROOM=$(ECO_FAULT_ROOM) \
 	    $(PNR_RUN) $(FLOW_DIR)/common/function_eco.tcl > $(@D)/eco.log 2>&1 \
 	    || { tail -20 $(@D)/eco.log; exit 1; }
-	grep -h "FLW-097[0-9]\|FLW-095[13]\|FLW-098[34578]" $(@D)/eco.log
+	grep -h "FLW-097[0-9]\|FLW-095[13]\|FLW-098[345789]" $(@D)/eco.log
 	touch $@
 
 $(ECO_DIR)/final.hash: $(ECO_DIR)/eco.done FORCE

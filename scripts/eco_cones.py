@@ -10,10 +10,25 @@ netlist lacks, the combinational fan-in of its data pin is traced back to
 registers, macro pins, ports and tie cells. The patch lists those cells with
 their connections, the new registers, and the existing registers whose data
 pin moves to a new cone.
+
+With --liberty and --placed (the placed database's netlist), a net of the
+new cones that carries the same function as a net of the old cones in the
+placed database, or as an input of the cones, is taken from there instead:
+both netlists are simulated on the same random values of the cones' common
+inputs, each match of the values is proven by a SAT miter of both cones,
+and a proven net, driven by a cell other than a buffer, becomes an input of
+the patch. Only the logic that differs is then patched. Nets with fewer
+than 1% ones or zeros on the random values are not matched, and a match that
+the miter refutes, or does not decide within --timeout seconds, is not
+taken. The equivalence check of the layout's netlist against the new RTL
+remains the proof of the whole patch.
 """
 
 import argparse
+import os
+import random
 import re
+import subprocess
 import sys
 
 # ------------------------------------------------------------------------------
@@ -239,6 +254,175 @@ def is_std(master):
 
 
 # ------------------------------------------------------------------------------
+# Cell functions from Liberty, and simulation
+# ------------------------------------------------------------------------------
+
+def liberty_functions(path):
+    """{cell: {output pin: Python expression over its input pins}}"""
+    functions = {}
+    cell = None
+    pin = None
+    for line in open(path):
+        match = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
+        if match:
+            cell = match.group(1)
+            functions[cell] = {}
+            continue
+        match = re.match(r'\s*pin\s*\(\s*"?([\w$]+)"?\s*\)', line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if match and cell and pin:
+            functions[cell][pin] = python_expression(match.group(1))
+    return functions
+
+
+def python_expression(function):
+    """Liberty's ! & | ^ + * and juxtaposition, as Python bit operations"""
+    items = re.findall(r"[A-Za-z_]\w*|[!&|^+*()']|\S", function)
+    out = []
+    previous = None
+    for item in items:
+        operand_start = re.match(r"[A-Za-z_(!]", item) is not None
+        if operand_start and previous is not None and re.match(r"[\w)]", previous):
+            out.append("&")
+        if item == "!":
+            out.append("~")
+        elif item in ("&", "*"):
+            out.append("&")
+        elif item in ("|", "+"):
+            out.append("|")
+        elif item == "'":
+            sys.exit("eco_cones: postfix ' in %s is not read" % function)
+        elif item in ("^", "(", ")"):
+            out.append(item)
+        elif re.match(r"[A-Za-z_]\w*$", item):
+            out.append("v[%r]" % item)
+        elif item in ("0", "1"):
+            out.append("MASK" if item == "1" else "0")
+        else:
+            sys.exit("eco_cones: cannot read the function %s" % function)
+        previous = item
+    return " ".join(out)
+
+
+class Simulator:
+    """Values of a netlist's nets on WIDTH random patterns of its inputs"""
+
+    def __init__(self, cells, drivers, functions, leaf_value, output_pins):
+        self.cells = cells
+        self.drivers = drivers
+        self.functions = functions
+        self.leaf_value = leaf_value
+        self.output_pins = output_pins
+        self.values = {}
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            leaf = self.leaf_value(current)
+            if leaf is not None:
+                self.values[current] = leaf
+                stack.pop()
+                continue
+            path, pin = self.drivers[current]
+            master, pins = self.cells[path]
+            inputs = {name: bits[0] for name, bits in pins.items()
+                      if base_pin(name) not in self.output_pins(master) and len(bits) == 1}
+            missing = [bit for bit in inputs.values() if bit not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            expression = self.functions.get(master, {}).get(pin)
+            if expression is None:
+                sys.exit("eco_cones: no function for %s/%s" % (master, pin))
+            v = {name: self.values[bit] for name, bit in inputs.items()}
+            self.values[current] = eval(expression, {"MASK": MASK}, {"v": v}) & MASK
+            stack.pop()
+        return self.values[net]
+
+
+WIDTH = 8192
+MASK = (1 << WIDTH) - 1
+
+
+def prove_claims(sides, claims, functions, output_pins, work, timeout):
+    """Proves each claim (new net, other net, inverted) by a SAT miter of both
+    cones over their common inputs. sides holds, for the new and the old
+    netlist, (cells, cone, boundary). A claim that is refuted, or not decided
+    within the timeout, is not taken."""
+    names = {}
+
+    def name(side, net, boundary_map):
+        if net.startswith("1'b"):
+            return net
+        if net in boundary_map:
+            key = "leaf", repr(boundary_map[net])
+        else:
+            key = side, net
+        if key not in names:
+            names[key] = "%s%d" % ("l" if key[0] == "leaf" else side, len(names))
+        return names[key]
+
+    assigns = []
+    for side, (netlist, cone_cells, boundary_map) in sides.items():
+        for path in sorted(cone_cells):
+            master, pins = netlist[path]
+            inputs = {pin: bits[0] for pin, bits in pins.items()
+                      if base_pin(pin) not in output_pins(master) and len(bits) == 1}
+            for pin, bits in sorted(pins.items()):
+                if base_pin(pin) in output_pins(master) and len(bits) == 1:
+                    expression = re.sub(r"v\['(\w+)'\]",
+                                        lambda match: name(side, inputs[match.group(1)], boundary_map),
+                                        functions[master][pin]).replace("MASK", "1'b1")
+                    assigns.append("  assign %s = %s;" % (name(side, bits[0], boundary_map), expression))
+    properties = []
+    for new_net, (side, other), inverted in claims:
+        first = name("n", new_net, sides["n"][2])
+        if side == "leaf":
+            if ("leaf", other) not in names:
+                sys.exit("eco_cones: the claim's input %s is no input of the cones" % other)
+            second = names[("leaf", other)]
+        else:
+            second = name(side, other, sides[side][2])
+        properties.append("(%s == %s%s)" % (first, "~" if inverted else "", second))
+    leaves = sorted(signal for key, signal in names.items() if key[0] == "leaf")
+    wires = sorted(signal for key, signal in names.items() if key[0] != "leaf")
+    with open(work + "/miter.v", "w") as stream:
+        stream.write("// Generated by scripts/eco_cones.py: claims of the ECO patch\n")
+        stream.write("module miter(%s);\n" % ", ".join(leaves + ["p%d" % i for i in range(len(properties))]))
+        for signal in leaves:
+            stream.write("  input %s;\n" % signal)
+        for index, prop in enumerate(properties):
+            stream.write("  output p%d;\n  assign p%d = %s;\n" % (index, index, prop))
+        for signal in wires:
+            stream.write("  wire %s;\n" % signal)
+        stream.write("\n".join(assigns) + "\nendmodule\n")
+    with open(work + "/miter.ys", "w") as stream:
+        stream.write("read_verilog %s/miter.v\nhierarchy -top miter\nproc\nopt_clean\n" % work)
+        for index in range(len(properties)):
+            stream.write("log CLAIM %d\nsat -prove p%d 1 -timeout %d\n" % (index, index, timeout))
+    result = subprocess.run(["yosys", "-q", "-l", work + "/miter.log", "-s", work + "/miter.ys"],
+                            stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
+    if result.returncode != 0:
+        sys.exit("eco_cones: the SAT miter did not run: %s" % result.stderr.strip()[-500:])
+    proven = [False] * len(properties)
+    current = None
+    for line in open(work + "/miter.log"):
+        match = re.match(r"\s*CLAIM (\d+)\s*$", line)
+        if match:
+            current = int(match.group(1))
+        elif current is not None and "SAT proof finished - no model found: SUCCESS!" in line:
+            proven[current] = True
+    return proven
+
+
+# ------------------------------------------------------------------------------
 # Cones
 # ------------------------------------------------------------------------------
 
@@ -262,8 +446,14 @@ def main():
     parser.add_argument("--registers", required=True, help="changed registers, one pattern a line")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--liberty", help="Liberty of the cells, for the functions of the nets")
+    parser.add_argument("--placed", help="netlist of the placed database, whose nets the new cones may take")
+    parser.add_argument("--work", default="eco_cones", help="folder of the SAT miter")
+    parser.add_argument("--timeout", type=int, default=20, help="seconds for each claim's proof")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if bool(args.liberty) != bool(args.placed):
+        sys.exit("eco_cones: --liberty and --placed go together")
 
     directions = lef_directions(args.lef)
 
@@ -298,36 +488,160 @@ def main():
     if unmatched:
         sys.exit("eco_cones: no register matches %s" % " ".join(unmatched))
 
-    cone = set()
-    boundary = {}
     data_pins = ("D", "DE", "SCD", "SCE", "GATE")
 
-    def trace(net):
-        if net.startswith("1'b"):
-            return
-        if net not in drivers:
-            if net in ports and ports[net][0] == "input":
-                boundary[net] = ("port", ports[net][1])
-                return
-            sys.exit("eco_cones: net %s has no driver" % net)
-        path, pin = drivers[net]
-        master = cells[path][0]
-        if not is_std(master) or is_register(master):
-            boundary[net] = ("pin", path, pin)
-            return
-        if path in cone:
-            return
-        cone.add(path)
-        for input_pin, bits in cells[path][1].items():
-            if base_pin(input_pin) not in output_pins(master):
-                for bit in bits:
-                    trace(bit)
+    def make_drivers(netlist):
+        found = {}
+        for path, (master, pins) in netlist.items():
+            outs = output_pins(master)
+            for pin, bits in pins.items():
+                if pin in outs:
+                    for index, bit in enumerate(bits):
+                        found[bit] = (path, pin if len(bits) == 1 else "%s[%d]" % (pin, len(bits) - 1 - index))
+        return found
 
-    for path in changed + added:
-        for pin, bits in cells[path][1].items():
-            if pin in data_pins:
-                for bit in bits:
-                    trace(bit)
+    def trace_cones(netlist, netlist_drivers, netlist_ports, starts, matched):
+        """Combinational fan-in of the start registers' data pins, to
+        registers, macro pins, ports, and the nets of matched"""
+        cone = set()
+        boundary = {}
+
+        def trace(net):
+            if net.startswith("1'b"):
+                return
+            if net in matched:
+                boundary[net] = ("pin",) + matched[net]
+                return
+            if net not in netlist_drivers:
+                if net in netlist_ports and netlist_ports[net][0] == "input":
+                    boundary[net] = ("port", netlist_ports[net][1])
+                    return
+                sys.exit("eco_cones: net %s has no driver" % net)
+            path, pin = netlist_drivers[net]
+            master = netlist[path][0]
+            if not is_std(master) or is_register(master):
+                boundary[net] = ("pin", path, pin)
+                return
+            if path in cone:
+                return
+            cone.add(path)
+            for input_pin, bits in netlist[path][1].items():
+                if base_pin(input_pin) not in output_pins(master):
+                    for bit in bits:
+                        trace(bit)
+
+        for path in starts:
+            for pin, bits in netlist[path][1].items():
+                if pin in data_pins:
+                    for bit in bits:
+                        trace(bit)
+        return cone, boundary
+
+    cone, boundary = trace_cones(cells, drivers, ports, changed + added, {})
+    matched = {}
+    unchanged = []
+    if args.liberty:
+        # Names of the old cones' cells are those of the placed database,
+        # whose netlist may differ from the synthesized one in structure and
+        # in the names of its cells; its registers are the same.
+        old_cells, old_ports = flatten(parse(args.placed), args.top)
+        old_drivers = make_drivers(old_cells)
+        old_cone, old_boundary = trace_cones(old_cells, old_drivers, old_ports, changed, {})
+        functions = liberty_functions(args.liberty)
+        leaves = {}
+
+        def leaf_of(boundary_map):
+            def value(net):
+                if net.startswith("1'b"):
+                    return MASK if net.endswith("1") else 0
+                if net not in boundary_map:
+                    return None
+                key = repr(boundary_map[net])
+                if key not in leaves:
+                    leaves[key] = random.Random(key).getrandbits(WIDTH)
+                return leaves[key]
+            return value
+
+        new_sim = Simulator(cells, drivers, functions, leaf_of(boundary), output_pins)
+        old_sim = Simulator(old_cells, old_drivers, functions, leaf_of(old_boundary), output_pins)
+
+        def balanced(value):
+            ones = bin(value).count("1")
+            return WIDTH // 100 < ones < WIDTH - WIDTH // 100
+
+        old_values = {}
+        for path in sorted(old_cone):
+            master, pins = old_cells[path]
+            if re.match(r"sky130_fd_sc_hd__(buf|clkbuf)_", master):
+                continue
+            for pin, bits in sorted(pins.items()):
+                if base_pin(pin) in output_pins(master) and len(bits) == 1:
+                    value = old_sim.value(bits[0])
+                    if balanced(value):
+                        old_values.setdefault(value, (path, pin))
+        # The cones' inputs themselves, for new nets that only buffer or
+        # invert one of them
+        leaf_values = {}
+        for net, kind in sorted(boundary.items()):
+            if kind[0] == "pin" and kind[1] not in added:
+                leaf_values.setdefault(new_sim.value(net), kind[1:])
+        claims = []
+        for path in sorted(cone):
+            master, pins = cells[path]
+            for pin, bits in pins.items():
+                if base_pin(pin) in output_pins(master) and len(bits) == 1:
+                    value = new_sim.value(bits[0])
+                    complement = ~value & MASK
+                    for target, inverted in ((value, False), (complement, True)):
+                        if target in leaf_values:
+                            claims.append((bits[0], leaf_values[target], inverted, "leaf"))
+                            break
+                        if target in old_values:
+                            claims.append((bits[0], old_values[target], inverted, "old"))
+                            break
+        registers = []
+        for path in changed:
+            new_data = cells[path][1]["D"][0]
+            old_data = old_cells[path][1]["D"][0]
+            new_value = new_sim.value(new_data)
+            if balanced(new_value) and new_value == old_sim.value(old_data):
+                registers.append(path)
+
+        # Each match of the simulation is proven before it is taken.
+        def other_net(claim):
+            new_net, (path, pin), inverted, kind = claim
+            if kind == "leaf":
+                return "leaf", repr(("pin", path, pin))
+            return "o", old_cells[path][1][pin][0]
+
+        os.makedirs(args.work, exist_ok=True)
+        proven = prove_claims(
+            {"n": (cells, cone, boundary), "o": (old_cells, old_cone, old_boundary)},
+            [(claim[0], other_net(claim), claim[2]) for claim in claims]
+            + [(cells[path][1]["D"][0], ("o", old_cells[path][1]["D"][0]), False) for path in registers],
+            functions, output_pins, args.work, args.timeout)
+        refuted = 0
+        inverted = 0
+        for claim, good in zip(claims, proven):
+            if not good:
+                refuted += 1
+                continue
+            new_net, target, is_inverted, kind = claim
+            matched[new_net] = target + (("inverted",) if is_inverted else ())
+            inverted += is_inverted
+        for path, good in zip(registers, proven[len(claims):]):
+            if good:
+                unchanged.append(path)
+            else:
+                refuted += 1
+        changed = [path for path in changed if path not in unchanged]
+        print("eco_cones: %d matches of the simulation, %d of them not proven by the SAT miter"
+              % (len(proven), refuted))
+        full = len(cone)
+        cone, boundary = trace_cones(cells, drivers, ports, changed + added, matched)
+        print("eco_cones: %d nets of the new cones match an input or a net of the old cones (%d of them "
+              "inverted), %d changed registers keep their function, %d of %d cone cells left"
+              % (len(matched), inverted, len(unchanged), len(cone), full))
 
     new_nets = set()
     for path in sorted(cone) + added:
@@ -343,6 +657,8 @@ def main():
             kind = boundary[net]
             if kind[0] == "port":
                 return "port {%s}" % kind[1]
+            if len(kind) == 4:
+                return "pinv {%s} %s" % (escaped(kind[1]), kind[2])
             return "pin {%s} %s" % (escaped(kind[1]), kind[2])
         return None
 

@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # The patch (CLCT_ECO_PATCH) lists the fan-in cones of the changed registers
-# as the new netlist has them, the new registers, and the existing registers
-# whose data pin moves to a new cone. Cells of the patch get new names, so
+# as the new netlist has them, down to the nets whose function the database
+# already carries, the new registers, and the existing registers whose data
+# pin moves to a new cone. Cells of the patch get new names, so
 # that no name of the routed database is taken again. Every cell of the
 # database that stays keeps its place; the cells of the old cones that drive
 # nothing afterwards are removed.
@@ -257,7 +258,12 @@ eco_log 953 "[dict size $old_cone] cells in the old cones"
 # taken from the copy of it that fed most cells of the old cones, behind
 # buffers or inverters, so that the new cells sit where the old ones did and
 # the long wires of the source stay as they are. Where the old cones took an
-# inverted copy, a new inverter restores the polarity.
+# inverted copy, a new inverter restores the polarity. The buffers and
+# inverters of the old cones are walked through too, and of two copies with
+# as many loads the one further along is taken: in run 22 the walk stopped
+# at a partition output's repeater that the old cones shared with other
+# logic, so that 86 partition outputs gained a new load up to 190 um away,
+# whose slew the repair mended with 86 buffers.
 proc old_loads {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -281,7 +287,7 @@ proc source_net {net} {
         foreach iterm [$current getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {![$iterm isInputSignal] || [dict exists $::old_cone [$inst getName]]} {
+            if {![$iterm isInputSignal]} {
                 continue
             }
             if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_} $master]} {
@@ -302,7 +308,7 @@ proc source_net {net} {
             }
             dict set seen [$next getName] 1
             set count [old_loads $next]
-            if {!$next_parity && $count > $best_count} {
+            if {!$next_parity && $count > 0 && $count >= $best_count} {
                 set best $next
                 set best_count $count
             } elseif {$next_parity && $count > $odd_count} {
@@ -346,6 +352,9 @@ proc new_net {name} {
     return [dict get $::new_nets $name]
 }
 
+# A reference 'pin' takes an output of a cell of the database, 'pinv' its
+# complement: an inverted copy where the walk of source_net finds one, else
+# a new inverter.
 set sources [dict create]
 proc resolve {reference} {
     lassign $reference kind first second
@@ -353,8 +362,9 @@ proc resolve {reference} {
         new {
             return [new_net $first]
         }
-        pin {
-            set key "$first/$second"
+        pin -
+        pinv {
+            set key "$first/$second/$kind"
             if {![dict exists $::sources $key]} {
                 set inst [$::block findInst $first]
                 if {$inst eq "NULL"} {
@@ -368,6 +378,9 @@ proc resolve {reference} {
                     utl::error FLW 956 "function_eco: pin $first/$second is not connected"
                 }
                 lassign [source_net [$iterm getNet]] net invert
+                if {$kind eq "pinv"} {
+                    set invert [expr {!$invert}]
+                }
                 if {$invert} {
                     set inverter [odb::dbInst_create $::block [find_master $::env(CLCT_ECO_INVERTER)] \
                                       "eco_source_[dict size $::sources]"]
@@ -966,11 +979,165 @@ proc route_faults {report} {
     close $stream
     return $count
 }
+
+# The router also moves the wires of nets beside the ones that it routes:
+# in run 22 the sign-off counted 2,995 nets rerouted where the ECO had
+# destroyed the wires of 2,407. For each call of the detailed router, every
+# other routed net is therefore held as special wires too, but for the nets
+# of the ECO's own cells (new, repair and diode cells), and those with a
+# wire or via on li1 or met1 within CLCT_ECO_PIN_ROOM um of such a cell,
+# which the router may need to move to reach its pins. A call that
+# leaves faults frees, for the next call, the nets that the faults name and
+# those with such shapes within CLCT_ECO_FAULT_ROOM um of a fault.
+proc wire_shapes {wire} {
+    set shape [odb::dbShape]
+    set shapes {}
+    set items [odb::dbWireShapeItr]
+    $items begin $wire
+    while {[$items next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+                set bottom [[$via getBottomLayer] getName]
+            } else {
+                set bottom [[$via getBottomLayer] getName]
+            }
+            lappend shapes [list via $via $bottom {*}[$shape getViaXY] \
+                                [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        } else {
+            set layer [$shape getTechLayer]
+            lappend shapes [list wire $layer [$layer getName] 0 0 \
+                                [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+
+set zone_bin 5000
+proc add_zone {zones x1 y1 x2 y2} {
+    upvar $zones bins
+    for {set bx [expr {$x1 / $::zone_bin}]} {$bx <= $x2 / $::zone_bin} {incr bx} {
+        for {set by [expr {$y1 / $::zone_bin}]} {$by <= $y2 / $::zone_bin} {incr by} {
+            dict lappend bins "$bx,$by" [list $x1 $y1 $x2 $y2]
+        }
+    }
+}
+proc in_zone {zones x1 y1 x2 y2} {
+    for {set bx [expr {$x1 / $::zone_bin}]} {$bx <= $x2 / $::zone_bin} {incr bx} {
+        for {set by [expr {$y1 / $::zone_bin}]} {$by <= $y2 / $::zone_bin} {incr by} {
+            if {![dict exists $zones "$bx,$by"]} {
+                continue
+            }
+            foreach box [dict get $zones "$bx,$by"] {
+                lassign $box zx1 zy1 zx2 zy2
+                if {$x1 <= $zx2 && $x2 >= $zx1 && $y1 <= $zy2 && $y2 >= $zy1} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set held_neighbours [dict create]
+proc hold_neighbours {fault_zones fault_nets} {
+    set room [expr {int(1000 * $::env(CLCT_ECO_PIN_ROOM))}]
+    set zones $fault_zones
+    set own_nets [dict create]
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+            continue
+        }
+        set box [$inst getBBox]
+        add_zone zones [expr {[$box xMin] - $room}] [expr {[$box yMin] - $room}] \
+                       [expr {[$box xMax] + $room}] [expr {[$box yMax] + $room}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set own_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    set count 0
+    set near 0
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET SCAN TIEOFF}
+            || [dict exists $own_nets $name] || [dict exists $fault_nets $name]
+            || [dict exists $::clock_leaves $name]} {
+            continue
+        }
+        set shapes [wire_shapes $wire]
+        set free 0
+        foreach item $shapes {
+            lassign $item kind object layer vx vy x1 y1 x2 y2
+            if {$layer in {li1 met1} && [in_zone $zones $x1 $y1 $x2 $y2]} {
+                set free 1
+                break
+            }
+        }
+        if {$free} {
+            incr near
+            continue
+        }
+        set special [odb::dbSWire_create $net ROUTED]
+        foreach item $shapes {
+            lassign $item kind object layer vx vy x1 y1 x2 y2
+            if {$kind eq "via"} {
+                odb::dbSBox_create $special $object $vx $vy NONE
+            } else {
+                odb::dbSBox_create $special $object $x1 $y1 $x2 $y2 NONE
+            }
+        }
+        $wire detach
+        $net setSpecial
+        dict set ::held_neighbours $name $wire
+        incr count
+    }
+    eco_log 989 "$count nets held as special wires for the detailed router, $near beside the ECO's cells or faults left free"
+}
+proc release_neighbours {} {
+    dict for {name wire} $::held_neighbours {
+        set net [$::block findNet $name]
+        foreach special [$net getSWires] {
+            odb::dbSWire_destroy $special
+        }
+        $net clearSpecial
+        $wire attach $net
+    }
+    set ::held_neighbours [dict create]
+}
+# The faults of a report: the nets that it names, and its boxes widened by
+# CLCT_ECO_FAULT_ROOM um
+proc fault_places {report zones_name nets_name} {
+    upvar $zones_name zones $nets_name nets
+    set room [expr {int(1000 * $::env(CLCT_ECO_FAULT_ROOM))}]
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^srcs:\s*(.*)$} $line -> sources]} {
+            foreach source $sources {
+                regsub {^net:} $source {} source
+                dict set nets $source 1
+            }
+        } elseif {[regexp {bbox\s*=\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} \
+                       $line -> x1 y1 x2 y2]} {
+            add_zone zones [expr {int(1000 * $x1) - $room}] [expr {int(1000 * $y1) - $room}] \
+                           [expr {int(1000 * $x2) + $room}] [expr {int(1000 * $y2) + $room}]
+        }
+    }
+    close $stream
+}
 proc route_until_clean {} {
     set report $::dir/route_drc.rpt
+    set zones [dict create]
+    set nets [dict create]
     for {set call 1} {$call <= 3} {incr call} {
         file delete -force $report
+        hold_neighbours $zones $nets
         detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 -output_drc $report
+        release_neighbours
         if {![file exists $report]} {
             utl::error FLW 969 "function_eco: detailed routing wrote no report $report"
         }
@@ -979,6 +1146,8 @@ proc route_until_clean {} {
         if {$faults == 0} {
             return
         }
+        file copy -force $report $::dir/route_drc_call$call.rpt
+        fault_places $report zones nets
     }
     utl::error FLW 971 "function_eco: $faults routing faults left after three calls"
 }

@@ -104,7 +104,9 @@ self-test, make signoff of commit 06e8ce2".
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools listed in [tools/README.rst](tools/README.rst), with the step that
 each one runs. The sky130 kit is taken from `$PDK_ROOT` and the OpenROAD flow
-scripts from `$FLOW_HOME`. The mutant proofs use Yosys and sby.
+scripts from `$FLOW_HOME`. The mutant proofs use Yosys and sby; the ECO's
+patch writer (`scripts/eco_cones.py`) proves its matches with Yosys's SAT
+prover.
 
 ## Building and testing
 
