@@ -94,6 +94,12 @@ No.  Record                               Level       Stage reached     WNS (ns)
 21   eco_release_1_3 (trial 21h)          top ECO     detailed route    +0.442      n/a       +0.107  348       0      n/a
 21   eco_release_1_3 (trial 21h)          top ECO     partial sign-off  +0.549      0         +0.083  n/a       0      336,290
 22   eco_release_1_3                      top ECO     sign-off          +0.549      0         +0.083  n/a       0      336,288
+23   eco_release_1_3 (trial 23a)          top ECO     detailed route    +0.625      n/a       +0.108  176       0      n/a
+23   eco_release_1_3 (trial 23b)          top ECO     detailed route    +0.491      n/a       +0.107  176       0      n/a
+23   eco_release_1_3 (trial 23c)          top ECO     detailed route    +0.553      n/a       +0.108  279       0      n/a
+23   eco_release_1_3 (trial 23d)          top ECO     detailed route    +0.540      n/a       +0.108  279       0      n/a
+23   eco_release_1_3 (trial 23e)          top ECO     detailed route    +0.492      n/a       +0.108  324       0      n/a
+24   eco_release_1_3                      top ECO     sign-off          +0.547      0         +0.087  n/a       0      335,666
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.

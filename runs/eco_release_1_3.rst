@@ -4,7 +4,7 @@
    ===========================================================================
 
 ==============================================================================
-Runs 18 to 22: functional ECO of revision 2, release 1.3
+Runs 18 to 24: functional ECO of revision 2, release 1.3
 ==============================================================================
 
 Revision 2 makes the sorter's boundary-duplicate window a configuration
@@ -17,7 +17,9 @@ the ECO stage (``flow/common/function_eco.tcl``), run 19 the whole ``make
 signoff`` that rebuilds release 1.2, applies the ECO and signs it off, and
 run 20 the ECO of a later commit on run 19's build. Run 21 holds the trials
 that mended run 20's open items, and run 22 the whole ``make signoff`` of
-their commit.
+their commit. Run 23 holds the trials that cut the patch to the logic that
+differs and kept the router off the other wires, and run 24 the whole
+``make signoff`` of their commit.
 
 1. The patch
 ============
@@ -38,6 +40,20 @@ reroutes only the nets that gained or lost a pin, with the anode halves held
 as special wires, and repairs the timing of the new cells and their nets
 alone.
 
+Since run 23 the patch holds only the logic that differs. The patch writer
+simulates the new cones and the old cones of the placed database (its
+netlist ``6_final.v``) on the same 8,192 random values of their common
+inputs (registers, partition and macro pins, ports), with each cell's
+function read from the kit's typical Liberty. A new net whose values equal
+those of an old net (driven by a cell other than a buffer), of a cone input,
+or their complement, is a claim; each claim is proven by a SAT miter of both
+cones over their inputs (Yosys's ``sat -prove``, 20 s a claim), and only a
+proven claim is taken: the new cones then stop at that net, which the ECO
+stage takes from the database (``pin``, or ``pinv`` for the complement,
+from an inverted copy or through a new inverter). A changed register whose
+new data function is proven equal to its old one is left as it is. Nets
+with fewer than 1% ones or zeros on the random values are not matched.
+
 2. Goals
 ========
 
@@ -46,6 +62,13 @@ run, from its patch (878 cone cells and 13 registers): at most 1,000 cells
 added (the patch with 100 for diodes and repair), at most 1,093 removed (the
 cells of the old cones in the routed database), none moved or resized, at
 most 1,600 nets rerouted (the 905 new nets and those that gain or lose a pin).
+
+The goals have not been changed since. An own comparison of the wires of
+each net in release 1.2's and run 22's final databases (not the sign-off's
+method, which was not read) gave 1,156 new nets, 665 removed and 1,183 whose
+wires differ, 3,004 in all, against the sign-off's 2,995: the nets that the
+old cones leave empty count as well as the new ones, which the goals' 905
+did not foresee. Run 23 cut all three parts (section 8).
 
 3. Run 18: trials of the ECO stage
 ==================================
@@ -475,12 +498,218 @@ on the ECO's configuration, run on run 22's build after it, ended:
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF FAIL clct-eco (not signed off): 30 passed; failed: levels, goals; not applicable: rebuilt, faults
 
-8. Not checked
-==============
+8. Run 23: trials on the patch's size
+=====================================
+
+Run 22 met every check of the ECO but its size goals (1,111 cells added,
+2,995 nets rerouted). The trials of run 23 each ran the ECO stage on release
+1.2's ``5_route.odb`` at 8 threads (23b at 7, beside 23a), with the figures
+of the ECO's own session; cells added is the stage's own count, with the
+antenna diodes, and wires changed the own comparison of each net's wires
+with release 1.2's (new, removed, and differing nets), which is how the
+sign-off's count of run 22 was read (section 2). Budget is the repair's
+figure: the worst ``sec_segment`` slack against the partition's output
+budget, less its 0.10 ns margin and the clock reconvergence pessimism.
+
+=====  ==========================================  ========  =======  ======  ======  =======  =======  =====================================
+Trial  Change                                      Overflow  Setup    Hold    Cells   Wires    Budget   Result
+                                                                              added   changed
+=====  ==========================================  ========  =======  ======  ======  =======  =======  =====================================
+23a    the source walk passes the old cones'       176       +0.625   +0.108  1,049   2,524    -0.019   62 repair and 15 chain buffers
+       buffers and inverters                                                                            (231 in run 22); 49 new inverters
+23b    23a, and every other routed net held as     176       +0.491   +0.107  1,055   2,439    -0.148   676 to 870 nets left free; 496
+       special wires in each detailed routing                                                           nets with as many pins as before
+       call, but nets of the ECO's cells and                                                            moved (591 in 23a)
+       those with li1 to met2 shapes within 1 um
+23c    23b, and the patch only where the new       279       +0.553   +0.108  643     1,648    -0.085   452 of 864 cone cells patched,
+       cones' functions differ (simulation                                                              26 registers untouched, 215 cells
+       matches, on the synthesized netlist's                                                            removed; 325 nets with the same
+       names)                                                                                           pins moved
+23d    23c, nets free only with li1 or met1        279       +0.540   +0.108  647     1,554    +0.135   324 to 419 nets free, 227 with the
+       shapes within 0.2 um of an ECO cell                                                              same pins moved; equivalence failed
+                                                                                                        (below); not taken
+23e    23d, matches on the placed database's       324       +0.492   +0.108  634     1,527    -0.161   417 matches, all proven; both
+       netlist, each proven by a SAT miter                                                              equivalence proofs pass; taken
+=====  ==========================================  ========  =======  ======  ======  =======  =======  =====================================
+
+The partition outputs' new loads (23a): the walk from a signal to the copy
+that the old cones used stopped at any cell of the old cones, so where a
+partition output's repeater fed the old cones and other logic, the new
+cells took the partition pin's own net; in run 22 86 of the 231 repair
+buffers sat on such nets, whose new load lay up to 190 um from the pin.
+
+The router's neighbours (23b, 23d): in run 22 the router moved the wires of
+588 nets that the ECO had not touched. Each detailed routing call now holds
+every other routed net as special wires (the anode halves' method), but for
+the nets of the ECO's own cells and those with li1 or met1 shapes within
+``ECO_PIN_ROOM`` um of them, which the router may need to reach the new
+pins; a call that leaves faults frees the nets that the faults name and
+those within ``ECO_FAULT_ROOM`` um for the next call. Every call of 23b to
+23e ended with 0 faults in its first pass.
+
+The patch (23c to 23e): of the 66 changed registers' cones, 864 cells in
+revision 2's netlist, 452 are patched; 26 registers keep their function.
+23d's build by ``make clct_eco-final`` (the same log as the trial) failed
+``make clct_eco-equiv``: NOT-EQUIVALENT at ``trig_data[17]``, with new
+sorter cells beside reused old nets as suspects. The matches had been proven
+against the synthesized netlist of release 1.2, whose top-level cells are
+named differently from the placed database's (``_1917_`` inverts a
+partition pin in the one and ``u_sorter/_0164_`` in the other); an own
+simulation of the 56 data pins of the patch against revision 2's netlist
+found 26 differing. Reading the old cones from the placed database's
+netlist (23e) mended it: 417 claims, 0 refuted, 26 registers kept; both
+equivalence proofs pass.
+
+23e is the build of commit ``2bb4c2e`` by ``make clct_eco-final``. On it,
+the sign-off command's frozen check alone (``--only frozen,goals``, not a
+sign-off) counted 617 cells added (the diodes not counted) and 1,520 nets
+rerouted, and the own checks gave: equivalence EQUIVALENT in both jobs,
+flat timing setup +0.235 / +0.900 ns (func / shift, ss) and hold +0.055 ns
+(ff), partition budgets PASS with ``sec_segment`` setup margins of +0.674,
++0.454, +0.466 and +0.004 ns (u_sector0 to 3), the anode halves all 256
+unchanged.
+
+9. Run 24: make signoff, release 1.3
+====================================
+
+Run 24 is ``make signoff`` of commit ``a553ad9``, on the build folder of run
+17, whose stages of release 1.2 were up to date, so the partition's and the
+top's builds were taken as they stood and their sign-offs run again; the
+ECO's build of trial 23e (commit ``2bb4c2e``, whose ECO inputs ``a553ad9``
+keeps) was taken as it stood too (71 minutes in all). The checkout held
+uncommitted edits of this record, the README, the runs table, the band
+picture and the CI script, which no step of the run reads. The steps:
+
+.. code-block:: text
+
+   PASS  sector_build, sector_global_route_overflow, route_gate
+   PASS  sector_signoff (490 s)
+         SIGNOFF OPEN clct_sector (not signed off): 27 passed; open: mutants
+   PASS  top_build, top_signoff (1525 s)
+         SIGNOFF OPEN clct (not signed off): 29 passed; open: levels
+   PASS  floorplan, equiv, scan, xreset, mutant_proofs, hold_cells,
+         flat_timing, budgets, level_checks (release 1.2's own checks)
+   PASS  eco_build, eco_frozen_table, eco_anode_wires, eco_handoff
+   PASS  eco_signoff (1560 s)
+         OPEN  levels       0 of 1 items passed
+         PASS  goals        9 of 9 items passed
+         SIGNOFF OPEN clct-eco (not signed off): 30 passed; open: levels; not applicable: rebuilt, faults, record
+   PASS  eco_floorplan, eco_equiv, eco_scan, eco_xreset, eco_flat_timing,
+         eco_budgets, eco_level_checks
+   27 passed, 0 failed
+
+The ECO's log:
+
+.. code-block:: text
+
+   [INFO FLW-0962] function_eco: 533 cells and 539 nets added, 40 registers moved to new cones
+   [INFO FLW-0963] function_eco: 215 cells of the old cones removed, 215 nets left empty and removed
+   [INFO FLW-0968] function_eco: 1027 nets rerouted, 16 clock leaves of them on their wires
+   [INFO FLW-0976] function_eco: 324 gcell edges over capacity after the incremental global route
+   [INFO FLW-0951] function_eco: routed, setup WNS -3.349 ns, hold WNS 0.107 ns
+   [INFO FLW-0985] function_eco: repair round 1 leaves 0 slew and 0 capacitance violations, 21 nets with far loads over 0.70 ns of slew, budget slack -0.303 ns
+   [INFO FLW-0988] function_eco: 21 slow nets of the ECO's cells given 23 buffers towards their far loads
+   [INFO FLW-0985] function_eco: repair round 2 leaves 0 slew and 0 capacitance violations, 1 nets with far loads over 0.70 ns of slew, budget slack -0.161 ns
+   [INFO FLW-0951] function_eco: after the ECO, setup WNS 0.492 ns, hold WNS 0.108 ns
+   [INFO FLW-0973] function_eco: cells added 634, removed 215, resized 0, moved 0; nets rerouted 1326
+
+The ECO's sign-off of run 24 (``--record``): every check passed but levels,
+which follows the partition's verdict and stands in ``signoff/pending``;
+rebuilt, faults and record had nothing to judge (the record check's figures
+were written to ``runs/signoff.csv``). Figures: setup +0.547 ns (func) and
++2.482 ns (shift) at ss_100C_1v60, hold +0.087 ns at ff_n40C_1v95, clock
+slew 145.43 ps (a pin of release 1.2's), IR drop 1.561%, power 176.6 mW,
+mutants 27 of 30 and 20 of 20 control, coverage 99.8% of lines and 98.0% of
+branches, cells added 617, removed 215, moved 0, resized 0, nets rerouted
+1,520.
+
+The own checks of run 24 on the ECO:
+
+.. code-block:: text
+
+   clct_eco-equiv          both proofs EQUIVALENT (exit 0); self-test
+                           NOT-EQUIVALENT (exit 1) and INCONCLUSIVE (exit 2)
+   clct_eco-scan           SCAN PASS: 21 chains shifted 7606 cycles; self-tests
+                           caught the swapped, cut and bypassed copies
+   clct_eco-xreset         XRESET PASS: 231 clk cycles checked; self-test caught
+   clct_eco-flat-timing    setup +0.235 / +0.900 ns (func / shift, ss),
+                           hold +0.336 / +0.055 ns (ss / ff); self-test pass
+   clct_eco-partition-budgets  PASS, 0 pins miss their budget; sec_segment
+                           +0.674, +0.454, +0.466, +0.004 ns (u_sector0 to 3)
+   eco-anode-wires         PASS, 256 nets, 0 faults (median 1,346 um, longest
+                           2,152 um, as in release 1.2)
+   eco-frozen-check        the committed table equals the build's
+
+The worst paths into the sorter's registers (``make eco-sorter-paths``, on
+trial 23e's build, which run 24 took):
+
+.. code-block:: text
+
+   release 1.2  func  ss_100C_1v60 setup +1.177 ns at u_sorter/second[0]
+   ECO          func  ss_100C_1v60 setup +0.492 ns at u_sorter/second[10]
+   release 1.2  shift ss_100C_1v60 setup +28.702 ns at u_sorter/second[0]
+   ECO          shift ss_100C_1v60 setup +28.017 ns at u_sorter/second[10]
+   release 1.2  func  ff_n40C_1v95 hold  +0.348 ns at u_sorter/second[14]
+   ECO          func  ff_n40C_1v95 hold  +0.331 ns at u_sorter/best[3]
+
+The patch against its goals and release 1.2, by the sign-off command's
+figures of runs 22 and 24:
+
+================================  ==============  ================  ================
+Figure                            Goal            Run 22            Run 24
+================================  ==============  ================  ================
+cells added                       at most 1,000   1,111             617 (634 by the
+                                                                    ECO's record, with
+                                                                    17 antenna diodes:
+                                                                    533 patch cells,
+                                                                    the rest repair
+                                                                    buffers, 23 in
+                                                                    chains)
+cells removed                     at most 1,093   645               215
+cells moved                       0               0                 0
+cells resized                     0               0                 0
+nets rerouted                     at most 1,600   2,995             1,520
+changed registers patched         n/a             66                40 (26 keep their
+                                                                    function)
+anode halves changed              0               0 of 256          0 of 256
+clock slew, tt_025C_1v80          at most 150 ps  145.43 ps         145.43 ps
+slew over 1.0 ns, ss_100C_1v60    0 pins          0                 0
+partition budgets missed          0 pins          0                 0
+new registers                     n/a             16                16
+================================  ==============  ================  ================
+
+The picture ``doc/pictures/clct_eco_band.png`` now shows trial 23e's ECO,
+which run 24 signed off (made by ``make eco-pictures``); the new cells still
+cannot be told from the old ones in it.
+
+``signoff run --release`` on the ECO's configuration, run on run 24's build
+after it, ended:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL clct-eco (not signed off): 31 passed; failed: levels; not applicable: rebuilt, faults
+
+10. Not checked
+===============
 
 - Run 20 is the ECO's build and sign-off on run 19's build, not a whole
-  ``make signoff`` of its commit; run 22 is, on run 17's build folder, not
-  from a clean checkout.
+  ``make signoff`` of its commit; runs 22 and 24 are, on run 17's build
+  folder, not from a clean checkout.
+- How the sign-off command counts nets rerouted was not read; the own
+  comparison of wires (new, removed and differing nets) came within 9 nets
+  of its count in run 22 and within 7 in trial 23e.
+- The patch writer's random values and SAT miter judge combinational
+  functions between registers only; the equivalence proofs judge the whole
+  patch. A match that the miter does not decide within 20 s is not taken;
+  none was undecided in 23e.
+- The ``sec_segment`` budget of u_sector3 holds by 4 ps in 23e's flat
+  timing. The repair's own figure for it was -0.161 ns after its second and
+  last round (less its margin of 0.10 ns and the clock reconvergence
+  pessimism); a third round was not tried.
 - Why the sign-off's extraction reads up to 1.48 times the ECO session's
   wire capacitance on single nets (median 0.98) was not traced; the ECO
   keeps 0.30 ns of slew in hand on the long nets of its cells for it, by

@@ -24,19 +24,19 @@ clct-eco,bench_cycles,9895
 clct-eco,bench_trigger_latency_cycles,20
 clct-eco,bench_workload_end_ns,108878
 clct-eco,bench_workload_start_ns,71076
-clct-eco,cell_area_um2,336288
+clct-eco,cell_area_um2,335666
 clct-eco,core_area_um2,4.83135e+06
 clct-eco,die_area_um2,4.9114e+06
 clct-eco,excepted_endpoints,9334
 clct-eco,exceptions,16
-clct-eco,hold_slack_ns,0.082835
+clct-eco,hold_slack_ns,0.087276
 clct-eco,max_delays_ns,12
 clct-eco,period_ns,12.475
-clct-eco,power_mw,176.615
-clct-eco,setup_slack_ns,0.548917
+clct-eco,power_mw,176.583
+clct-eco,setup_slack_ns,0.547182
 clct-eco,synth_cells,14805
 clct-eco,timed_endpoints,36450
-clct-eco,wire_length_um,2.64573e+06
+clct-eco,wire_length_um,2.60664e+06
 clct_sector,bench_bx_per_kcycle,494
 clct_sector,bench_cycles,2053
 clct_sector,bench_segments_per_kcycle,400

@@ -45,6 +45,7 @@ background eco_mutants signoff run signoff/clct_eco.toml --only mutants -j "$JOB
 eco_mutants_job=$!
 
 step model        python3 -m pytest -q model/test_model.py
+step eco_cones    python3 -m pytest -q -p no:cacheprovider scripts/test_eco_cones.py
 step bench        signoff run signoff/clct.toml --only lock,design,bench -j "$JOBS" --out build/signoff/ci_bench
 step coverage     signoff run signoff/clct.toml --only coverage -j "$JOBS" --out build/signoff/ci_coverage
 step sector_coverage signoff run signoff/clct_sector.toml --only coverage -j "$JOBS" --out build/signoff/ci_sector_coverage

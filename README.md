@@ -60,8 +60,8 @@ from a clean checkout (commits `96cf593` and `06e8ce2`), gave SIGNOFF OPEN for
 both levels: the sector partition's only open check is its control mutants,
 and the top's only open check is its levels check, which follows the
 partition's verdict. All own steps passed, none open (14 in run 16; 15 in run
-17, with the route gate's self-test). Run 22, `make signoff` of commit
-`ddc4b56` on the build folder of run 17, whose release 1.2 stages were up to
+17, with the route gate's self-test). Run 24, `make signoff` of commit
+`a553ad9` on the build folder of run 17, whose release 1.2 stages were up to
 date, gave the same verdicts for both levels. The open item stands in
 `signoff/pending` with its figures and cause:
 
@@ -83,11 +83,11 @@ date, gave the same verdicts for both levels. The open item stands in
   levels check follows this verdict.
 
 Revision 2 (release 1.3, the ECO on release 1.2's top) is **not signed off**
-either: in run 22, `make signoff` of commit `ddc4b56`, its sign-off gave
-SIGNOFF OPEN clct-eco (29 passed; open: levels, goals). Beside the levels
-check, which follows the partition, only its size goals stay open (cells added and nets rerouted, against goals set
-before its first routed run); every own step passed. See Revision 2 and
-release 1.3 below.
+either: in run 24, `make signoff` of commit `a553ad9`, its sign-off gave
+SIGNOFF OPEN clct-eco (30 passed; open: levels). Its only open check is the
+levels check, which follows the partition's verdict; its size goals now
+pass (617 cells added against 1,000, 1,520 nets rerouted against 1,600), and
+every own step passed. See Revision 2 and release 1.3 below.
 
 The partition's global route now ends with no gcell edge over its adjusted
 capacity: soft placement blockages keep cells half a gcell clear of each
@@ -111,7 +111,8 @@ prover.
 ## Building and testing
 
 The test command is `bash .ci/run`. It installs pytest and runs `make ci`:
-the model's own tests, the sign-off command's lock, design, bench, coverage
+the model's own tests, the ECO patch writer's test of its cell functions,
+the sign-off command's lock, design, bench, coverage
 (both levels) and mutant checks, the sector through legal placement with its
 stage and floorplan checks, the equivalence proof and scan shift simulation
 of the placed sector, the early constraint checks of both levels, the
@@ -198,39 +199,43 @@ them. Revision 2's RTL and testbench changes stand as patches in `eco/`,
 which `make eco-src` applies to a copy in the build folder. The ECO is a
 scripted stage on release 1.2's routed top after its hold repair
 (`flow/common/function_eco.tcl`): the changed registers' fan-in cones of the
-resynthesized netlist replace the old ones, the dead cells are removed, the
-new cells are placed with every other cell locked, each new register beside
-a register of the clock leaf that it takes, only changed nets are rerouted,
-with the anode halves held and the clock leaves on their wires, and only the
-new logic is repaired, against the partition's output budget too.
+resynthesized netlist, cut at the nets whose function the placed database
+already carries (each such match proven by a SAT miter of both cones,
+`scripts/eco_cones.py`), replace the old logic, the dead cells are removed,
+the new cells are placed with every other cell locked, each new register
+beside a register of the clock leaf that it takes, only changed nets are
+rerouted, with the anode halves and, in each detailed routing call, every
+other routed net away from the new cells held as special wires, and the
+clock leaves on their wires, and only the new logic is repaired, against
+the partition's output budget too.
 Release 1.2 has no spare cells, so the ECO adds cells on every layer. Its
 sign-off configuration is `signoff/clct_eco.toml` (clct-eco), with the top's
 locked limits, a frozen table generated from the ECO's cell record, and goals
 for the patch's size. The partitions, SRAMs, anode wires, the clock tree's
 cells, the ports, pins, pin order and outline do not change, so the abstract
 and its pins are release 1.2's (`make clct_eco-handoff` compares them). The
-trials and the whole runs are in "Runs 18 to 22: functional ECO of revision
+trials and the whole runs are in "Runs 18 to 24: functional ECO of revision
 2, release 1.3".
 
 The targets of revision 2 beside release 1.2's are given in the following
-table. Revision 2's figures come from run 22, the whole `make signoff` of
-commit `ddc4b56`, which rebuilt release 1.2 from its up-to-date stages on
-run 17's build folder, applied the ECO, signed it off with `--record` and ran
-the own checks on it (27 of 27 steps passed, 91 minutes).
+table. Revision 2's figures come from run 24, the whole `make signoff` of
+commit `a553ad9`, which rebuilt release 1.2 from its up-to-date stages on
+run 17's build folder, took the ECO's up-to-date build, signed it off with
+`--record` and ran the own checks on it (27 of 27 steps passed, 71 minutes).
 
-| Target | Limit | Release 1.2 (run 16) | Revision 2 (run 22) |
+| Target | Limit | Release 1.2 (run 16) | Revision 2 (run 24) |
 |---|---|---|---|
 | Strip to trigger latency | at most 22 clocks | 20 clocks | 20 clocks (bench) |
 | Anode latency | exactly 3 clocks | 3 clocks | 3 clocks (bench) |
 | Throughput | at least 500 BX per 1000 clocks | 500 | 500 (bench) |
 | Outputs at DUP_WINDOW's reset value | release 1.2's, bit for bit | n/a | every existing bench run and case passes unchanged |
-| Top cells | about 15,000 | 14,649 synthesized | 14,805 synthesized, ECO: 1,111 added, 645 removed, 0 moved, 0 resized |
-| ECO size goals | set before the first routed run | n/a | **cells added 1,111 (goal 1,000), nets rerouted 2,995 (goal 1,600)**, cells removed 645 (goal 1,093), moved 0, resized 0 |
-| Top setup at ss_100C_1v60 | slack >= 0 | +0.717 ns (func), +2.501 ns (shift) | +0.549 ns (func), +2.488 ns (shift) |
-| Top hold at ff_n40C_1v95 | slack >= 0 | +0.082 ns | +0.083 ns |
-| Sorter's worst path, setup at ss / hold at ff (`make eco-sorter-paths`) | slack >= 0 | +1.177 ns (func), +28.702 ns (shift), hold +0.348 ns | +0.442 ns (func, `duplicate_held[0]`), +27.967 ns (shift), hold +0.382 ns |
-| Flat timing, both levels | slack >= 0 | setup +0.235 / +0.910 ns, hold +0.052 ns | setup +0.235 / +0.904 ns, hold +0.052 ns |
-| Partition port budgets | held on all four copies | 0 pins miss | 0 pins miss; `sec_segment` +0.125 ns or more |
+| Top cells | about 15,000 | 14,649 synthesized | 14,805 synthesized, ECO: 617 added, 215 removed, 0 moved, 0 resized |
+| ECO size goals | set before the first routed run | n/a | cells added 617 (goal 1,000), nets rerouted 1,520 (goal 1,600), cells removed 215 (goal 1,093), moved 0, resized 0 |
+| Top setup at ss_100C_1v60 | slack >= 0 | +0.717 ns (func), +2.501 ns (shift) | +0.547 ns (func), +2.482 ns (shift) |
+| Top hold at ff_n40C_1v95 | slack >= 0 | +0.082 ns | +0.087 ns |
+| Sorter's worst path, setup at ss / hold at ff (`make eco-sorter-paths`) | slack >= 0 | +1.177 ns (func), +28.702 ns (shift), hold +0.348 ns | +0.492 ns (func, `second[10]`), +28.017 ns (shift), hold +0.331 ns |
+| Flat timing, both levels | slack >= 0 | setup +0.235 / +0.910 ns, hold +0.052 ns | setup +0.235 / +0.900 ns, hold +0.055 ns |
+| Partition port budgets | held on all four copies | 0 pins miss | 0 pins miss; `sec_segment` +0.004 ns (u_sector3) or more |
 | Slew and load, ss_100C_1v60 | 1.0 ns, the cells' limits | 0 pins over | 0 pins over |
 | Clock slew, tt_025C_1v80 | at most 150 ps | 145.43 ps | 145.43 ps (the same release 1.2 pin) |
 | Anode halves | unchanged | median 1,346 um, longest 2,152 um (run 19's measure) | all 256 wired as in release 1.2 (`make eco-anode-wires`) |
@@ -240,7 +245,7 @@ the own checks on it (27 of 27 steps passed, 91 minutes).
 | Coverage | 90% lines and branches | 99.8% / 98.0% | 99.8% / 98.0% |
 | Scan chains | every chain shifts | 21 chains | 21 chains, chain 17 1,470 flops with the 16 new ones (`make clct_eco-scan`) |
 | Equivalence | ECO netlist against the patched RTL | n/a | both proofs EQUIVALENT (`make clct_eco-equiv`) |
-| Sign-off | SIGNOFF PASS | OPEN: levels | **OPEN clct-eco (not signed off): 29 passed; open: levels, goals; not applicable: rebuilt, faults, record** |
+| Sign-off | SIGNOFF PASS | OPEN: levels | **OPEN clct-eco (not signed off): 30 passed; open: levels; not applicable: rebuilt, faults, record** |
 
 Closed for revision 2: the function of DUP_WINDOW with the bench's seven
 new checks, the mutant and coverage bars on the patched RTL and bench,
@@ -248,35 +253,41 @@ equivalence of the ECO's netlist with the patched RTL, scan shift through
 every chain, the four-state reset, setup and hold at both levels in both
 modes, flat timing, the partition budgets, slew and load, the clock slew,
 the frozen ports, pins, pin order, outline, placement and clock tree cells,
-the anode wires, antennas and IR drop, LVS and DRC. Run 20's open clock
+the anode wires, antennas and IR drop, LVS and DRC, and the size goals.
+Run 20's open clock
 slew, slew and load, and budget items were mended in run 21's trials (see
 the run record): each new register now takes a clock leaf beside one of its
 registers and the leaf keeps its wire, long nets of the ECO's cells are held
 to their length and given buffers where the ECO's extraction reads over
 0.70 ns, and the setup repair times the partition outputs against their
-budget. Open, each in `signoff/pending` with its figure: the size goals
-(cells added, nets rerouted), which the goals set before the first routed
-run did not foresee. The ECO's verdict can be no better than OPEN while the
-partition's control-mutant row stands (levels).
+budget. Run 22's open size goals were met in run 23's trials: the patch now
+holds only the logic whose function differs (452 of the 864 cone cells; 26
+of the 66 changed registers keep their function), the partition outputs no
+longer gain far loads, and the detailed router holds every other wire away
+from the new cells. The ECO's verdict can be no better than OPEN while the
+partition's control-mutant row stands (levels), its only open item.
 
 ### Release 1.3
 
-Release 1.3 hands off the ECO of run 22, built from commit `ddc4b56` on
-release 1.2's routed top; `make handoff` also builds its views (GDS, flat
-netlist, SPEF per corner, SDC, Liberty) under `build/clct_eco/handoff`. The
-abstract and its pins are release 1.2's, so the partitions and the top's
-footprint for integration do not change. `signoff run --release` on the
-ECO's configuration (run 22, after the whole run, on its build) ended:
+Release 1.3 hands off the ECO of run 24, built from commit `2bb4c2e` (ECO
+inputs unchanged at `a553ad9`) on release 1.2's routed top; `make handoff`
+also builds its views (GDS, flat netlist, SPEF per corner, SDC, Liberty)
+under `build/clct_eco/handoff`. The abstract and its pins are release 1.2's,
+so the partitions and the top's footprint for integration do not change.
+`signoff run --release` on the ECO's configuration (run 24, after the whole
+run, on its build) ended:
 
 ```
+FAIL  levels       0 of 1 items passed, 0 s
+PASS  goals        9 of 9 items passed, 0 s
 N/A   faults       no [[fault]] is listed for this run
 PASS  record       21 of 21 items passed, 0 s
-SIGNOFF FAIL clct-eco (not signed off): 30 passed; failed: levels, goals; not applicable: rebuilt, faults
+SIGNOFF FAIL clct-eco (not signed off): 31 passed; failed: levels; not applicable: rebuilt, faults
 ```
 
-Under `--release` an open item fails, so the two open items (levels, goals)
-read as failures there; every other check of the ECO passed (30, with the
-record's).
+Under `--release` an open item fails, so the one open item (levels, which
+follows the partition) reads as a failure there; every other check of the
+ECO passed (31, with the record's).
 
 ## Known weaknesses
 
@@ -364,9 +375,17 @@ record's).
 - The ECO's session does not time the clock leaves at tt_025C_1v80, where the
   sign-off judges their slew; the new leaves read up to 145.8 ps by an own
   extraction with the kit's nominal rules in trial 21d, 4 ps under the limit.
-- The ECO's size goals were set before its first routed run and missed: the
-  sign-off counts the nets that the router moved beside the ECO's, and the
-  repair of the new cones added some 230 cells (run 22).
+- The ECO's patch writer matches nets of the new cones to nets of the
+  placed database by simulation and takes only what a SAT miter of both
+  cones proves, with the registers as cut points; the equivalence proofs
+  are what judge the whole patch. A match left undecided is not taken.
+- The partition output budget of u_sector3's `sec_segment` holds by 4 ps in
+  the ECO's flat timing (trial 23e); the ECO's repair stops after two
+  rounds, the second of which left its own figure for that budget 0.06 ns
+  short of its 0.10 ns margin.
+- How the sign-off command counts nets rerouted was not read; an own
+  comparison of each net's wires (new, removed and differing nets) came
+  within 9 nets of its figure in run 22 and 7 in trial 23e.
 - The pictures of the ECO's band show the routed layout, in which the new
   cells cannot be told from the old ones.
 - In release 1.2 the sorter's 3/4-strip duplicate window, needed for steep
