@@ -164,12 +164,18 @@ module clct (
   wire [25:0] best;
   wire [25:0] second;
   wire        sorter_beat;
+  wire [5:0]  dup_position;
+  wire [5:0]  dup_slope;
+  wire        dup_enable;
 
   clct_sorter u_sorter (
     .clk            (clk),
     .rst_n          (clk_rst_n),
     .sector_segment (sector_segment),
     .sector_beat    (sector_beat),
+    .dup_position   (dup_position),
+    .dup_slope      (dup_slope),
+    .dup_enable     (dup_enable),
     .best           (best),
     .second         (second),
     .beat           (sorter_beat)
@@ -381,6 +387,9 @@ module clct (
     .l1a_offset         (l1a_offset),
     .error_mask         (error_mask),
     .error_sector       (error_sector),
+    .dup_position       (dup_position),
+    .dup_slope          (dup_slope),
+    .dup_enable         (dup_enable),
     .write_strobe       (write_enable),
     .truncated_bx       (truncated_bx),
     .corrected_words    (corrected_words),

@@ -25,6 +25,9 @@ module clct_config (
   output reg  [8:0]  l1a_offset,
   output reg  [31:0] error_mask,
   output reg  [3:0]  error_sector,
+  output reg  [5:0]  dup_position,
+  output reg  [5:0]  dup_slope,
+  output reg         dup_enable,
   input  wire        write_strobe,
   input  wire        truncated_bx,
   input  wire [2:0]  corrected_words,
@@ -34,7 +37,7 @@ module clct_config (
 
   genvar t;
 
-  localparam [31:0] BLOCK_ID = 32'hC1C70001;
+  localparam [31:0] BLOCK_ID = 32'hC1C70002;
 
   // word addresses (byte address / 4)
   localparam [9:0] ADDRESS_ID         = 10'h000;
@@ -43,6 +46,7 @@ module clct_config (
   localparam [9:0] ADDRESS_L1A_OFFSET = 10'h003;
   localparam [9:0] ADDRESS_ERR_MASK   = 10'h004;
   localparam [9:0] ADDRESS_ERR_SECTOR = 10'h005;
+  localparam [9:0] ADDRESS_DUP_WINDOW = 10'h007;
   localparam [9:0] ADDRESS_TRUNCATED  = 10'h010;
   localparam [9:0] ADDRESS_CORRECTED  = 10'h011;
   localparam [9:0] ADDRESS_FAILED     = 10'h012;
@@ -137,6 +141,7 @@ module clct_config (
   wire is_l1a_offset;
   wire is_err_mask;
   wire is_err_sector;
+  wire is_dup_window;
   wire is_truncated;
   wire is_corrected;
   wire is_failed;
@@ -153,6 +158,7 @@ module clct_config (
   assign is_l1a_offset = (command_address == ADDRESS_L1A_OFFSET);
   assign is_err_mask   = (command_address == ADDRESS_ERR_MASK);
   assign is_err_sector = (command_address == ADDRESS_ERR_SECTOR);
+  assign is_dup_window = (command_address == ADDRESS_DUP_WINDOW);
   assign is_truncated  = (command_address == ADDRESS_TRUNCATED);
   assign is_corrected  = (command_address == ADDRESS_CORRECTED);
   assign is_failed     = (command_address == ADDRESS_FAILED);
@@ -167,7 +173,7 @@ module clct_config (
 
   assign offset_in_range = (command_data[31:9] == 23'd0) & (command_data[8:0] >= 9'd2);
 
-  assign mapped  = is_id | is_enable | is_chi2_cut | is_l1a_offset | is_err_mask | is_err_sector
+  assign mapped  = is_id | is_enable | is_chi2_cut | is_l1a_offset | is_err_mask | is_err_sector | is_dup_window
                  | (|is_threshold) | is_truncated | is_corrected | is_failed | is_dropped | is_pedestal;
   assign refused = ~mapped | (command_write & (is_id | (is_l1a_offset & ~offset_in_range)));
 
@@ -276,6 +282,22 @@ module clct_config (
     end
   endgenerate
 
+  // Boundary-duplicate window of the sorter (revision 2): position window in
+  // bits 5:0, slope window in bits 13:8 and the enable in bit 16. The
+  // register has no clock gate, so that it was added to the routed top with
+  // flops and their enable logic alone.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dup_position <= 6'd24;
+      dup_slope    <= 6'd16;
+      dup_enable   <= 1'b1;
+    end else if (write_now & is_dup_window) begin
+      dup_position <= command_data[5:0];
+      dup_slope    <= command_data[13:8];
+      dup_enable   <= command_data[16];
+    end
+  end
+
   // A sector's bit clears with the word that carried the flip. An APB write
   // in the same clock wins.
   always @(posedge clk or negedge rst_n) begin
@@ -383,6 +405,9 @@ module clct_config (
     end
     if (is_err_sector) begin
       read_value = {28'd0, error_sector};
+    end
+    if (is_dup_window) begin
+      read_value = {15'd0, dup_enable, 2'd0, dup_slope, 2'd0, dup_position};
     end
     if (is_threshold[0]) begin
       read_value = {22'd0, threshold[9:0]};

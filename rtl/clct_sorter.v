@@ -7,6 +7,9 @@ module clct_sorter (
   input  wire         rst_n,
   input  wire [103:0] sector_segment,
   input  wire         sector_beat,
+  input  wire [5:0]   dup_position,
+  input  wire [5:0]   dup_slope,
+  input  wire         dup_enable,
   output reg  [25:0]  best,
   output reg  [25:0]  second,
   output reg          beat
@@ -64,8 +67,14 @@ module clct_sorter (
   // ==========================================================================
 
   // Every pair is judged on the sector segments, so a segment dropped by one
-  // neighbour can still drop the other.
-  wire [2:0] duplicate;
+  // neighbour can still drop the other. The windows come from the DUP_WINDOW
+  // register; with its enable at 0 no pair is a duplicate.
+  wire [2:0]         duplicate;
+  wire signed [10:0] position_window;
+  wire signed [7:0]  slope_window;
+
+  assign position_window = {5'd0, dup_position};
+  assign slope_window    = {2'd0, dup_slope};
 
   generate
     for (i = 0; i < 3; i = i + 1) begin : g_duplicate
@@ -75,19 +84,38 @@ module clct_sorter (
       assign position_gap = position[i] - position[i+1];
       assign slope_gap    = slope[i] - slope[i+1];
 
-      assign duplicate[i] = valid[i] & valid[i+1]
-                          & (position_gap <= 11'sd24) & (position_gap >= -11'sd24)
-                          & (slope_gap <= 8'sd16) & (slope_gap >= -8'sd16);
+      assign duplicate[i] = dup_enable & valid[i] & valid[i+1]
+                          & (position_gap <= position_window) & (position_gap >= -position_window)
+                          & (slope_gap <= slope_window) & (slope_gap >= -slope_window);
     end
   endgenerate
+
+  // The flags are registered in the first cycle of a BX and used in its
+  // second, in which the segment sent second is chosen. The sector segments
+  // hold for both cycles, and the best segment never depends on the flags,
+  // since no pair drops the top-ranked valid segment. The window compare so
+  // gets a cycle of its own. The held flags are gated with the valid bits
+  // of the cycle, so that flags of the previous BX never drop a segment.
+  reg  [2:0] duplicate_held;
+  wire [2:0] duplicate_used;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      duplicate_held <= 3'd0;
+    end else begin
+      duplicate_held <= duplicate;
+    end
+  end
+
+  assign duplicate_used = duplicate_held & valid[2:0] & valid[3:1];
 
   wire [3:0] dropped;
   wire [3:0] kept;
 
-  assign dropped[0] = duplicate[0] & outranks[4*1 + 0];
-  assign dropped[1] = (duplicate[0] & outranks[4*0 + 1]) | (duplicate[1] & outranks[4*2 + 1]);
-  assign dropped[2] = (duplicate[1] & outranks[4*1 + 2]) | (duplicate[2] & outranks[4*3 + 2]);
-  assign dropped[3] = duplicate[2] & outranks[4*2 + 3];
+  assign dropped[0] = duplicate_used[0] & outranks[4*1 + 0];
+  assign dropped[1] = (duplicate_used[0] & outranks[4*0 + 1]) | (duplicate_used[1] & outranks[4*2 + 1]);
+  assign dropped[2] = (duplicate_used[1] & outranks[4*1 + 2]) | (duplicate_used[2] & outranks[4*3 + 2]);
+  assign dropped[3] = duplicate_used[2] & outranks[4*2 + 3];
 
   assign kept = valid & ~dropped;
 
