@@ -34,10 +34,6 @@ clct_EQUIV_SCAN_OUT = scan_out
 # the partition as a box and reads the macro libraries alone.
 equiv_libs = $(EQUIV_LIB) $(filter-out $(PARTITION_VIEWS)/%,$($(1)_LIBS))
 
-# A level built as an ECO names its module (LEVEL_TOP) and its RTL (LEVEL_RTL).
-equiv_top = $(or $($(1)_TOP),$(1))
-equiv_rtl = $(or $($(1)_RTL),$(RTL_FILES))
-
 # ------------------------------------------------------------------------------
 # Job files
 # ------------------------------------------------------------------------------
@@ -66,8 +62,8 @@ printf '%s\n' \
     "input_paths:" \
     "  - ['in/ref.v', 'in/ref.v.boxes']" \
     "  - ['in/check.v', 'in/ref.v.boxes']" \
-    "verilog_design1_top: '$(call equiv_top,$(1))'" \
-    "verilog_design2_top: '$(call equiv_top,$(1))'" \
+    "verilog_design1_top: '$(1)'" \
+    "verilog_design2_top: '$(1)'" \
     "liberty_files: $(call equiv_list,$(realpath $(call equiv_libs,$(1))))" \
     "coarse_cells: true" \
     "golden_x: free" \
@@ -116,10 +112,10 @@ $(FLOW_BUILD)/%/$(EQUIV_DIR).done: $(FLOW_BUILD)/%/$(EQUIV_STAGE).done \
 	    $(PNR_EXE) -exit -no_init -no_splash -threads $(EQUIV_THREADS) \
 	    $(FLOW_DIR)/common/write_netlist.tcl > $(@D)/$(EQUIV_DIR)/netlist.log 2>&1 \
 	    || { tail -20 $(@D)/$(EQUIV_DIR)/netlist.log; exit 1; }
-	$(SYNTH_EXE) ref --top $(call equiv_top,$*) $(addprefix --lib ,$(call equiv_libs,$*)) \
+	$(SYNTH_EXE) ref --top $* $(addprefix --lib ,$(call equiv_libs,$*)) \
 	    $(addprefix --blackbox ,$($*_BOXES)) $(addprefix -G ,$($*_PARAMS)) \
 	    $(addprefix --remove-port ,$($*_EQUIV_SCAN_OUT)) --threads $(EQUIV_THREADS) \
-	    --findings $(@D)/$(EQUIV_DIR)/in/ref.findings -o $(@D)/$(EQUIV_DIR)/in/ref.v $(call equiv_rtl,$*) \
+	    --findings $(@D)/$(EQUIV_DIR)/in/ref.findings -o $(@D)/$(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	    > $(@D)/$(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(@D)/$(EQUIV_DIR)/ref.log; exit 1; }
 	$(call equiv_job,$*,outputs)
 	$(call equiv_job,$*,registers)

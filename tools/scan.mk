@@ -12,14 +12,9 @@ SCAN_STAGE   ?= legal
 scan_odb_legal = 3_place.odb
 scan_odb_final = 6_final.odb
 
-# A level built as an ECO on another (LEVEL_BASE) keeps that level's chains,
-# module name (LEVEL_TOP) and testbench (in LEVEL_TB).
-scan_base    = $(or $($(1)_BASE),$(1))
-scan_top     = $(or $($(1)_TOP),$(1))
-scan_tb      = $(or $($(1)_TB),$(CLCT_ROOT)/tb)
 scan_dir     = $(FLOW_BUILD)/$(1)/scan_$(SCAN_STAGE)
 scan_report  = $(call orfs_work,$(1))/reports/sky130hd/$(1)/base/scan_chains.txt
-scan_benches = $(call scan_tb,$(1))/clct_scan_shift.sv $(call scan_tb,$(1))/$(call scan_top,$(1))_scan_tb.sv
+scan_benches = $(CLCT_ROOT)/tb/clct_scan_shift.sv $(CLCT_ROOT)/tb/$(1)_scan_tb.sv
 
 # ------------------------------------------------------------------------------
 # Netlists and chain lengths by level
@@ -48,8 +43,8 @@ $(FLOW_BUILD)/%/scan_$(SCAN_STAGE)/netlist.v: $(FLOW_BUILD)/%/$(SCAN_STAGE).done
 
 $(FLOW_BUILD)/%/scan_$(SCAN_STAGE)/lengths.f: $(FLOW_BUILD)/%/scan_$(SCAN_STAGE)/netlist.v \
                                              $(CLCT_ROOT)/scripts/scan_lengths.py
-	$(PYTHON3) $(CLCT_ROOT)/scripts/scan_lengths.py --log $(FLOW_BUILD)/$(call scan_base,$*)/place.log \
-	    --report $(call scan_report,$(call scan_base,$*)) --netlist $< $(scan_lengths_$*) > $@.new \
+	$(PYTHON3) $(CLCT_ROOT)/scripts/scan_lengths.py --log $(FLOW_BUILD)/$*/place.log \
+	    --report $(call scan_report,$*) --netlist $< $(scan_lengths_$*) > $@.new \
 	    || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 	tr '\n' ' ' < $@; echo
@@ -59,7 +54,7 @@ $(FLOW_BUILD)/%/scan_$(SCAN_STAGE)/lengths.f: $(FLOW_BUILD)/%/scan_$(SCAN_STAGE)
 # ------------------------------------------------------------------------------
 
 # $(1) level, $(2) netlist of the level, $(3) log
-scan_run = $(SCAN_SIM) --top $(call scan_top,$(1))_scan_tb -f $(call scan_dir,$(1))/lengths.f \
+scan_run = $(SCAN_SIM) --top $(1)_scan_tb -f $(call scan_dir,$(1))/lengths.f \
            $(2) $(scan_models_$(1)) $(call scan_benches,$(1)) > $(3) 2>&1
 
 $(FLOW_BUILD)/%/scan_$(SCAN_STAGE).done: $(FLOW_BUILD)/%/scan_$(SCAN_STAGE)/lengths.f $(TOOLS_DIR)/scan.mk
@@ -92,28 +87,6 @@ $(FLOW_BUILD)/%/scan_$(SCAN_STAGE)_selftest.done: $(FLOW_BUILD)/%/scan_$(SCAN_ST
 	        || { echo "scan self-test: the $$case run ended without a verdict"; tail -5 $(@D)/scan_$(SCAN_STAGE)/$$case.log; exit 1; }; \
 	    echo "scan self-test: $$case copy caught, failing chains: $$(grep -c '^SCAN chain .* errors [1-9]' $(@D)/scan_$(SCAN_STAGE)/$$case.log)"; \
 	done
-	touch $@
-
-# A level whose chains hold flops that an ECO stitched in (LEVEL_SCAN_INSERT)
-# also runs a copy of the netlist in which the flop after them takes its scan
-# input from the flop before them. The chain is then shorter than its length
-# by the new flops, and the shift must fail.
-$(FLOW_BUILD)/%/scan_$(SCAN_STAGE)_insert_selftest.done: $(FLOW_BUILD)/%/scan_$(SCAN_STAGE).done
-	[ -n "$($*_SCAN_INSERT)" ]
-	awk 'FNR == 1 { pass++ } \
-	     pass == 1 { gsub(/\\/, ""); if ($$1 == "new" && first == "") first = $$2; \
-	                 if ($$1 == "before") before = $$2; next } \
-	     /^ *sky130_fd_sc_hd__/ { name = $$2; gsub(/\\/, "", name) } \
-	     pass == 2 { if (name == first && match($$0, /\.SCD\([^)]*\)/)) feed = substr($$0, RSTART, RLENGTH); next } \
-	     name == before && feed != "" { sub(/\.SCD\([^)]*\)/, feed) } \
-	     { print }' $($*_SCAN_INSERT) $(@D)/scan_$(SCAN_STAGE)/netlist.v $(@D)/scan_$(SCAN_STAGE)/netlist.v \
-	    > $(@D)/scan_$(SCAN_STAGE)/bypass.v
-	! cmp -s $(@D)/scan_$(SCAN_STAGE)/netlist.v $(@D)/scan_$(SCAN_STAGE)/bypass.v
-	if $(call scan_run,$*,$(@D)/scan_$(SCAN_STAGE)/bypass.v,$(@D)/scan_$(SCAN_STAGE)/bypass.log); then \
-	    echo "scan self-test: the bypassed ECO flops were not caught"; exit 1; fi
-	grep -q "SCAN FAIL" $(@D)/scan_$(SCAN_STAGE)/bypass.log \
-	    || { echo "scan self-test: the bypass run ended without a verdict"; tail -5 $(@D)/scan_$(SCAN_STAGE)/bypass.log; exit 1; }
-	echo "scan self-test: bypass copy caught, failing chains: $$(grep -c '^SCAN chain .* errors [1-9]' $(@D)/scan_$(SCAN_STAGE)/bypass.log)"
 	touch $@
 
 # ------------------------------------------------------------------------------

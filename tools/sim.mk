@@ -2,8 +2,6 @@
 # sim.mk : four-state reset simulation of the top
 # ==============================================================================
 
-# The sources and output folder can be set on the command line, as for the
-# ECO's patched copy.
 XRESET_BUILD ?= $(FLOW_BUILD)/xreset
 XRESET_RTL   ?= $(CLCT_ROOT)/rtl
 XRESET_TB    ?= $(CLCT_ROOT)/tb
