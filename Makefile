@@ -8,7 +8,6 @@ JOBS      ?= 6
 
 include $(CLCT_ROOT)/flow/flow.mk
 include $(CLCT_ROOT)/flow/checks.mk
-include $(CLCT_ROOT)/flow/eco.mk
 
 .DEFAULT_GOAL := help
 
@@ -22,7 +21,6 @@ cases:
 
 model-test:
 	$(PYTHON3) -m pytest -q model/test_model.py
-	cd scripts && $(PYTHON3) -m pytest -q -p no:cacheprovider test_eco_cones.py
 
 # ------------------------------------------------------------------------------
 # Function checks of the sign-off command
@@ -104,8 +102,8 @@ ci:
 signoff:
 	bash scripts/signoff_all.sh
 
-# The hand-off sets of both levels and of the ECO, under build/LEVEL/handoff
-handoff: clct_sector-handoff clct-handoff clct_eco-handoff
+# The hand-off sets of both levels, under build/LEVEL/handoff
+handoff: clct_sector-handoff clct-handoff
 
 .PHONY: help
 help:
@@ -113,9 +111,6 @@ help:
 	@echo "make LEVEL-{synth,floorplan,pdn,place,legal,timing,timing-legal,verify,check,early,views,equiv,scan}"
 	@echo "make xreset | xreset-selftest | LEVEL-scan-selftest | LEVEL-equiv-selftest | route-gate-selftest"
 	@echo "LEVEL is clct_sector or clct; build output goes to $(FLOW_BUILD)"
-	@echo "make eco-src | clct_eco-{synth,eco,final,handoff,check}"
-	@echo "make clct_eco-{equiv,scan,xreset,flat-timing,partition-budgets,level-checks}[-selftest]"
 include $(CLCT_ROOT)/tools/sim.mk
 include $(CLCT_ROOT)/tools/scan.mk
 include $(CLCT_ROOT)/flow/proofs.mk
-include $(CLCT_ROOT)/flow/eco_checks.mk

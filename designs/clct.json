@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 11,
+    "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -77,6 +77,7 @@
       "+test=secded",
       "+test=registers",
       "+test=anode_reset",
+      "+test=dup_window",
       "+test=l1a_beat"
     ]
   },

@@ -35,17 +35,11 @@ collect() {
     fi
 }
 
-# Revision 2's sources, which the ECO's configuration reads
-step eco_source   make eco-src
-
 # Mutants take longest, so they run beside the flow.
 background mutants signoff run signoff/clct.toml --only mutants -j "$JOBS" --out build/signoff/ci_mutants
 mutants_job=$!
-background eco_mutants signoff run signoff/clct_eco.toml --only mutants -j "$JOBS" --out build/signoff/ci_eco_mutants
-eco_mutants_job=$!
 
 step model        python3 -m pytest -q model/test_model.py
-step eco_cones    python3 -m pytest -q -p no:cacheprovider scripts/test_eco_cones.py
 step bench        signoff run signoff/clct.toml --only lock,design,bench -j "$JOBS" --out build/signoff/ci_bench
 step coverage     signoff run signoff/clct.toml --only coverage -j "$JOBS" --out build/signoff/ci_coverage
 step sector_coverage signoff run signoff/clct_sector.toml --only coverage -j "$JOBS" --out build/signoff/ci_sector_coverage
@@ -59,10 +53,7 @@ step route_gate   make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" route-gate-self
 step top_synth    make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct-synth
 step top_early    signoff run signoff/clct.toml --early build/clct/synth/clct.v --out build/clct/early_synth
 step xreset       make xreset xreset-selftest
-step eco_bench    signoff run signoff/clct_eco.toml --only lock,design,bench -j "$JOBS" --out build/signoff/ci_eco_bench
-step eco_coverage signoff run signoff/clct_eco.toml --only coverage -j "$JOBS" --out build/signoff/ci_eco_coverage
 
 collect mutants "$mutants_job"
-collect eco_mutants "$eco_mutants_job"
 
 steps_summary

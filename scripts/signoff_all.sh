@@ -10,10 +10,7 @@
 # follow on the final netlists and layouts: floorplan, equivalence, scan
 # shift, four-state reset, the proofs of the partition's surviving mutants,
 # the cells of the top's hold repair, flat timing, the partition budgets
-# against it and the cross-level figures. The top's ECO (revision 2) follows
-# on release 1.2's routed top: its build and hand-off set, its sign-off, and
-# the same own checks on its final netlist and layout, each in a folder of
-# its own. A step whose miss stands in signoff/pending under its name is
+# against it and the cross-level figures. A step whose miss stands in signoff/pending under its name is
 # reported as open.
 
 set -u
@@ -62,20 +59,5 @@ step hold_cells     flow hold-cells hold-cells-selftest
 step flat_timing    flow flat-timing flat-timing-selftest
 step budgets        flow partition-budgets partition-budgets-selftest
 step level_checks   flow level-checks level-checks-selftest
-
-step eco_build      flow clct_eco-final
-step eco_frozen_table flow eco-frozen-check
-step eco_anode_wires flow eco-anode-wires eco-anode-wires-selftest
-step eco_handoff    flow clct_eco-handoff
-step eco_signoff    signoff run signoff/clct_eco.toml -j "$JOBS" --record --out build/signoff/clct_eco
-verdict eco_signoff
-
-step eco_floorplan  flow clct_eco-check
-step eco_equiv      flow clct_eco-equiv clct_eco-equiv-selftest
-step eco_scan       flow clct_eco-scan clct_eco-scan-selftest
-step eco_xreset     flow clct_eco-xreset clct_eco-xreset-selftest
-step eco_flat_timing flow clct_eco-flat-timing clct_eco-flat-timing-selftest
-step eco_budgets    flow clct_eco-partition-budgets clct_eco-partition-budgets-selftest
-step eco_level_checks flow clct_eco-level-checks clct_eco-level-checks-selftest
 
 steps_summary
