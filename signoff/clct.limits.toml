@@ -14,8 +14,10 @@ ir_drop_pct = 2.0
 top_layer        = "met5"
 top_supply_layer = "met5"
 
+# Each SRAM is taken at 5 mW. The command adds this figure to the SRAM
+# view's own 4.45 mW on the workload (release 1.2, run 16).
 [power]
-macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 0.55
 
 [timing]
 # Longest bound on the APB handshake crossings and the reset inputs
@@ -106,3 +108,10 @@ max    = 3
 [[goal]]
 figure = "bench_bx_per_kcycle"
 min    = 500
+
+# Power on the workload: four partitions at 24.5 mW, four SRAMs at 5 mW and
+# 29.0 mW of the top's own logic, against 158.5 mW in release 1.2 (run 16,
+# the SRAMs at 5 mW): 106.75 mW in partitions, 31.79 mW own.
+[[goal]]
+figure = "power_mw"
+max    = 147.0

@@ -35,3 +35,9 @@ uncertainty_ns = [0.05, 0.37]
 [[goal]]
 figure = "die_area_um2"
 max    = 466000
+
+# Power on the workload: 8% under release 1.2's 26.69 mW (run 16), in which
+# registers drew 9.73 mW and the clock tree 3.61 mW.
+[[goal]]
+figure = "power_mw"
+max    = 24.5
