@@ -21,6 +21,11 @@ their commit. Run 23 holds the trials that cut the patch to the logic that
 differs and kept the router off the other wires, and run 24 the whole
 ``make signoff`` of their commit.
 
+The ECO's patches, configuration, frozen table, scripts and make rules were
+removed when revision 2 went into ``rtl/`` and ``tb/`` for release 2.0. The
+commands and paths below are those of commit ``36c9ab5``, from which release
+1.3 is rebuilt.
+
 1. The patch
 ============
 
