@@ -495,6 +495,100 @@ def build_window_off():
     return case
 
 # -----------------------------------------------------------------------------
+# Design review DR-11: a boundary pair, duplicate and then apart
+# -----------------------------------------------------------------------------
+# Back-to-back BXs in which the same two adjacent sectors are a duplicate pair
+# and then valid but apart, and the other way round. The sorter sees the
+# duplicate flags of the BX before in the first cycle of a BX and its own in
+# the second, in which the second segment is chosen, so every BX here sends
+# another second segment with the flags of the BX before. The case opens
+# with sectors 1 and 2 at positions 506 and 518 and then at 300 and 700.
+
+DR11_FIRST_PAIR = (506, 518)
+DR11_FIRST_APART = ((8.875, 0.1), (21.375, -0.1))
+DR11_REPEATS = 4
+
+
+def meets_every_engine_count(raw, intent):
+    trial = Case("trial", "")
+    trial.add(raw, intent)
+    return all(not check_intents(trial, fit_engines) for fit_engines in (1, 2, 3))
+
+
+def lone_pair_sectors(sector, lower, upper, lower_layers=6):
+    sectors = {other: None for other in range(model.SECTORS) if other not in (sector, sector + 1)}
+    sectors[sector] = ([lower], lower_layers)
+    sectors[sector + 1] = ([upper], 6)
+    return sectors
+
+
+def duplicate_bx(rng, boundary, positions=None):
+    # two tracks about half a strip apart, each fitted by its own sector
+    sector = int(boundary) // model.SECTOR_STRIPS
+    config = Configuration()
+    while True:
+        gap = rng.uniform(0.3, 0.8)
+        first = rng.choice((1, -1)) * rng.uniform(0.3, 0.8)
+        second = first + rng.uniform(-0.3, 0.3)
+        lower = boundary - gap / 2 + rng.uniform(-0.15, 0.15)
+        upper = lower + gap
+        event = Event()
+        event.add_track(lower, first, flat(rng.uniform(350, 650)))
+        event.add_track(upper, second, flat(rng.uniform(350, 650)))
+        raw = event.raw(config.pedestals)
+        segments, _ = model.process_bx(raw, config.pedestals, config.thresholds, config.chi2_cut,
+                                       config.enables, 1)
+        if not model.boundary_duplicates(segments[sector], segments[sector + 1]):
+            continue
+        if positions and tuple(model.unpack_segment(segments[k]).position
+                               for k in (sector, sector + 1)) != positions:
+            continue
+        intent = {"sectors": lone_pair_sectors(sector, lower, upper),
+                  "trigger": [([lower, upper], 6), None]}
+        if meets_every_engine_count(raw, intent):
+            return raw, intent
+
+
+def apart_bx(rng, boundary, lower_layers, tracks=None):
+    # one track on each side of the boundary, at least a strip from it
+    sector = int(boundary) // model.SECTOR_STRIPS
+    config = Configuration()
+    while True:
+        if tracks:
+            (lower, lower_slope), (upper, upper_slope) = tracks
+        else:
+            lower = boundary - rng.uniform(1.0, 6.5)
+            upper = boundary + rng.uniform(1.0, 6.5)
+            lower_slope = rng.uniform(-0.3, 0.3)
+            upper_slope = rng.uniform(-0.3, 0.3)
+        missing = [] if lower_layers == 6 else [rng.randrange(model.LAYERS)]
+        event = Event()
+        event.add_track(lower, lower_slope, flat(), present(missing))
+        event.add_track(upper, upper_slope, flat())
+        raw = event.raw(config.pedestals)
+        intent = {"sectors": lone_pair_sectors(sector, lower, upper, lower_layers),
+                  "pair": (sector, sector + 1)}
+        if meets_every_engine_count(raw, intent):
+            return raw, intent
+        if tracks:
+            raise ValueError("DR-11 opening pair does not give its segments")
+
+
+def build_dr11_duplicate_then_apart(seed=20270103):
+    case = Case("dr11_duplicate_then_apart",
+                "a boundary pair that is a duplicate in one BX and apart in the next, and back")
+    rng = random.Random(seed)
+    case.add(*duplicate_bx(rng, BOUNDARIES[1], DR11_FIRST_PAIR))
+    case.add(*apart_bx(rng, BOUNDARIES[1], 6, DR11_FIRST_APART))
+
+    # with a five-layer lower segment the upper one ranks first
+    for boundary in BOUNDARIES:
+        for repeat in range(DR11_REPEATS):
+            case.add(*duplicate_bx(rng, boundary))
+            case.add(*apart_bx(rng, boundary, 6 if repeat % 2 == 0 else 5))
+    return case
+
+# -----------------------------------------------------------------------------
 # Thresholds, pedestals and clamping
 # -----------------------------------------------------------------------------
 
@@ -1656,6 +1750,7 @@ def build_cases():
         build_window_wide(),
         build_window_slope(),
         build_window_off(),
+        build_dr11_duplicate_then_apart(),
     ]
 
 

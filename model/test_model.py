@@ -321,6 +321,7 @@ DIRECTED = (
     gen_cases.build_window_wide,
     gen_cases.build_window_slope,
     gen_cases.build_window_off,
+    gen_cases.build_dr11_duplicate_then_apart,
 )
 
 
@@ -376,6 +377,50 @@ def test_window_off_sends_both_boundary_segments():
             assert sent != default_pair
             assert segments[dropped[0]] in sent
     assert pairs == 36
+
+
+def sort_with_flags(segments, flags):
+    # the sorter's choice from given duplicate flags, gated by the valid bits
+    dropped = set()
+    for sector in range(model.SECTORS - 1):
+        pair = (sector, sector + 1)
+        if flags[sector] and all(segments[k] >> 25 & 1 for k in pair):
+            dropped.add(max(pair, key=lambda k: model.segment_rank(segments, k)))
+    remaining = [sector for sector in range(model.SECTORS)
+                 if segments[sector] >> 25 & 1 and sector not in dropped]
+    remaining.sort(key=lambda k: model.segment_rank(segments, k))
+    sent = [segments[sector] for sector in remaining[:2]] + [0, 0]
+    return sent[0], sent[1]
+
+
+def duplicate_flags(segments):
+    return [model.boundary_duplicates(segments[k], segments[k + 1]) for k in range(model.SECTORS - 1)]
+
+
+def test_dr11_opens_with_the_review_pair():
+    results = gen_cases.build_dr11_duplicate_then_apart().evaluate(1)
+    (first, first_pair), (second, second_pair) = results[:2]
+    assert [model.unpack_segment(first[k]).position for k in (1, 2)] == [506, 518]
+    assert [model.unpack_segment(second[k]).position for k in (1, 2)] == [300, 700]
+    assert model.sort_segments(first)[2] == [2]
+    assert first_pair == (first[1], 0)
+    assert second_pair == (second[1], second[2])
+
+
+@pytest.mark.parametrize("fit_engines", (1, 2, 3))
+def test_dr11_second_segment_needs_the_flags_of_its_own_bx(fit_engines):
+    # The model sends what the sorter chooses in a BX's second cycle, with the
+    # flags of that BX. In the first cycle the flags are still those of the BX
+    # before (idle before the first), and every BX of the case must then give
+    # another second segment, or the case could not tell the two apart.
+    results = gen_cases.build_dr11_duplicate_then_apart().evaluate(fit_engines)
+    previous = [0] * model.SECTORS
+    for number, (segments, sent) in enumerate(results):
+        assert sent == sort_with_flags(segments, duplicate_flags(segments))
+        early = sort_with_flags(segments, duplicate_flags(previous))
+        assert early[0] == sent[0]
+        assert early[1] != sent[1], "bx %d" % number
+        previous = segments
 
 
 def test_workload_exercises_every_feature():
