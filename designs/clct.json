@@ -67,8 +67,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=dr1_two_tracks,dr2_boundary,dr3_noise,key_layer_noise,fit_stress,dr11_duplicate_then_apart",
-      "+test=cases +cases=neighbour_track,boundary_inclined,thresholds_pedestals,sector_enable,charge_rank",
+      "+test=cases +cases=dr1_two_tracks,dr2_boundary,dr3_noise,key_layer_noise,fit_stress,neighbour_track,boundary_inclined,thresholds_pedestals,sector_enable,charge_rank,dr11_duplicate_then_apart",
       "+test=clk_reset",
       "+test=apb_reset",
       "+test=handshake_reset",
