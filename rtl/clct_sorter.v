@@ -94,8 +94,11 @@ module clct_sorter (
   // second, in which the segment sent second is chosen. The sector segments
   // hold for both cycles, and the best segment never depends on the flags,
   // since no pair drops the top-ranked valid segment. The window compare so
-  // gets a cycle of its own. The held flags are gated with the valid bits
-  // of the cycle, so that flags of the previous BX never drop a segment.
+  // gets a cycle of its own. In the first cycle the held flags are still
+  // those of the previous BX, and the valid gating below does not keep them
+  // from dropping a valid segment of this BX. The second segment is right
+  // only as loaded at the end of the second cycle, so the sorter register
+  // must load second in that cycle if it is ever gated.
   reg  [2:0] duplicate_held;
   wire [2:0] duplicate_used;
 
