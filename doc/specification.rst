@@ -115,9 +115,9 @@ the pipeline are given in the following table, with the cycle in which each
 register holds beat 0 of the BX (per-BX stations hold their value for both
 beats).
 
-========  ========================  =========  ==========================================
+========  ========================  =========  ==========================================================
 Cycle     Station                   Level      Content
-========  ========================  =========  ==========================================
+========  ========================  =========  ==========================================================
 1         Strip input register      top        raw charges, ``strip_beat``
 2         Pedestal register         top        charge minus pedestal, clamped at 0
 3         Sector input register     sector     3 layers by 10 strips
@@ -130,11 +130,12 @@ Cycle     Station                   Level      Content
 12 to 15  Fit pipeline              sector     sums, products, residuals, chi-square
 16        Group register            sector     best fit of the first group
 17        Best-segment register     sector     best of 2 x FIT_ENGINES fits
-18        Sector output register    sector     26-bit segment on ``sec_segment``
-19        Sorter register           top        best two of four, boundary duplicates dropped
+18        Sector output register    sector     26-bit segment on ``sec_segment``, sorted in cycles 18 and 19
+19        Duplicate flag register   top        boundary-duplicate flags of the BX (revision 2)
+19        Sorter register           top        best of four, then in cycle 20 the second, duplicates dropped
 20        Trigger link register     top        best segment on ``trig_data``
 21        Trigger link register     top        second segment on ``trig_data``
-========  ========================  =========  ==========================================
+========  ========================  =========  ==========================================================
 
 The roads of beat 1 layers are formed from the last Gatti stage of beat 0 and
 the one before it of beat 1, so the road register already holds all six
@@ -143,6 +144,16 @@ pipeline in cycle 12 and leaves it in cycle 15. The second group follows one
 cycle later and leaves in cycle 16. The latency is therefore 20 clocks, with 2
 in reserve. The SRAM write register holds the encoded words in cycle 19, and
 the words are written at the end of that cycle.
+
+The sorter register loads in every cycle, and the trigger link takes the best
+segment from it in cycle 19 and the second in cycle 20. In revision 2 the
+duplicate flags that the sorter sees in cycle 18 are still those of the
+previous BX, and they can drop a valid segment of the current one. For
+example, with sectors 1 and 2 at positions 506 and 518 in one BX and at 300
+and 700 in the next, the second segment chosen in cycle 18 of the next BX is
+0, and only the one chosen in cycle 19 is the segment of sector 2. The second
+segment must therefore be loaded at the end of cycle 19, never only at the
+end of cycle 18.
 
 The anode latency, from the launch flop outside the block to the capture flop
 of the serializer, is exactly 3 clocks. The block holds exactly two anode
