@@ -14,8 +14,12 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who were given only the requirements and the plan. Each finding below
 holds a failing case that was worked through the plan, and each was accepted.
 A second reading of the plan against the requirements added the cases R-1 to
-R-5. The fix of every finding is part of the specification, and its test or
-run is named in the last column.
+R-5. Revision 2 and the release 2.0 plan were reviewed once in the same way,
+which gave DR-11 to DR-13. The rows V2-1 to V2-4 are not findings but the
+cases that revision 2 is tested for, a ``DUP_WINDOW`` write during traffic,
+each reset alone and an access in the first cycle after each reset. The fix
+of every finding is part of the specification, and its test or run is named
+in the last column.
 
 2. Findings
 ===========
@@ -73,4 +77,42 @@ R-4    high      The beat in which ``l1a`` is sampled was      ``l1a`` sampled o
 R-5    medium    An inclined track across a boundary is kept   The sorter drops the lower-ranked of two  bench case ``boundary_inclined``
                  by both sectors and displaces a real second   adjacent-sector segments that agree in
                  track                                         position (3/4 strip) and slope
+DR-11  high      With sectors 1 and 2 at positions 506 and     A register is gated only where its        bench case ``dr11_duplicate_then_apart``
+                 518 in one BX and at 300 and 700 in the       skipped values are shown unused or        in the cases run, ``trig_data`` in the
+                 next, a sorter register gated to load once    unchanged, and the sorter loads           second beat after a duplicate pair at
+                 per BX in cycle 18 sends 0 instead of sector  ``second`` in cycle 19 or every cycle;    each boundary; a sorter loading
+                 2, because the held duplicate flags are       the sorter comment and the station table  ``second`` only in cycle 18 fails it in
+                 still the previous BX's                       corrected                                 every BX
+DR-12  low       At about 1% spare cells (16 or 17 groups),    About 30 groups at the top, a row         spare count and largest distance to a
+                 points of the top's 2,960 um bands lie about  centred in each band and three in each    group at both levels (run: release 2.0
+                 300 um from a group, and the 90 um north      margin, and 24 groups on a 139 um pitch   sign-off, floorplan check)
+                 channel has none within 400 um                in the partition
+DR-13  low       The power baseline for release 2.0 was        Baseline and per-instance groups taken    before-and-after power table by unit and
+                 release 1.2's, while revision 2's ECO         from revision 2, with both given in the   class (run: release 2.0 record, power
+                 database draws 0.25 mW more in the top's own  plan                                      table)
+                 logic
+V2-1   case      A ``DUP_WINDOW`` write during traffic         The BX is sorted wholly with the windows  bench run ``dup_window``, five writes
+                                                               held in its cycle 18                      alternating a narrow and the reset
+                                                                                                         window; every ``trig_data`` beat matches
+                                                                                                         the model's outputs of one window, the
+                                                                                                         change lies between the request's
+                                                                                                         synchronizer and the acknowledge's, and
+                                                                                                         the value reads back
+V2-2   case      ``rst_n`` alone in mid-traffic                ``DUP_WINDOW`` returns to its reset       bench run ``dup_window``, a write
+                                                               value, and accesses end with ``pslverr``  refused during the reset, every BX from
+                                                                                                         the release sorted with the reset
+                                                                                                         window, ``DUP_WINDOW`` read back at its
+                                                                                                         reset value; also ``registers`` and
+                                                                                                         ``clk_reset``
+V2-3   case      ``presetn`` alone in mid-traffic              ``DUP_WINDOW`` is kept and the data path  bench run ``dup_window``, ``trig_data``
+                                                               runs on                                   checked against the narrow window's
+                                                                                                         outputs through and after the reset;
+                                                                                                         also ``registers`` and ``apb_reset``
+V2-4   case      An access in the first cycle after each       After ``presetn`` the access waits until  bench runs ``dup_window`` and
+                 reset                                         the handshake is idle, and after          ``registers``, a ``DUP_WINDOW`` read in
+                                                               ``rst_n`` it is refused until the clk     the first cycle after ``presetn`` done
+                                                               side is out of reset                      after at least 3 wait states with the
+                                                                                                         kept value, and a write in the first
+                                                                                                         cycle after ``rst_n`` ending with
+                                                                                                         ``pslverr`` and changing nothing
 =====  ========  ============================================  ========================================  ========================================
