@@ -7,8 +7,8 @@
 Cathode LCT Segment Finder: Interface
 =====================================
 
-This document covers release 1.2 (revision 1) and revision 2 (release 1.3)
-of ``clct``. Both have the same ports. Revision 2 adds the ``DUP_WINDOW``
+This document covers release 1.2 (revision 1) and revision 2 (releases 1.3
+and 2.0) of ``clct``. Both have the same ports. Revision 2 adds the ``DUP_WINDOW``
 register, which sets the windows of the sorter's boundary-duplicate rule, and
 has its own ID value (section 3). Text that names no revision holds for both.
 

@@ -24,9 +24,10 @@ ships the four words of one BX on a 32-bit valid/ready readout stream. A
 128-bit anode bus passes through the block from west to east in exactly three
 clocks.
 
-This specification covers release 1.2 (revision 1) and revision 2, which is
-released as 1.3. Revision 2 is an ECO on the routed top of release 1.2 and
-changes only the configuration registers and the sorter. It adds the
+This specification covers release 1.2 (revision 1) and revision 2, which was
+released as 1.3 (an ECO on the routed top of release 1.2) and as 2.0 (built
+from its RTL). Revision 2 changes only the configuration registers and the
+sorter. It adds the
 ``DUP_WINDOW`` register, which sets the sorter's boundary-duplicate windows
 (section 6.2) that are fixed in release 1.2, and it has its own ID value.
 With ``DUP_WINDOW`` at its reset value, revision 2 gives the outputs of
