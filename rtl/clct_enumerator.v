@@ -15,16 +15,17 @@ module clct_enumerator #(
   input  wire [227:0]                position,
   input  wire [59:0]                 middle,
   input  wire [59:0]                 beat0_peak,
+  input  wire [59:0]                 beat1_peak,
   output reg  [24*FIT_ENGINES-1:0]   slot_choice,
   output reg                         truncated,
   output reg  [FIT_ENGINES-1:0]      issue
 );
 
-  // position: Gatti records {valid, pos5[10:2], pos3[9:1], pos, peak} of the
-  // beat in the last Gatti register, beat 0 while clk_road ticks, beat 1 one
-  // clock later.
-  // middle: records {valid, pos} one Gatti stage earlier, beat 1 while
-  // clk_road ticks. beat0_peak: peak charges of the held beat 0 clusters.
+  // position: Gatti records {valid, pos5[10:2], pos3[9:1], pos, peak} of
+  // beat 0 in the last Gatti register while clk_road ticks.
+  // middle: records {valid, pos} of beat 1 one Gatti stage earlier while
+  // clk_road ticks. beat0_peak and beat1_peak: peak charges of both beats
+  // while clk_charge ticks.
   // A choice holds {take, which} for every layer, layer L at [2*L +: 2].
   // Seed s pairs cluster i = s/2 % 2 of layer A with cluster j = s % 2 of
   // layer B, (A, B) being (2, 3), (1, 4) and (0, 5) for s/4 = 0, 1, 2.
@@ -227,8 +228,8 @@ module clct_enumerator #(
           assign peak0 = beat0_peak[10*(2*m) +: 10];
           assign peak1 = beat0_peak[10*(2*m+1) +: 10];
         end else begin : late
-          assign peak0 = position[38*(2*(m-3)) +: 10];
-          assign peak1 = position[38*(2*(m-3)+1) +: 10];
+          assign peak0 = beat1_peak[10*(2*(m-3)) +: 10];
+          assign peak1 = beat1_peak[10*(2*(m-3)+1) +: 10];
         end
 
         assign taken[13*m +: 13] = choice[2*m+1] ? {3'd0, choice[2*m] ? peak1 : peak0} : 13'd0;

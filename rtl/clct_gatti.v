@@ -4,16 +4,26 @@
 
 module clct_gatti (
   input  wire        clk,
+  input  wire        clk_beat0,
+  input  wire        clk_beat1,
+  input  wire        clk_pair,
   input  wire [26:0] cluster,
   output wire [9:0]  middle,
-  output wire [37:0] position
+  output wire [37:0] position0,
+  output wire [37:0] position1
 );
 
-  // cluster:  {valid, strip[3:0], up, down, neighbour[9:0], peak[9:0]}
-  // middle:   {valid, pos[8:0]}, one stage before position
-  // position: {valid, pos5[10:2], pos3[9:1], pos[8:0], peak[9:0]}; the low
-  //           bits of pos3 and pos5 are those of pos
+  // cluster:   {valid, strip[3:0], up, down, neighbour[9:0], peak[9:0]}
+  // middle:    {valid, pos[8:0]} of beat 1, one stage before position1
+  // position0: {valid, pos5[10:2], pos3[9:1], pos[8:0], peak[9:0]} of beat
+  //            0, and position1 the same of beat 1; the low bits of pos3 and
+  //            pos5 are those of pos
   // strip is the local strip plus 1, so pos = 32 * strip + offset.
+  //
+  // The last two stages hold each beat in its own register, so that the
+  // roads and charges downstream see operands that change once per BX.
+  // clk_beat0 ticks while the ratio register holds beat 0 of a pair,
+  // clk_beat1 one clock later and clk_pair one clock after that.
 
   // ------------------------------------------------------------------------
   // Ratio division
@@ -124,37 +134,62 @@ module clct_gatti (
   wire [3:0] pos_strip   = ratio_strip - {3'd0, borrow};
   wire [4:0] pos_fine    = ratio_up ? offset : (ratio_down ? 5'd0 - offset : 5'd0);
 
-  // position register
-  reg       middle_valid;
-  reg [8:0] middle_pos;
-  reg [9:0] middle_peak;
+  // position registers, one per beat
+  wire [8:0] pos_next = {pos_strip, pos_fine};
 
-  always @(posedge clk) begin
-    middle_valid <= ratio_valid;
-    middle_pos   <= {pos_strip, pos_fine};
-    middle_peak  <= ratio_peak;
+  reg       middle0_valid;
+  reg [8:0] middle0_pos;
+  reg [9:0] middle0_peak;
+  reg       middle1_valid;
+  reg [8:0] middle1_pos;
+  reg [9:0] middle1_peak;
+
+  always @(posedge clk_beat0) begin
+    middle0_valid <= ratio_valid;
+    middle0_pos   <= pos_next;
+    middle0_peak  <= ratio_peak;
   end
 
-  assign middle = {middle_valid, middle_pos};
+  always @(posedge clk_beat1) begin
+    middle1_valid <= ratio_valid;
+    middle1_pos   <= pos_next;
+    middle1_peak  <= ratio_peak;
+  end
+
+  assign middle = {middle1_valid, middle1_pos};
 
   // ------------------------------------------------------------------------
   // Scaled positions for the roads and the fit
   // ------------------------------------------------------------------------
 
-  reg        out_valid;
-  reg [8:0]  out_pos;
-  reg [8:0]  out_pos3;
-  reg [8:0]  out_pos5;
-  reg [9:0]  out_peak;
+  reg        out0_valid;
+  reg [8:0]  out0_pos;
+  reg [8:0]  out0_pos3;
+  reg [8:0]  out0_pos5;
+  reg [9:0]  out0_peak;
+  reg        out1_valid;
+  reg [8:0]  out1_pos;
+  reg [8:0]  out1_pos3;
+  reg [8:0]  out1_pos5;
+  reg [9:0]  out1_peak;
 
-  always @(posedge clk) begin
-    out_valid <= middle_valid;
-    out_pos   <= middle_pos;
-    out_pos3  <= {1'b0, middle_pos[8:1]} + middle_pos;
-    out_pos5  <= {2'b0, middle_pos[8:2]} + middle_pos;
-    out_peak  <= middle_peak;
+  always @(posedge clk_beat1) begin
+    out0_valid <= middle0_valid;
+    out0_pos   <= middle0_pos;
+    out0_pos3  <= {1'b0, middle0_pos[8:1]} + middle0_pos;
+    out0_pos5  <= {2'b0, middle0_pos[8:2]} + middle0_pos;
+    out0_peak  <= middle0_peak;
   end
 
-  assign position = {out_valid, out_pos5, out_pos3, out_pos, out_peak};
+  always @(posedge clk_pair) begin
+    out1_valid <= middle1_valid;
+    out1_pos   <= middle1_pos;
+    out1_pos3  <= {1'b0, middle1_pos[8:1]} + middle1_pos;
+    out1_pos5  <= {2'b0, middle1_pos[8:2]} + middle1_pos;
+    out1_peak  <= middle1_peak;
+  end
+
+  assign position0 = {out0_valid, out0_pos5, out0_pos3, out0_pos, out0_peak};
+  assign position1 = {out1_valid, out1_pos5, out1_pos3, out1_pos, out1_peak};
 
 endmodule

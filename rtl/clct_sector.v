@@ -71,22 +71,44 @@ module clct_sector #(
   // beat 1 one stage behind it.
   reg [9:0] bx;
 
+  // ahead[0] is high in cycle 6 of such a BX, with beat 0 in the Gatti ratio
+  // register and beat 1 one stage behind it, and ahead[1] in cycle 7.
+  reg [1:0] ahead;
+
   always @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       valid <= 5'd0;
       beat  <= 5'd0;
       bx    <= 10'd0;
+      ahead <= 2'd0;
     end else begin
       valid <= {valid[3:0], 1'b1};
       beat  <= {beat[3:0], sec_beat};
       bx    <= {bx[8:0], valid[4] & ~beat[4] & valid[3] & beat[3]};
+      ahead <= {ahead[0], valid[2] & ~beat[2] & valid[1] & beat[1]};
     end
   end
 
+  wire clk_beat0;
+  wire clk_beat1;
   wire clk_road;
   wire clk_charge;
   wire clk_issue;
   wire clk_output;
+
+  clct_clock_gate u_gate_beat0 (
+    .clk       (clk),
+    .enable    (ahead[0]),
+    .scan_en   (sec_scan_en),
+    .gated_clk (clk_beat0)
+  );
+
+  clct_clock_gate u_gate_beat1 (
+    .clk       (clk),
+    .enable    (ahead[1]),
+    .scan_en   (sec_scan_en),
+    .gated_clk (clk_beat1)
+  );
 
   clct_clock_gate u_gate_road (
     .clk       (clk),
@@ -120,7 +142,8 @@ module clct_sector #(
   // Clusters and positions, one beat of three layers per clock
   // ------------------------------------------------------------------------
 
-  wire [227:0] position;
+  wire [227:0] position0;
+  wire [227:0] position1;
   wire [59:0]  middle;
 
   generate
@@ -143,17 +166,25 @@ module clct_sector #(
       );
 
       clct_gatti u_gatti0 (
-        .clk      (clk),
-        .cluster  (clusters[26:0]),
-        .middle   (middle[10*(2*j) +: 10]),
-        .position (position[38*(2*j) +: 38])
+        .clk       (clk),
+        .clk_beat0 (clk_beat0),
+        .clk_beat1 (clk_beat1),
+        .clk_pair  (clk_road),
+        .cluster   (clusters[26:0]),
+        .middle    (middle[10*(2*j) +: 10]),
+        .position0 (position0[38*(2*j) +: 38]),
+        .position1 (position1[38*(2*j) +: 38])
       );
 
       clct_gatti u_gatti1 (
-        .clk      (clk),
-        .cluster  (clusters[53:27]),
-        .middle   (middle[10*(2*j+1) +: 10]),
-        .position (position[38*(2*j+1) +: 38])
+        .clk       (clk),
+        .clk_beat0 (clk_beat0),
+        .clk_beat1 (clk_beat1),
+        .clk_pair  (clk_road),
+        .cluster   (clusters[53:27]),
+        .middle    (middle[10*(2*j+1) +: 10]),
+        .position0 (position0[38*(2*j+1) +: 38]),
+        .position1 (position1[38*(2*j+1) +: 38])
       );
     end
   endgenerate
@@ -163,20 +194,30 @@ module clct_sector #(
   // ------------------------------------------------------------------------
 
   wire [59:0]  beat0_peak;
+  wire [59:0]  beat1_peak;
   wire [107:0] store_pos;
   wire [35:0]  store_pos3;
   wire [35:0]  store_pos5;
 
+  generate
+    for (j = 0; j < 6; j = j + 1) begin : beat1_charge
+      assign beat1_peak[10*j +: 10] = position1[38*j +: 10];
+    end
+  endgenerate
+
   clct_layer_align u_layer_align (
     .clk_beat0  (clk_road),
-    .clk_beat1  (clk_charge),
     .clk_store  (clk_issue),
-    .pos        ({position[38*5+10 +: 9], position[38*4+10 +: 9], position[38*3+10 +: 9],
-                  position[38*2+10 +: 9], position[38*1+10 +: 9], position[10 +: 9]}),
-    .peak       ({position[38*5 +: 10], position[38*4 +: 10], position[38*3 +: 10],
-                  position[38*2 +: 10], position[38*1 +: 10], position[0 +: 10]}),
-    .pos3       ({position[38*3+19 +: 9], position[38*2+19 +: 9]}),
-    .pos5       ({position[38*5+28 +: 9], position[38*4+28 +: 9], position[38*1+28 +: 9], position[28 +: 9]}),
+    .pos0       ({position0[38*5+10 +: 9], position0[38*4+10 +: 9], position0[38*3+10 +: 9],
+                  position0[38*2+10 +: 9], position0[38*1+10 +: 9], position0[10 +: 9]}),
+    .peak0      ({position0[38*5 +: 10], position0[38*4 +: 10], position0[38*3 +: 10],
+                  position0[38*2 +: 10], position0[38*1 +: 10], position0[0 +: 10]}),
+    .pos3_0     ({position0[38*3+19 +: 9], position0[38*2+19 +: 9]}),
+    .pos5_0     ({position0[38*1+28 +: 9], position0[28 +: 9]}),
+    .pos1       ({position1[38*5+10 +: 9], position1[38*4+10 +: 9], position1[38*3+10 +: 9],
+                  position1[38*2+10 +: 9], position1[38*1+10 +: 9], position1[10 +: 9]}),
+    .pos3_1     ({position1[38*3+19 +: 9], position1[38*2+19 +: 9]}),
+    .pos5_1     ({position1[38*5+28 +: 9], position1[38*4+28 +: 9]}),
     .beat0_peak (beat0_peak),
     .store_pos  (store_pos),
     .store_pos3 (store_pos3),
@@ -197,9 +238,10 @@ module clct_sector #(
     .clk_issue    (clk_issue),
     .first_issue  (bx[2]),
     .second_issue (bx[3]),
-    .position     (position),
+    .position     (position0),
     .middle       (middle),
     .beat0_peak   (beat0_peak),
+    .beat1_peak   (beat1_peak),
     .slot_choice  (slot_choice),
     .truncated    (truncated),
     .issue        (issue)
