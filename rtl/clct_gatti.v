@@ -166,7 +166,6 @@ module clct_gatti (
   reg [8:0]  out0_pos;
   reg [8:0]  out0_pos3;
   reg [8:0]  out0_pos5;
-  reg [9:0]  out0_peak;
   reg        out1_valid;
   reg [8:0]  out1_pos;
   reg [8:0]  out1_pos3;
@@ -178,7 +177,6 @@ module clct_gatti (
     out0_pos   <= middle0_pos;
     out0_pos3  <= {1'b0, middle0_pos[8:1]} + middle0_pos;
     out0_pos5  <= {2'b0, middle0_pos[8:2]} + middle0_pos;
-    out0_peak  <= middle0_peak;
   end
 
   always @(posedge clk_pair) begin
@@ -189,7 +187,9 @@ module clct_gatti (
     out1_peak  <= middle1_peak;
   end
 
-  assign position0 = {out0_valid, out0_pos5, out0_pos3, out0_pos, out0_peak};
+  // Beat 0's peak is read only in the clock in which position0 first holds
+  // beat 0, and middle0 still holds it then, so it has no copy in out0.
+  assign position0 = {out0_valid, out0_pos5, out0_pos3, out0_pos, middle0_peak};
   assign position1 = {out1_valid, out1_pos5, out1_pos3, out1_pos, out1_peak};
 
 endmodule
