@@ -50,7 +50,24 @@ module clct_sector #(
   reg [1:0]   index;
 
   always @(posedge clk) begin
-    strip     <= sec_strip;
+    strip <= sec_strip;
+  end
+
+  // The configuration registers load only when an input differs from them,
+  // which leaves each value as a register on the plain clock would hold it.
+  // The inputs change only on an APB write, or never for the index.
+  wire config_change = (sec_threshold != threshold) | (sec_chi2_cut != chi2_cut) |
+                       (sec_enable != enable) | (sec_index != index);
+  wire clk_config;
+
+  clct_clock_gate u_gate_config (
+    .clk       (clk),
+    .enable    (config_change),
+    .scan_en   (sec_scan_en),
+    .gated_clk (clk_config)
+  );
+
+  always @(posedge clk_config) begin
     threshold <= sec_threshold;
     chi2_cut  <= sec_chi2_cut;
     enable    <= sec_enable;
