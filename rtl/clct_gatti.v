@@ -170,7 +170,6 @@ module clct_gatti (
   reg [8:0]  out1_pos;
   reg [8:0]  out1_pos3;
   reg [8:0]  out1_pos5;
-  reg [9:0]  out1_peak;
 
   always @(posedge clk_beat1) begin
     out0_valid <= middle0_valid;
@@ -184,12 +183,12 @@ module clct_gatti (
     out1_pos   <= middle1_pos;
     out1_pos3  <= {1'b0, middle1_pos[8:1]} + middle1_pos;
     out1_pos5  <= {2'b0, middle1_pos[8:2]} + middle1_pos;
-    out1_peak  <= middle1_peak;
   end
 
-  // Beat 0's peak is read only in the clock in which position0 first holds
-  // beat 0, and middle0 still holds it then, so it has no copy in out0.
+  // Each beat's peak is read only in the clock in which its out register
+  // first holds the beat, and the middle register still holds it then, so
+  // the out registers keep no copy.
   assign position0 = {out0_valid, out0_pos5, out0_pos3, out0_pos, middle0_peak};
-  assign position1 = {out1_valid, out1_pos5, out1_pos3, out1_pos, out1_peak};
+  assign position1 = {out1_valid, out1_pos5, out1_pos3, out1_pos, middle1_peak};
 
 endmodule
