@@ -197,6 +197,7 @@ module clct (
 
   wire [8:0]   bx_number;
   wire [9:0]   bx_history;
+  wire         write_request;
   wire         write_enable;
   wire [8:0]   write_address;
   wire [31:0]  error_mask;
@@ -211,12 +212,25 @@ module clct (
     .input_beat    (input_beat),
     .bx_number     (bx_number),
     .bx_history    (bx_history),
+    .write_request (write_request),
     .write_enable  (write_enable),
     .write_address (write_address)
   );
 
+  // The write registers load only in the cycle before a write, because the
+  // SRAMs take their words and the truncation count its flags only with
+  // write_enable.
+  wire encoder_clk;
+
+  clct_clock_gate u_encoder_gate (
+    .clk       (clk),
+    .enable    (write_request),
+    .scan_en   (scan_en),
+    .gated_clk (encoder_clk)
+  );
+
   clct_secded_encoder u_encoder0 (
-    .clk         (clk),
+    .clk         (encoder_clk),
     .segment     (sector_segment[25:0]),
     .inject      (error_sector[0]),
     .inject_mask (error_mask),
@@ -225,7 +239,7 @@ module clct (
   );
 
   clct_secded_encoder u_encoder1 (
-    .clk         (clk),
+    .clk         (encoder_clk),
     .segment     (sector_segment[51:26]),
     .inject      (error_sector[1]),
     .inject_mask (error_mask),
@@ -234,7 +248,7 @@ module clct (
   );
 
   clct_secded_encoder u_encoder2 (
-    .clk         (clk),
+    .clk         (encoder_clk),
     .segment     (sector_segment[77:52]),
     .inject      (error_sector[2]),
     .inject_mask (error_mask),
@@ -243,7 +257,7 @@ module clct (
   );
 
   clct_secded_encoder u_encoder3 (
-    .clk         (clk),
+    .clk         (encoder_clk),
     .segment     (sector_segment[103:78]),
     .inject      (error_sector[3]),
     .inject_mask (error_mask),
