@@ -122,13 +122,19 @@ module clct_config (
   reg [9:0]  command_address;
   reg        command_write;
   reg [31:0] command_data;
+  wire       command_clk;
 
-  always @(posedge clk) begin
-    if (start) begin
-      command_address <= hold_address;
-      command_write   <= hold_write;
-      command_data    <= hold_write_data;
-    end
+  clct_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always @(posedge command_clk) begin
+    command_address <= hold_address;
+    command_write   <= hold_write;
+    command_data    <= hold_write_data;
   end
 
   // ==========================================================================
@@ -315,7 +321,8 @@ module clct_config (
   // ==========================================================================
 
   // 16-bit saturating counters. A write clears, and the clear wins over an
-  // increment in the same clock.
+  // increment in the same clock. Each counter is clocked only by a clear or
+  // a nonzero increment, the cycles in which it can change.
   reg  [15:0] truncated_count;
   reg  [15:0] corrected_count;
   reg  [15:0] failed_count;
@@ -324,39 +331,91 @@ module clct_config (
   wire [16:0] corrected_sum;
   wire [16:0] failed_sum;
   wire [16:0] dropped_sum;
+  wire        truncated_clear;
+  wire        corrected_clear;
+  wire        failed_clear;
+  wire        dropped_clear;
 
   assign truncated_sum = {1'b0, truncated_count} + {16'd0, truncated_bx};
   assign corrected_sum = {1'b0, corrected_count} + {14'd0, corrected_words};
   assign failed_sum    = {1'b0, failed_count} + {14'd0, failed_words};
   assign dropped_sum   = {1'b0, dropped_count} + {16'd0, dropped_accept};
 
-  always @(posedge clk or negedge rst_n) begin
+  assign truncated_clear = write_now & is_truncated;
+  assign corrected_clear = write_now & is_corrected;
+  assign failed_clear    = write_now & is_failed;
+  assign dropped_clear   = write_now & is_dropped;
+
+  wire truncated_clk;
+  wire corrected_clk;
+  wire failed_clk;
+  wire dropped_clk;
+
+  clct_clock_gate u_truncated_gate (
+    .clk       (clk),
+    .enable    (truncated_clear | truncated_bx | in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (truncated_clk)
+  );
+
+  clct_clock_gate u_corrected_gate (
+    .clk       (clk),
+    .enable    (corrected_clear | (|corrected_words) | in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (corrected_clk)
+  );
+
+  clct_clock_gate u_failed_gate (
+    .clk       (clk),
+    .enable    (failed_clear | (|failed_words) | in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (failed_clk)
+  );
+
+  clct_clock_gate u_dropped_gate (
+    .clk       (clk),
+    .enable    (dropped_clear | dropped_accept | in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (dropped_clk)
+  );
+
+  always @(posedge truncated_clk or negedge rst_n) begin
     if (!rst_n) begin
       truncated_count <= 16'd0;
-      corrected_count <= 16'd0;
-      failed_count    <= 16'd0;
-      dropped_count   <= 16'd0;
+    end else if (truncated_clear) begin
+      truncated_count <= 16'd0;
     end else begin
-      if (write_now & is_truncated) begin
-        truncated_count <= 16'd0;
-      end else begin
-        truncated_count <= truncated_sum[16] ? 16'hFFFF : truncated_sum[15:0];
-      end
-      if (write_now & is_corrected) begin
-        corrected_count <= 16'd0;
-      end else begin
-        corrected_count <= corrected_sum[16] ? 16'hFFFF : corrected_sum[15:0];
-      end
-      if (write_now & is_failed) begin
-        failed_count <= 16'd0;
-      end else begin
-        failed_count <= failed_sum[16] ? 16'hFFFF : failed_sum[15:0];
-      end
-      if (write_now & is_dropped) begin
-        dropped_count <= 16'd0;
-      end else begin
-        dropped_count <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
-      end
+      truncated_count <= truncated_sum[16] ? 16'hFFFF : truncated_sum[15:0];
+    end
+  end
+
+  always @(posedge corrected_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corrected_count <= 16'd0;
+    end else if (corrected_clear) begin
+      corrected_count <= 16'd0;
+    end else begin
+      corrected_count <= corrected_sum[16] ? 16'hFFFF : corrected_sum[15:0];
+    end
+  end
+
+  always @(posedge failed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      failed_count <= 16'd0;
+    end else if (failed_clear) begin
+      failed_count <= 16'd0;
+    end else begin
+      failed_count <= failed_sum[16] ? 16'hFFFF : failed_sum[15:0];
+    end
+  end
+
+  always @(posedge dropped_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_count <= 16'd0;
+    end else if (dropped_clear) begin
+      dropped_count <= 16'd0;
+    end else begin
+      dropped_count <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
     end
   end
 
@@ -372,12 +431,19 @@ module clct_config (
     end
   end
 
-  always @(posedge clk) begin
-    if (step[0] & is_pedestal) begin
-      pedestal_write <= command_write;
-      pedestal_index <= command_address[7:0];
-      pedestal_data  <= command_data[9:0];
-    end
+  wire pedestal_clk;
+
+  clct_clock_gate u_pedestal_gate (
+    .clk       (clk),
+    .enable    (step[0] & is_pedestal),
+    .scan_en   (scan_en),
+    .gated_clk (pedestal_clk)
+  );
+
+  always @(posedge pedestal_clk) begin
+    pedestal_write <= command_write;
+    pedestal_index <= command_address[7:0];
+    pedestal_data  <= command_data[9:0];
   end
 
   // ==========================================================================
@@ -445,11 +511,18 @@ module clct_config (
   end
 
   // response hold register
-  always @(posedge clk) begin
-    if (step[4]) begin
-      response_data  <= command_write ? 32'd0 : read_value;
-      response_error <= refused;
-    end
+  wire response_clk;
+
+  clct_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (step[4]),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always @(posedge response_clk) begin
+    response_data  <= command_write ? 32'd0 : read_value;
+    response_error <= refused;
   end
 
 endmodule
