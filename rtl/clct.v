@@ -209,6 +209,7 @@ module clct (
   clct_bx_counter u_bx_counter (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .scan_en       (scan_en),
     .input_beat    (input_beat),
     .bx_number     (bx_number),
     .bx_history    (bx_history),
