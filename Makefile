@@ -114,3 +114,4 @@ help:
 include $(CLCT_ROOT)/tools/sim.mk
 include $(CLCT_ROOT)/tools/scan.mk
 include $(CLCT_ROOT)/flow/proofs.mk
+include $(CLCT_ROOT)/flow/power_proofs.mk

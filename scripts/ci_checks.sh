@@ -53,6 +53,7 @@ step route_gate   make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" route-gate-self
 step top_synth    make FLOW_CORES="$CORES" TOOL_THREADS="$CORES" clct-synth
 step top_early    signoff run signoff/clct.toml --early build/clct/synth/clct.v --out build/clct/early_synth
 step xreset       make xreset xreset-selftest
+step power_proofs make power-proofs power-proof-selftest
 
 collect mutants "$mutants_job"
 

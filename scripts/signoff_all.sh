@@ -55,6 +55,7 @@ step scan           flow SCAN_STAGE=final clct_sector-scan clct_sector-scan-self
                          clct-scan clct-scan-selftest
 step xreset         flow xreset xreset-selftest
 step mutant_proofs  flow mutant-proofs mutant-proof-selftest
+step power_proofs   flow power-proofs power-proof-selftest
 step hold_cells     flow hold-cells hold-cells-selftest
 step flat_timing    flow flat-timing flat-timing-selftest
 step budgets        flow partition-budgets partition-budgets-selftest
