@@ -51,24 +51,35 @@ module clct_strip_input (
   // ==========================================================================
 
   reg       station_valid;
+  reg       station_read;
   reg       station_write;
   reg [7:0] station_index;
   reg [9:0] station_data;
+  wire      station_clk;
 
+  // station_read marks the cycle after station_valid, in which the read
+  // back takes its second clock.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       station_valid <= 1'b0;
+      station_read  <= 1'b0;
     end else begin
       station_valid <= pedestal_valid;
+      station_read  <= station_valid;
     end
   end
 
-  always @(posedge clk) begin
-    if (pedestal_valid) begin
-      station_write <= pedestal_write;
-      station_index <= pedestal_index;
-      station_data  <= pedestal_data;
-    end
+  clct_clock_gate u_station_gate (
+    .clk       (clk),
+    .enable    (pedestal_valid),
+    .scan_en   (scan_en),
+    .gated_clk (station_clk)
+  );
+
+  always @(posedge station_clk) begin
+    station_write <= pedestal_write;
+    station_index <= pedestal_index;
+    station_data  <= pedestal_data;
   end
 
   // ==========================================================================
@@ -120,19 +131,37 @@ module clct_strip_input (
 
   // The read back takes two clocks, first within each sector slice and then
   // across the slices, because one 192-way selection spans the whole band.
+  // Its registers load only in those two clocks of an access, because the
+  // configuration block takes the read data in the clock after them alone.
   reg [9:0] slice_read_data [0:3];
+  wire      slice_read_clk;
+  wire      read_data_clk;
+
+  clct_clock_gate u_slice_read_gate (
+    .clk       (clk),
+    .enable    (station_valid),
+    .scan_en   (scan_en),
+    .gated_clk (slice_read_clk)
+  );
+
+  clct_clock_gate u_read_data_gate (
+    .clk       (clk),
+    .enable    (station_read),
+    .scan_en   (scan_en),
+    .gated_clk (read_data_clk)
+  );
 
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_slice_read
       localparam [1:0] SLICE = k;
 
-      always @(posedge clk) begin
+      always @(posedge slice_read_clk) begin
         slice_read_data[k] <= pedestal_word[{station_index[7:5], SLICE, station_index[2:0]}];
       end
     end
   endgenerate
 
-  always @(posedge clk) begin
+  always @(posedge read_data_clk) begin
     pedestal_read_data <= slice_read_data[station_index[4:3]];
   end
 
