@@ -115,3 +115,4 @@ include $(CLCT_ROOT)/tools/sim.mk
 include $(CLCT_ROOT)/tools/scan.mk
 include $(CLCT_ROOT)/flow/proofs.mk
 include $(CLCT_ROOT)/flow/power_proofs.mk
+include $(CLCT_ROOT)/flow/top_power_proofs.mk
