@@ -133,6 +133,40 @@ partition-budgets-selftest:
 	@echo "partition budget self-test: pass"
 
 # ------------------------------------------------------------------------------
+# Clock skew of the top
+# ------------------------------------------------------------------------------
+
+# The clock's arrival at every port register of the routed top and at each
+# partition's clock pin, at the slow corner on the hand-off extraction, held
+# to the specification's 300 ps within each set. Clock ports, the test
+# controls held by case analysis and the resets, which are bounded by a
+# maximum delay, are not port paths here.
+CLOCK_SKEW_BUILD  = $(FLOW_BUILD)/clock_skew
+CLOCK_SKEW_LIMIT ?= 0.300
+clock_skew = mkdir -p $(1) && \
+	CLCT_ODB=$(call orfs_results,clct)/6_final.odb CLCT_SPEF=$(FLAT_TOP_SPEFS)/clct_max.spef \
+	CLCT_CORNER=ss_100C_1v60 CLCT_EXTRA_LIBS="$(SRAM_LIB) $(PARTITION_VIEWS)/clct_sector_ss_100C_1v60.lib" \
+	CLCT_SDC=$(call level_sdc,clct) CLCT_HELD_PORTS="scan_en test_mode" CLCT_RESET_PORTS="rst_n presetn" \
+	CLCT_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLCT_REPORTS=$(1) $(2) \
+	    $(PNR_RUN) $(CLCT_ROOT)/scripts/clock_skew.tcl > $(1)/session.log 2>&1
+
+.PHONY: clock-skew clock-skew-selftest
+clock-skew:
+	rm -rf $(CLOCK_SKEW_BUILD)
+	$(call clock_skew,$(CLOCK_SKEW_BUILD)) \
+	    || { grep "clock_skew:" $(CLOCK_SKEW_BUILD)/session.log || tail -5 $(CLOCK_SKEW_BUILD)/session.log; exit 1; }
+	grep "clock_skew:" $(CLOCK_SKEW_BUILD)/session.log
+
+# A delay cell in front of u_sector3's clock pin, put in by the script in
+# memory, must part the partition pins by more than the limit.
+clock-skew-selftest:
+	rm -rf $(CLOCK_SKEW_BUILD)_selftest
+	if $(call clock_skew,$(CLOCK_SKEW_BUILD)_selftest,CLCT_SKEW_SELFTEST=1); then \
+	    echo "clock skew self-test: the late partition pin was not caught"; exit 1; fi
+	grep "clock_skew: FAIL, the partition clock pins spread" $(CLOCK_SKEW_BUILD)_selftest/session.log
+	@echo "clock skew self-test: pass"
+
+# ------------------------------------------------------------------------------
 # Hand-off tables
 # ------------------------------------------------------------------------------
 

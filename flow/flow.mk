@@ -111,7 +111,7 @@ $(FLOW_BUILD)/%/legal.hash: $(FLOW_BUILD)/%/place.done FORCE
 	$(call update_hash,$(call legal_inputs,$*))
 
 $(FLOW_BUILD)/%/cts.hash: $(FLOW_BUILD)/%/legal.done FORCE
-	$(call update_hash,$(call cts_inputs,$*),$(PNR_CTS_ARGS) $(PNR_HOLD_ARGS))
+	$(call update_hash,$(call cts_inputs,$*),$(call cts_args,$*) $(PNR_HOLD_ARGS))
 
 $(FLOW_BUILD)/%/groute.hash: $(FLOW_BUILD)/%/cts.done FORCE
 	$(call update_hash,$(call groute_inputs,$*),$(PNR_HOLD_ARGS))
@@ -225,9 +225,17 @@ orfs_route  = 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc
 orfs_logs  = $(call orfs_work,$(1))/logs/sky130hd/$(1)/base
 orfs_clear = rm -f $(foreach step,$(2),$(call orfs_results,$(1))/$(step)* $(call orfs_logs,$(1))/$(step)*)
 
+# The top's tree is built from the clkbuf and clkinv families at drives 4 to
+# 16. Left to its default the tree builder keeps to the buf and inv
+# families, which gave a mean insertion delay of 4.11 ns at ss_100C_1v60 on
+# the first build of revision 2 (4.49 ns in release 1.2). With drives 1 and
+# 2 as well, the tree took 13 levels and the mean stayed at 4.09 ns.
+CTS_BUFFERS_clct = $(foreach drive,4 8 16,sky130_fd_sc_hd__clkbuf_$(drive) sky130_fd_sc_hd__clkinv_$(drive))
+cts_args = $(PNR_CTS_ARGS) $(if $(CTS_BUFFERS_$(1)),-buf_list {$(CTS_BUFFERS_$(1))})
+
 $(FLOW_BUILD)/%/cts.done: $(FLOW_BUILD)/%/cts.hash
 	$(call orfs_clear,$*,4_ 5_ 6_)
-	$(call orfs_make,$*) CTS_ARGS="$(PNR_CTS_ARGS)" $(call orfs_done,$*,$(orfs_placed)) \
+	$(call orfs_make,$*) CTS_ARGS="$(call cts_args,$*)" $(call orfs_done,$*,$(orfs_placed)) \
 	    $(call orfs_results,$*)/4_cts.odb $(call orfs_results,$*)/4_cts.sdc \
 	    > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
 	grep -h "FLW-093" $(@D)/cts.log
