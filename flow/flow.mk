@@ -62,9 +62,9 @@ pdn_inputs   = $(FLOW_BUILD)/$(1)/floorplan.hash $(FLOW_DIR)/$(1)/pdn.tcl \
                $(wildcard $(FLOW_DIR)/$(1)/pdn_corridor.tcl $(FLOW_DIR)/$(1)/strap_blockage.tcl)
 place_inputs = $(FLOW_BUILD)/$(1)/pdn.hash $(FLOW_DIR)/common/scan_stitch.tcl \
                $(FLOW_DIR)/common/place_padding.tcl $(FLOW_DIR)/common/write_def.tcl \
-               $(FLOW_DIR)/common/place_in_rows.tcl \
+               $(FLOW_DIR)/common/place_in_rows.tcl $(FLOW_DIR)/common/spare_cells.tcl \
                $(wildcard $(FLOW_DIR)/$(1)/place_padding.tcl $(FLOW_DIR)/$(1)/reset_sync.tcl \
-                          $(FLOW_DIR)/$(1)/global_place.tcl)
+                          $(FLOW_DIR)/$(1)/spare_cells.tcl $(FLOW_DIR)/$(1)/global_place.tcl)
 legal_inputs = $(FLOW_BUILD)/$(1)/place.hash $(FLOW_DIR)/common/fix_placed.tcl
 cts_inputs   = $(FLOW_BUILD)/$(1)/legal.hash $(FLOW_DIR)/common/place_padding.tcl \
                $(wildcard $(FLOW_DIR)/$(1)/place_padding.tcl) \
@@ -255,11 +255,11 @@ $(FLOW_BUILD)/%/groute.done: $(FLOW_BUILD)/%/groute.hash
 # worst paths when they do not. The partition's global routes up to run 15
 # ended 2 to 16 edges over, each by one track; with its straps' columns kept
 # free of cells and the enumerator padded by three sites (trial 16d) none
-# was left. With the reset synchronizer set beside rst_n every trial ended
-# one to three edges over, each by one track where the layer still had free
-# tracks, and each time in another place (a strap column, the enumerator's
-# middle, the lowest rows); the build with one edge over routed with no
-# violation. The gate takes one such edge and prints a
+# was left. With the reset synchronizer set beside rst_n and the spare groups
+# added, every trial ended one to three edges over, each by one track where
+# the layer still had free tracks, and each time in another place (a strap
+# column, the enumerator's middle, the lowest rows); the build with one edge
+# over routed with no violation. The gate takes one such edge and prints a
 # MISS for it. The top's shares are set for its corridor and channels, which
 # route clean with edges over, so only its slack gates.
 ROUTE_GATE_WNS ?= -0.25
@@ -448,10 +448,14 @@ $(1)-eco:       $(FLOW_BUILD)/$(1)/eco.done
 $(1)-final:     $(FLOW_BUILD)/$(1)/final.done
 $(1)-handoff:   $(FLOW_BUILD)/$(1)/handoff.done
 
+# The table of spare groups is written beside the build, and into the
+# floorplan document when DOC_RUN names the run.
 $(1)-check: $(FLOW_BUILD)/$(1)/legal.done
 	$(PYTHON3) $(CLCT_ROOT)/scripts/check_floorplan.py --level $(1) \
 	    --def $(FLOW_BUILD)/$(1)/legal.def --config $(call level_config,$(1)) \
-	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $($(1)_LEFS)
+	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $($(1)_LEFS) \
+	    --table $(FLOW_BUILD)/$(1)/spares.rst \
+	    $(if $(DOC_RUN),--run "$(DOC_RUN)" --doc $(CLCT_ROOT)/doc/floorplan.rst)
 
 $(1)-early: $(FLOW_BUILD)/$(1)/place.done
 	cd $(CLCT_ROOT) && signoff run signoff/$(1).toml \

@@ -9,9 +9,18 @@ DESIGN clct_sector ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 23920 19040 ) ;
 ROW ROW_0 unithd 0 0 N DO 52 BY 1 STEP 460 0 ;
-COMPONENTS 2 ;
+COMPONENTS 11 ;
     - first sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 0 0 ) N ;
     - second sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 9660 0 ) N ;
+    - spare_0_inv_0 sky130_fd_sc_hd__inv_2 + FIXED ( 0 0 ) N ;
+    - spare_0_inv_1 sky130_fd_sc_hd__inv_2 + FIXED ( 1840 0 ) N ;
+    - spare_0_nand2_0 sky130_fd_sc_hd__nand2_2 + FIXED ( 3680 0 ) N ;
+    - spare_0_nand2_1 sky130_fd_sc_hd__nand2_2 + FIXED ( 6440 0 ) N ;
+    - spare_0_nor2_0 sky130_fd_sc_hd__nor2_2 + FIXED ( 9660 0 ) N ;
+    - spare_0_mux2_0 sky130_fd_sc_hd__mux2_1 + FIXED ( 12420 0 ) N ;
+    - spare_0_a21oi_0 sky130_fd_sc_hd__a21oi_1 + FIXED ( 17020 0 ) N ;
+    - spare_0_tie sky130_fd_sc_hd__conb_1 + FIXED ( 19320 0 ) N ;
+    - spare_0_flop sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 0 0 ) N ;
 END COMPONENTS
 PINS 8 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL

@@ -35,6 +35,7 @@ TARGETS = {
         "scan_in": "sec_scan_in",
         "scan_out": "sec_scan_out",
         "macros": {},
+        "spares": {"groups": 24, "distance": 110.0},
     },
     "clct": {
         "aspect": None,
@@ -55,10 +56,24 @@ TARGETS = {
         "scan_in": "scan_in",
         "scan_out": "scan_out",
         "macros": {"sky130_sram_2kbyte_1rw1r_32x512_8": "N", "clct_sector": "N"},
+        "spares": {"groups": 30, "distance": 220.0},
     },
 }
 
 SYNC_FIRST = r"stage1\$"
+
+# Spare cells are named spare_GROUP_CELL. A group holds these kinds, each
+# told by its master, with the count wanted.
+SPARE = r"spare_(\d+)_\w+"
+SPARE_KINDS = [("inverter", r"__inv_\d+$", 2), ("nand2", r"__nand2_\d+$", 2),
+               ("nor2", r"__nor2_\d+$", 2), ("mux2", r"__mux2_\d+$", 1),
+               ("and-or-invert", r"__a2[12]oi_\d+$", 1), ("scan flop", r"__sdf\w+$", 1),
+               ("tie", r"__conb_\d+$", 1)]
+# Row pieces shorter than this, beside the macros and in the channels, hold
+# no logic and are left out of the regions that the spares must cover.
+LOGIC_ROW_MIN = 20.0
+# Step along a row between the points whose distance to a group is taken
+SPARE_STEP = 4.0
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
 
 # ------------------------------------------------------------------------------
@@ -147,10 +162,16 @@ def read_def(path):
         connections = " ".join(words[2:]).split(" + ")[0]
         nets[words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
 
+    blockages = []
+    for match in re.finditer(r"-\s+PLACEMENT[^;]*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             section_text(text, "BLOCKAGES")):
+        blockages.append(tuple(float(value) / units for value in match.groups()))
+
     special_layers = set(re.findall(r"\+\s*(?:ROUTED|FIXED|SHIELD)\s+(\S+)", section_text(text, "SPECIALNETS")))
     special_layers |= set(re.findall(r"NEW\s+(met\d|li1)", section_text(text, "SPECIALNETS")))
     wire_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(met\d|li1)", section_text(text, "NETS")))
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
+            "blockages": blockages,
             "special_layers": special_layers, "wire_layers": wire_layers}
 
 
@@ -317,8 +338,9 @@ def check(level, design, cells, settings):
         inverted = sum(1 for a in placed for b in placed if a[0] < b[0] and a[1] > b[1])
         report("pin_order", placed and inverted == 0, "%d pins, %d pairs out of strip order" % (len(placed), inverted))
 
-    # Scan chains
+    # Scan chains and spare cells
     report_chains(design, cells, target, report)
+    report_spares(design, cells, target, report)
     return results
 
 
@@ -346,7 +368,8 @@ def report_chains(design, cells, target, report):
             net_of[term] = net
 
     flops = {name for name, component in design["components"].items()
-             if "SCD" in cells.get(component["master"], {}).get("pins", {})}
+             if "SCD" in cells.get(component["master"], {}).get("pins", {})
+             and not re.fullmatch(SPARE, plain(name))}
     repeaters = {name for name, component in design["components"].items()
                  if re.search(r"__(clk)?(buf|inv|dlygate|dlymetal|dlybuf)", component["master"])}
 
@@ -426,6 +449,93 @@ def report_chains(design, cells, target, report):
            "%d chains over %d of %d scan flops, target %d chains%s" % (
                chains, len(covered), len(flops), target["chains"], ("; " + "; ".join(faults[:3])) if faults else ""))
 
+
+def spare_groups(design, cells):
+    """Spare groups by number: the cells of each and where the group stands."""
+    groups = {}
+    for name, component in design["components"].items():
+        match = re.fullmatch(SPARE, plain(name))
+        if match:
+            groups.setdefault(int(match.group(1)), []).append(component)
+    found = {}
+    for index, members in sorted(groups.items()):
+        counts = {kind: sum(1 for member in members if re.search(pattern, member["master"]))
+                  for kind, pattern, _ in SPARE_KINDS}
+        missing = [kind for kind, _, wanted in SPARE_KINDS if counts[kind] < wanted]
+        loose = [member["master"] for member in members
+                 if member["at"] is None or (member["status"] != "FIXED" and not re.search(r"__sdf", member["master"]))]
+        boxes = []
+        for member in members:
+            if member["at"]:
+                width, height = cells.get(member["master"], {}).get("size", (0.0, 0.0))
+                boxes.append((member["at"][0], member["at"][1], member["at"][0] + width, member["at"][1] + height))
+        centre = None
+        if boxes:
+            centre = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                      (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+        found[index] = {"cells": len(members), "missing": missing, "loose": loose, "centre": centre}
+    return found
+
+
+def logic_pieces(design):
+    """Row pieces outside every placement blockage, as (x0, x1, y), at least LOGIC_ROW_MIN long."""
+    pieces = []
+    for x0, y0, x1 in design["rows"]:
+        y = y0 + 1.36
+        cuts = sorted((bx0, bx1) for bx0, by0, bx1, by1 in design["blockages"] if by0 < y < by1 and bx0 < x1 and bx1 > x0)
+        start = x0
+        for bx0, bx1 in cuts + [(x1, x1)]:
+            if bx0 > start and bx0 - start >= LOGIC_ROW_MIN:
+                pieces.append((start, min(bx0, x1), y))
+            start = max(start, bx1)
+    return pieces
+
+
+def farthest_point(pieces, centres):
+    """The point of the pieces farthest from its nearest centre, and that distance."""
+    worst = (0.0, None)
+    for x0, x1, y in pieces:
+        rises = [(cx, (cy - y) ** 2) for cx, cy in centres]
+        steps = max(1, int((x1 - x0) / SPARE_STEP))
+        for step in range(steps + 1):
+            x = x0 + (x1 - x0) * step / steps
+            nearest = min((x - cx) ** 2 + rise for cx, rise in rises)
+            if nearest > worst[0]:
+                worst = (nearest, (x, y))
+    return worst[0] ** 0.5, worst[1]
+
+
+def report_spares(design, cells, target, report):
+    wanted = target["spares"]
+    groups = spare_groups(design, cells)
+    whole = {index: group for index, group in groups.items() if not group["missing"] and not group["loose"]}
+    faults = ["group %d lacks %s" % (index, ", ".join(group["missing"]))
+              for index, group in groups.items() if group["missing"]]
+    faults += ["group %d has %s unfixed" % (index, group["loose"][0])
+               for index, group in groups.items() if group["loose"]]
+    report("spare_groups", len(whole) == wanted["groups"] and not faults,
+           "%d whole groups of %d cells in all, target %d%s" % (
+               len(whole), sum(group["cells"] for group in groups.values()), wanted["groups"],
+               ("; " + "; ".join(faults[:3])) if faults else ""))
+    pieces = logic_pieces(design)
+    if not whole or not pieces:
+        report("spare_distance", False, "%d groups and %d row pieces to measure" % (len(whole), len(pieces)))
+        return
+    distance, point = farthest_point(pieces, [group["centre"] for group in whole.values()])
+    report("spare_distance", distance <= wanted["distance"],
+           "farthest point of the logic rows (%.1f, %.1f) lies %.1f um from a group, limit %.0f um" % (
+               point[0], point[1], distance, wanted["distance"]))
+
+
+def spare_table(design, cells):
+    """The spare groups and where they stand, as an RST table."""
+    from doc_tables import table
+    rows = []
+    for index, group in sorted(spare_groups(design, cells).items()):
+        x, y = group["centre"] if group["centre"] else (float("nan"), float("nan"))
+        rows.append((index, "%.1f" % x, "%.1f" % y, group["cells"]))
+    return table(["Group", "x (um)", "y (um)", "Cells"], rows)
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -445,7 +555,8 @@ def run(level, def_path, config_path, lefs, quiet=False):
 def self_test(lefs):
     """The bad case must fail on exactly the targets that it breaks."""
     expected = {"outline_aspect", "utilization", "routing_layers", "wire_layers",
-                "pin_sides", "pin_middle", "pin_order", "scan_chains"}
+                "pin_sides", "pin_middle", "pin_order", "scan_chains", "spare_groups",
+                "spare_distance"}
     results = run("clct_sector", BAD_CASE, None, lefs, quiet=True)
     failed = {name for name, passed, _ in results if not passed}
     if failed != expected:
@@ -461,6 +572,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--table", help="file for the table of spare groups")
+    parser.add_argument("--run", help="run that the table names; with --doc, the table goes into it")
+    parser.add_argument("--doc", nargs="*", default=[])
     args = parser.parse_args()
 
     if not self_test(args.lef):
@@ -468,6 +582,21 @@ def main():
     results = run(args.level, args.def_path, args.config, args.lef)
     failed = [name for name, passed, _ in results if not passed]
     print("%d passed, %d failed" % (len(results) - len(failed), len(failed)))
+
+    if args.table:
+        from doc_tables import splice, wrap
+        level = {"clct_sector": "partition", "clct": "top"}[args.level]
+        text = ("The spare groups of the %s at its legal placement%s are given in the following table, "
+                "which make %s-check writes. A group stands at the middle of the box that its cells "
+                "take." % (level, (" in " + args.run) if args.run else "", args.level))
+        text += "\n\n" + spare_table(read_def(args.def_path), read_lef(args.lef))
+        with open(args.table, "w") as file:
+            file.write(wrap(text) + "\n")
+        if args.run and args.doc:
+            left = splice(args.level + "-check", {"spares": text}, args.doc)
+            if left:
+                print("no block for the table %s in %s" % (", ".join(left), " ".join(args.doc)))
+                return 1
     return 1 if failed else 0
 
 

@@ -71,6 +71,8 @@ export CLCT_SCAN_CHAINS     = {scan_in[16] scan_out[16] clk} \
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CLCT_FLOW_DIR)/common/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(CLCT_FLOW_DIR)/common/place_padding.tcl
 export PRE_DETAIL_PLACE_TCL          = $(CLCT_FLOW_DIR)/common/place_padding.tcl
+export POST_DETAIL_PLACE_TCL         = $(CLCT_FLOW_DIR)/common/fix_placed.tcl
+export POST_GLOBAL_PLACE_TCL         = $(CLCT_FLOW_DIR)/clct/spare_cells.tcl
 
 # The strip input unit fills about half of the south band's rows, so the
 # target density must allow that much locally, or the unit spills into the

@@ -56,8 +56,8 @@ export CLCT_SCAN_CHAINS     = {sec_scan_in[0] sec_scan_out[0] clk} \
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CLCT_FLOW_DIR)/common/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(CLCT_FLOW_DIR)/clct_sector/place_padding.tcl
 export PRE_DETAIL_PLACE_TCL          = $(CLCT_FLOW_DIR)/clct_sector/place_padding.tcl
-# The reset synchronizer is set beside rst_n once the cells have their
-# places, and fixed after legalizing.
+# The reset synchronizer is fixed beside rst_n and the spare cells are added
+# once the cells have their places.
 export POST_DETAIL_PLACE_TCL         = $(CLCT_FLOW_DIR)/common/fix_placed.tcl
 export POST_GLOBAL_PLACE_TCL         = $(CLCT_FLOW_DIR)/clct_sector/global_place.tcl
 
