@@ -16,6 +16,7 @@ import sys
 
 CHAIN_LINE = re.compile(
     r"scan_stitch: chain (\d+) \((\w+)\[(\d+)\] to (\w+)\[(\d+)\], (\w+)\) has (\d+) flops")
+SPARE_FLOP = re.compile(r"spare_\d+_flop$")
 SCAN_FLOP = re.compile(r"^\s*sky130_fd_sc_hd__sdf\w+\s+(\\\S+|\S+)\s*\(")
 
 
@@ -107,7 +108,9 @@ def read_level(log_path, report_path, netlist_path, insert_path=None):
             fail(f"chain {index}: {len(missing)} flops not in {netlist_path}, such as {missing[0]}")
         listed.update(names)
         lengths[bit] = count
-    unlisted = flops - listed
+    # Spare flops are clocked but on no chain, with their inputs tied.
+    spares = {name for name in flops if SPARE_FLOP.match(name)}
+    unlisted = flops - listed - spares
     if unlisted:
         fail(f"{len(unlisted)} scan flops of {netlist_path} are on no chain, such as {sorted(unlisted)[0]}")
     if len(listed) != sum(lengths.values()):
