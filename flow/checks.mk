@@ -261,7 +261,7 @@ hold-cells-selftest:
 # know, a status that says no report was written beside a report, a report
 # with one edge over (in the router's format), one with a line that the gate
 # cannot read, one that names no edge, and a setup limit above the slack.
-# The report with edges over holds two, one more than the partition takes.
+# The report with edges over holds one more than the partition takes.
 ROUTE_GATE_BUILD = $(FLOW_BUILD)/route_gate_selftest
 ROUTE_GATE_REPORT = $(call orfs_work,clct_sector)/reports/sky130hd/clct_sector/base/congestion_post_repair_timing.rpt
 route_gate_written = last incremental global route ended; congestion report written
@@ -295,7 +295,7 @@ route-gate-selftest: $(FLOW_BUILD)/clct_sector/groute.done
 	printf 'violation type: Vertical congestion\n\tcomment: capacity:16 usage:17 congestion:1\n' \
 	    > $(ROUTE_GATE_BUILD)/stale_report/congestion.rpt
 	echo "$(route_gate_written)" > $(ROUTE_GATE_BUILD)/edge_over/congestion.rpt.status
-	for edge in 0 1; do cat $(ROUTE_GATE_BUILD)/stale_report/congestion.rpt; done \
+	for edge in $$(seq 0 $(ROUTE_GATE_OVERFLOW_clct_sector)); do cat $(ROUTE_GATE_BUILD)/stale_report/congestion.rpt; done \
 	    > $(ROUTE_GATE_BUILD)/edge_over/congestion.rpt
 	echo "$(route_gate_written)" > $(ROUTE_GATE_BUILD)/unread_line/congestion.rpt.status
 	printf 'violation type: Vertical congestion\n\tcomment: usage over capacity\n' \
