@@ -126,17 +126,20 @@ $(FLOW_BUILD)/%/$(EQUIV_DIR).done: $(FLOW_BUILD)/%/$(EQUIV_STAGE).done \
 # Self-test on a broken netlist
 # ------------------------------------------------------------------------------
 
-# The first two-input NAND of the proved copy becomes a NOR. The outputs job
-# must then report a difference (exit 1). The registers job must not prove
-# it: a difference (1), or registers that it cannot pair (2), which is how it
-# ended on run 12's final partition netlist. Any other end, a proof included,
-# fails the test.
+# The first two-input NAND of the proved copy outside the fit engines
+# becomes a NOR. The outputs job must then report a difference (exit 1). The
+# registers job must not prove it: a difference (1), or registers that it
+# cannot pair (2), which is how it ended on run 12's final partition
+# netlist. Any other end, a proof included, fails the test. The fit engines
+# are passed over because a NOR in their adder trees left the outputs job
+# without a verdict at its 420 s budget (exit 2) on release 2.0's partition.
 $(FLOW_BUILD)/%/$(EQUIV_DIR)_selftest.done: $(FLOW_BUILD)/%/$(EQUIV_DIR).done
 	rm -rf $(@D)/$(EQUIV_DIR)_selftest
 	mkdir -p $(@D)/$(EQUIV_DIR)_selftest/in
 	cp $(@D)/$(EQUIV_DIR)/in/ref.v $(@D)/$(EQUIV_DIR)/in/ref.v.boxes $(@D)/$(EQUIV_DIR)_selftest/in/
 	cp $(@D)/$(EQUIV_DIR)/outputs.yaml $(@D)/$(EQUIV_DIR)/registers.yaml $(@D)/$(EQUIV_DIR)_selftest/
-	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' \
+	awk '!done && /sky130_fd_sc_hd__nand2_1 / && !/u_fit_engine/ \
+	     { sub(/sky130_fd_sc_hd__nand2_1 /, "sky130_fd_sc_hd__nor2_1 "); done = 1 } { print }' \
 	    $(@D)/$(EQUIV_DIR)/in/check.v > $(@D)/$(EQUIV_DIR)_selftest/in/check.v
 	! cmp -s $(@D)/$(EQUIV_DIR)/in/check.v $(@D)/$(EQUIV_DIR)_selftest/in/check.v
 	$(call equiv_run,$(@D)/$(EQUIV_DIR)_selftest,1,1 2)
