@@ -15,7 +15,7 @@ set start      $::env(PROOF_START)
 # The front end ahead of the enumerator and the fit engine holds no mutant,
 # so its outputs become inputs that both copies share. That only adds input
 # sequences, which keeps a proof sound, and it removes the strip pipeline.
-set cut {position middle beat0_peak store_pos store_pos3 store_pos5}
+set cut {position0 middle beat0_peak beat1_peak store_pos store_pos3 store_pos5}
 
 # ----------------------------------------------------------------------------
 # Both copies
@@ -31,6 +31,12 @@ foreach side {gold gate} root [list $gold_root $gate_root] {
   yosys proc
   yosys flatten
   yosys expose -input {*}[lmap wire $cut {string cat "w:" $wire}]
+
+  # Expose passes over a name that matches no wire without an error, so each
+  # cut is checked to be an input port afterwards.
+  foreach wire $cut {
+    yosys select -assert-count 1 i:$wire
+  }
   yosys opt_clean
 
   # clock gates as flop enables, fit arithmetic as free values
