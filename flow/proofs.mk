@@ -40,8 +40,9 @@ $(PROOF_BUILD)/%/result.txt: $(PROOF_SCRIPTS)/%.patch $(PROOF_TOOLS)
 # Self-test
 # ------------------------------------------------------------------------------
 
-# A caught mutant, second_valid inverted, must be disproved with a trace.
-PROOF_SELFTEST = selftest_m098_second_valid_inverted
+# A caught mutant, second_valid inverted (row 102), must be disproved with a
+# trace.
+PROOF_SELFTEST = selftest_m102_second_valid_inverted
 
 .PHONY: mutant-proof-selftest
 mutant-proof-selftest:
