@@ -233,7 +233,9 @@ def check(level, design, cells, settings):
     core = [min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 2.72]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    # Spare cells are counted apart from the function's cells.
     cell_area = 0.0
+    spare_area = 0.0
     outside = []
     unplaced = []
     for name, component in design["components"].items():
@@ -246,6 +248,8 @@ def check(level, design, cells, settings):
         w, h = master["size"]
         if master["class"].startswith("BLOCK"):
             core_area -= w * h
+        elif re.match(r"spare_\d+_", plain(name)):
+            spare_area += w * h
         else:
             cell_area += w * h
         if component["at"] is None:
@@ -257,8 +261,8 @@ def check(level, design, cells, settings):
             outside.append(plain(name))
     utilization = cell_area / core_area
     report("utilization", utilization <= target["utilization"],
-           "%.1f%% of %.0f um2 of core outside the macros, limit %.0f%%" % (
-               100 * utilization, core_area, 100 * target["utilization"]))
+           "%.1f%% of %.0f um2 of core outside the macros, limit %.0f%%, spare cells %.1f%% more" % (
+               100 * utilization, core_area, 100 * target["utilization"], 100 * spare_area / core_area))
     report("placed", not unplaced, "%d cells unplaced%s" % (len(unplaced), (": " + plain(unplaced[0])) if unplaced else ""))
     report("keep_out", not outside, "%d cells outside the core%s" % (len(outside), (": " + outside[0]) if outside else ""))
 

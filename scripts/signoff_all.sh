@@ -8,9 +8,10 @@
 # hand-off set and the top's levels check reads its verdict. The partition's
 # route gate is run again on its global route with bad inputs. The own checks
 # follow on the final netlists and layouts: floorplan, equivalence, scan
-# shift, four-state reset, the proof of the partition's clock gating, the
-# cells of the top's hold repair, flat timing, the clock skew, the partition
-# budgets against flat timing and the cross-level figures. A step whose miss
+# shift, four-state reset, the proofs of the partition's surviving mutants
+# and of its clock gating, the cells of the top's hold repair, flat timing,
+# the clock skew, the partition budgets against flat timing and the
+# cross-level figures. A step whose miss
 # stands in signoff/pending under its name is reported as open.
 
 set -u
@@ -54,6 +55,7 @@ step equiv          flow EQUIV_STAGE=final clct_sector-equiv clct_sector-equiv-s
 step scan           flow SCAN_STAGE=final clct_sector-scan clct_sector-scan-selftest \
                          clct-scan clct-scan-selftest
 step xreset         flow xreset xreset-selftest
+step mutant_proofs  flow mutant-proofs mutant-proof-selftest
 step power_proofs   flow power-proofs power-proof-selftest
 step hold_cells     flow hold-cells hold-cells-selftest
 step flat_timing    flow flat-timing flat-timing-selftest
