@@ -15,6 +15,25 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------------------
 
+# The repair removes buffers that a path does not need, and took the
+# partition's rst_n buffer once the synchronizer stood beside the pin, which
+# left the port driving logic directly. The buffers on the input ports' nets
+# (the placement's port buffers, or the repair's buffer in their place) are
+# kept from every later repair.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match "*__buf_*" [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 # Hold is mended only where an endpoint misses the margin (CLCT_HOLD_ARGS of
 # the tool settings); see global_route_repair.tcl.
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(CLCT_HOLD_ARGS) -verbose
