@@ -126,19 +126,23 @@ $(FLOW_BUILD)/%/$(EQUIV_DIR).done: $(FLOW_BUILD)/%/$(EQUIV_STAGE).done \
 # Self-test on a broken netlist
 # ------------------------------------------------------------------------------
 
-# The first two-input NAND of the proved copy outside the fit engines
-# becomes a NOR. The outputs job must then report a difference (exit 1). The
-# registers job must not prove it: a difference (1), or registers that it
-# cannot pair (2), which is how it ended on run 12's final partition
-# netlist. Any other end, a proof included, fails the test. The fit engines
-# are passed over because a NOR in their adder trees left the outputs job
-# without a verdict at its 420 s budget (exit 2) on release 2.0's partition.
+# The first two-input NAND of the proved copy (in the partition, of its
+# segment select) becomes a NOR. The outputs job must then report a
+# difference (exit 1). The registers job must not prove it: a difference
+# (1), or registers that it cannot pair (2), which is how it ended on run
+# 12's final partition netlist. Any other end, a proof included, fails the
+# test. In release 2.0's partition the first NAND lies in a fit engine and
+# the next in a cluster select, and for both the outputs job ended without a
+# verdict at its budget (exit 2); a NOR in the segment select was found in
+# 60 s.
+EQUIV_SELFTEST_UNIT_clct_sector = u_best_select/
+EQUIV_SELFTEST_UNIT_clct        =
 $(FLOW_BUILD)/%/$(EQUIV_DIR)_selftest.done: $(FLOW_BUILD)/%/$(EQUIV_DIR).done
 	rm -rf $(@D)/$(EQUIV_DIR)_selftest
 	mkdir -p $(@D)/$(EQUIV_DIR)_selftest/in
 	cp $(@D)/$(EQUIV_DIR)/in/ref.v $(@D)/$(EQUIV_DIR)/in/ref.v.boxes $(@D)/$(EQUIV_DIR)_selftest/in/
 	cp $(@D)/$(EQUIV_DIR)/outputs.yaml $(@D)/$(EQUIV_DIR)/registers.yaml $(@D)/$(EQUIV_DIR)_selftest/
-	awk '!done && /sky130_fd_sc_hd__nand2_1 / && !/u_fit_engine/ \
+	awk -v unit='$(EQUIV_SELFTEST_UNIT_$*)' '!done && /sky130_fd_sc_hd__nand2_1 / && (unit == "" || index($$0, unit)) \
 	     { sub(/sky130_fd_sc_hd__nand2_1 /, "sky130_fd_sc_hd__nor2_1 "); done = 1 } { print }' \
 	    $(@D)/$(EQUIV_DIR)/in/check.v > $(@D)/$(EQUIV_DIR)_selftest/in/check.v
 	! cmp -s $(@D)/$(EQUIV_DIR)/in/check.v $(@D)/$(EQUIV_DIR)_selftest/in/check.v
