@@ -69,13 +69,18 @@ $(FLOW_BUILD)/%/scan_$(SCAN_STAGE).done: $(FLOW_BUILD)/%/scan_$(SCAN_STAGE)/leng
 # ------------------------------------------------------------------------------
 
 # Two copies of the netlist must fail: one with the scan inputs of the first
-# two scan flops swapped, and one whose first scan input is tied to 0.
+# two scan flops swapped, and one whose first scan input is tied to 0. Spare
+# flops are passed over, since their scan inputs are tied low already and
+# they are on no chain.
 $(FLOW_BUILD)/%/scan_$(SCAN_STAGE)_selftest.done: $(FLOW_BUILD)/%/scan_$(SCAN_STAGE).done
-	awk 'NR == FNR { if (/\.SCD\(/ && count < 2) { count++; line[count] = FNR; text[count] = $$0 } next } \
+	awk 'NR == FNR { if (/^ *sky130_fd_sc_hd__/) name = $$2; \
+	                 if (/\.SCD\(/ && name !~ /spare_/ && count < 2) { count++; line[count] = FNR; text[count] = $$0 } next } \
 	     FNR == line[1] { print text[2]; next } \
 	     FNR == line[2] { print text[1]; next } \
 	     { print }' $(@D)/scan_$(SCAN_STAGE)/netlist.v $(@D)/scan_$(SCAN_STAGE)/netlist.v > $(@D)/scan_$(SCAN_STAGE)/swapped.v
-	sed '0,/\.SCD([^)]*)/s//.SCD(1'"'"'b0)/' $(@D)/scan_$(SCAN_STAGE)/netlist.v > $(@D)/scan_$(SCAN_STAGE)/cut.v
+	awk '/^ *sky130_fd_sc_hd__/ { name = $$2 } \
+	     !done && name !~ /spare_/ && /\.SCD\(/ { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)"); done = 1 } { print }' \
+	    $(@D)/scan_$(SCAN_STAGE)/netlist.v > $(@D)/scan_$(SCAN_STAGE)/cut.v
 	for case in swapped cut; do \
 	    if cmp -s $(@D)/scan_$(SCAN_STAGE)/netlist.v $(@D)/scan_$(SCAN_STAGE)/$$case.v; then \
 	        echo "scan self-test: the $$case copy equals the netlist"; exit 1; \
