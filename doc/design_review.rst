@@ -84,13 +84,14 @@ DR-11  high      With sectors 1 and 2 at positions 506 and     A register is gat
                  2, because the held duplicate flags are       the sorter comment and the station table  ``second`` only in cycle 18 fails it in
                  still the previous BX's                       corrected                                 every BX
 DR-12  low       At about 1% spare cells (16 or 17 groups),    About 30 groups at the top, a row         spare count and largest distance to a
-                 points of the top's 2,960 um bands lie about  centred in each band and three in each    group at both levels (run: release 2.0
-                 300 um from a group, and the 90 um north      margin, and 24 groups on a 139 um pitch   sign-off, floorplan check)
-                 channel has none within 400 um                in the partition
+                 points of the top's 2,960 um bands lie about  centred in each band and three in each    group at both levels: run 25, floorplan
+                 300 um from a group, and the 90 um north      margin, and 24 groups on a 139 um pitch   check, 24 groups and 99.3 um in the
+                 channel has none within 400 um                in the partition                          partition, 30 groups and 215.2 um at
+                                                                                                         the top
 DR-13  low       The power baseline for release 2.0 was        Baseline and per-instance groups taken    before-and-after power table by unit and
-                 release 1.2's, while revision 2's ECO         from revision 2, with both given in the   class (run: release 2.0 record, power
-                 database draws 0.25 mW more in the top's own  plan                                      table)
-                 logic
+                 release 1.2's, while revision 2's ECO         from revision 2, with both given in the   class: run 25 ("Run 25: release 2.0",
+                 database draws 0.25 mW more in the top's own  plan                                      section 1), revision 2's run 24 as the
+                 logic                                                                                   baseline
 V2-1   case      A ``DUP_WINDOW`` write during traffic         The BX is sorted wholly with the windows  bench run ``dup_window``, five writes
                                                                held in its cycle 18                      alternating a narrow and the reset
                                                                                                          window; every ``trig_data`` beat matches

@@ -545,3 +545,8 @@ Their branch runs through ``clkbuf_7_16_0_clk``, whose routed net carries
 0.515 pF at a slew of 0.76 ns, and the next buffer then takes 0.90 ns.
 Without them the port registers spread over 0.284 ns (3.286 to 3.570 ns).
 This miss is open.
+
+In run 25, on the gated RTL of release 2.0, the mean insertion delay at the
+top's registers is 4.812 ns, the port registers of ``clk`` spread over
+0.406 ns and the partition pins over 0.090 ns. The insertion delay and the
+port-register spread both miss, and neither cause was traced.

@@ -100,6 +100,12 @@ No.  Record                               Level       Stage reached     WNS (ns)
 23   eco_release_1_3 (trial 23d)          top ECO     detailed route    +0.540      n/a       +0.108  279       0      n/a
 23   eco_release_1_3 (trial 23e)          top ECO     detailed route    +0.492      n/a       +0.108  324       0      n/a
 24   eco_release_1_3                      top ECO     sign-off          +0.547      0         +0.087  n/a       0      335,666
+25   release_2_0 (trial 25a)              both        detailed route    n/a         n/a       n/a     1         0      n/a
+25   release_2_0 (trial 25b)              sector      sign-off          +0.386      0         +0.132  0         0      218,257
+25   release_2_0 (trial 25b)              top         sign-off          +1.183      0         +0.065  n/a       0      331,910
+25   release_2_0 (trial 25c)              sector      partial sign-off  +0.247      0         +0.138  1         0      n/a
+25   release_2_0                          sector      sign-off          +0.251      0         +0.138  2         0      224,887
+25   release_2_0                          top         sign-off          +0.237      0         +0.110  n/a       0      344,404
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.
@@ -108,3 +114,55 @@ edges of its incremental global route's report; its sign-off rows give the
 sign-off command's slack.
 Trials 17a and 17c give the slack of an own timing session on the global
 routes (the route gate's method), not a route gate's log.
+
+Known weaknesses
+================
+
+The weaknesses below stand at release 2.0 (run 25) unless a line names
+another run.
+
+- The partition's global route ends two gcell edges over its adjusted
+  capacity, each by one track on met3 beside the met4 strap column at
+  x = 220.8 um in the lowest rows. The route gate takes two such edges;
+  detailed routing ended with no violation. Each change of the netlist or
+  placement moved the count between 1 and 3 in the trials of run 25.
+- The top's clkbuf tree spreads the clock arrival at the port registers
+  beyond 300 ps: six ``u_trigger_link`` ``trig_data`` registers sit behind
+  one slow leaf (trial 25a: 0.947 ns against 0.284 ns for the other 1,297).
+- By the partition's own bench alone, which binds at a release, 13 of 20
+  control mutants are caught. Rows 103, 104, 105 and 109 (the enumerator's
+  ``issue`` and ``valid_next``) are proved not to change an output by ``make
+  mutant-proofs``, with the scan inputs held at 0. Rows 91, 107 and 108 lie
+  in the compare that enables the partition's configuration clock gate; the
+  top's bench catches them, the partition's own bench does not.
+- The configuration clock gate's enable is a 71-bit compare of input ports
+  that arrive 5.0 ns into the clock, not a register.
+- The power proofs hold scan enable and test mode at 0 and start from a zero
+  state. The top's proof cuts out the partitions, the sorter, the APB slave,
+  the synchronizers and the SRAMs and compares their inputs.
+- The strip input unit's ``input_charge`` and ``strip_out`` (1,920 flops,
+  9.6 mW in revision 2) take new data every clock and are not gated, so the
+  top's own logic stays above the 29.0 mW share of the plan's power budget.
+- The spare flops join no scan chain, so scan does not test them. The reset
+  synchronizer's two flops keep their place in the chain order and link to
+  neighbours about 800 um away.
+- Flat timing reads less setup slack than the partition's own sign-off,
+  because it reads the flow's extraction with the kit's maximum rules (run
+  17: +0.237 against +0.492 ns on the same path).
+- The detailed router takes single anode halves out of their row on met5
+  (run 14: 32 of 256 more than 20% over their median of 1,356 um; run 19:
+  longest 2,152 um). Run 25 did not measure them again.
+- The top's port budgets count from the mean clock arrival of the top's
+  registers, where the partitions' registers arrive 0.03 to 0.06 ns earlier
+  at ff_n40C_1v95 in flat timing (run 16).
+- In the flow's own mode, which leaves ``test_mode`` free, the path from
+  ``test_mode`` through the reset synchronizer's bypass into the clock gates'
+  enables reads up to -0.3 ns; both sign-off modes hold ``test_mode``.
+- The SRAMs have a typical view only, timed with a 10% derate, and each is
+  counted at the specification's 5 mW.
+- Rounded fit weights can lose a five-layer track within about 0.005 strip
+  of a sector boundary in both sectors (146 of 37,863 points of a fine scan).
+- The chi-square clamp and saturation are never reached from real strips, so
+  no test exercises them.
+- CLK_RESET reads 1 after power-up unless presetn is released more than 16
+  clk cycles after rst_n (Cathode LCT Segment Finder: Interface).
