@@ -20,11 +20,11 @@ levels and the partition's reset synchronizer beside its pin.
 ## Targets and measured results
 
 The targets are the specification's. Release 2.0's figures come from run 25,
-one `make signoff` of commit `907ded6` from a clean checkout (the top's sign-off run again on the same
-build, see Status); release
-1.2's from run 16 (commit `96cf593`) and revision 2's from run 24 (release
-1.3, the ECO database), as the run records give them. The records are in
-[runs/](runs/README.rst).
+one `make signoff` of commit `907ded6` from a clean checkout (the top's
+sign-off run again on the same build, see Status), release 1.2's from run 16
+(commit `96cf593`) and revision 2's from run 24 (release 1.3, the ECO
+database). The records are in [runs/](runs/README.rst), and the following
+table gives the targets against the measured results.
 
 | Target | Limit | Release 1.2 (run 16) | Revision 2 (run 24) | Release 2.0 (run 25) |
 |---|---|---|---|---|
@@ -37,7 +37,7 @@ build, see Status); release
 | Spare cell groups | 24 in the partition, about 30 at the top | none | none | 24 (farthest point 99.3 um), 30 (215.2 um) |
 | Partition utilization | 48 to 52% final | 50.35% | 50.35% | 51.83% (spares included) |
 | Partition global route | no gcell edge over capacity | 0 | 0 | **2 edges, one track each** (listed) |
-| Sector setup / hold | slack >= 0 | +0.386 / +0.132 ns | the same | +0.252 / +0.138 ns |
+| Sector setup / hold | slack >= 0 | +0.386 / +0.132 ns | the same | +0.251 / +0.138 ns |
 | Sector shift setup (rst_n bound) | slack >= 0 | +0.735 ns | the same | +2.568 ns |
 | Top setup / hold | slack >= 0 | +0.717 / +0.082 ns | +0.547 / +0.087 ns | +0.237 (func), +0.036 (shift) / +0.110 ns |
 | Flat timing setup / hold | slack >= 0 | +0.235 / +0.052 ns | +0.235 / +0.055 ns | +0.106 ns func, **-0.328 ns shift** (listed) / +0.131 ns |
@@ -129,7 +129,7 @@ given in the following table.
 | `make LEVEL-check` | the floorplan check, spare cells included |
 | `make LEVEL-equiv`, `make LEVEL-scan` | equivalence with the RTL and scan shift through every chain (`EQUIV_STAGE=final`, `SCAN_STAGE=final` for the final netlist) |
 | `make flat-timing`, `make partition-budgets`, `make level-checks`, `make clock-skew` | flat timing of both levels, the partition's port budgets on all four copies, utilization, channels and IR drop, clock skew |
-| `make power-proofs`, `make mutant-proofs`, `make xreset` | sequential proofs of the clock gating and of the partition's surviving mutants, four-state reset simulation |
+| `make power-proofs`, `make top-power-proof`, `make mutant-proofs`, `make xreset` | sequential proofs of the clock gating of both levels against revision 2 and of the partition's surviving mutants, four-state reset simulation |
 | `make cases`, `make bench`, `make mutants`, `make coverage`, `make early`, `make pictures-routed` | model cases, function checks, early constraint checks, layout pictures |
 
 Every check written here has a `-selftest` target that must see it fail on
