@@ -138,7 +138,8 @@ another run.
 - The configuration clock gate's enable is a 71-bit compare of input ports
   that arrive 5.0 ns into the clock, not a register.
 - The power proofs hold scan enable and test mode at 0 and start from a zero
-  state. The top's proof cuts out the partitions, the sorter, the APB slave,
+  state. They run on Yosys and sby; the equivalence checker of the flow was
+  not tried for a sequential proof of RTL against RTL. The top's proof cuts out the partitions, the sorter, the APB slave,
   the synchronizers and the SRAMs and compares their inputs.
 - The strip input unit's ``input_charge`` and ``strip_out`` (1,920 flops,
   9.6 mW in revision 2) take new data every clock and are not gated, so the
