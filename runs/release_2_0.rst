@@ -257,7 +257,16 @@ the top's bench catches in the normal run). The top's release run:
 
 .. code-block:: text
 
-@@TREL_LINES@@
+   ERROR lvs          11 of 12 items passed, 1057 s
+           error inside/clct_sector: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   PASS  drc          3 of 3 items passed, 2238 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  record       20 of 21 items passed, 0 s
+   SIGNOFF FAIL clct (not signed off): 28 passed; failed: lvs, levels, record; not applicable: frozen, rebuilt, faults
+
+The top's release run read the partition's release report (FAIL), so its
+levels check and its LVS of the partition inside it fail with it.
 
 8. Not run or not met
 =====================

@@ -51,7 +51,7 @@ table gives the targets against the measured results.
 | Mutants, top | 26 of 30, 14 of 20 control | 27, 20 | 27, 20 | 26, 20 |
 | Coverage, lines / branches | 90% | 99.8 / 98.0% | 99.8 / 98.0% | 99.8 / 98.0% |
 | Sign-off, partition | SIGNOFF PASS | OPEN (mutants) | OPEN | **PASS** (release run: FAIL on mutants) |
-| Sign-off, top | SIGNOFF PASS | OPEN (levels) | OPEN (levels) | **PASS** (release run: @@TREL@@) |
+| Sign-off, top | SIGNOFF PASS | OPEN (levels) | OPEN (levels) | **PASS** (release run: FAIL on levels, LVS inside the partition and record, after the partition's) |
 
 ## Status
 
