@@ -266,7 +266,9 @@ the top's bench catches in the normal run). The top's release run:
    SIGNOFF FAIL clct (not signed off): 28 passed; failed: lvs, levels, record; not applicable: frozen, rebuilt, faults
 
 The top's release run read the partition's release report (FAIL), so its
-levels check and its LVS of the partition inside it fail with it.
+levels check and its LVS of the partition inside it fail with it. Its
+record item fails on power (51.274 mW against the recorded 143.89 mW),
+because the partitions' power was not taken from a failed report.
 
 8. Not run or not met
 =====================
