@@ -41,8 +41,9 @@ DR-3   medium    A noise cluster three strips off in a missed  The road leaves o
                  layer forces a six-layer fit that fails the   so the five-layer fit is made
                  cut
 DR-4   high      Accepts dropped at a full FIFO misalign       Four words for every accept, "no data"    bench run ``l1a_burst``, more than 16
-                 every later event                             for an accept that found the FIFO full,   accepts with ``rdo_ready`` held low
-                                                               in order
+                 every later event                             for an accept that found the FIFO full,   accepts with ``rdo_ready`` held low,
+                                                               in order; a 16-bit pending count, and     then 1,100 accepts, one per BX, that
+                                                               each event numbered by its own accept     end 1,092 pending
 DR-5   medium    An accept soon after reset reads words never  Accepts reaching back before the reset    bench run ``l1a_after_reset``; four-state
                  written since that reset                      give "no data" words, not decoded or      reset run ``make xreset`` (CI, runs 12, 14 to 17)
                                                                counted

@@ -500,7 +500,9 @@ cycle in which it is sampled, fewer than 8 events are held in or on their way
 to the FIFO and no accept is pending. Otherwise it is counted as dropped and
 as pending. One "no data" event is placed in the FIFO for each pending accept
 as soon as there is room, ahead of any later accept, so events always leave in
-accept order. The pending count is 10 bits wide and saturates at 1023.
+accept order. The pending count is 16 bits wide and holds 65,535 accepts,
+1.6 ms of a stalled stream at one accept per BX, so no accept loses its event
+in operation. Each event carries the number of its own accept.
 
 The stream sends exactly four words for every accept, in accept order and
 sector 0 first, on ``rdo_data`` with ``rdo_valid``. A word is transferred in a

@@ -49,21 +49,25 @@ module clct_readout (
   // Event admission
   // ==========================================================================
 
-  reg  [3:0] reserved;
-  reg  [9:0] pending;
-  wire       room;
-  wire       data_event;
-  wire       deferred;
-  wire       pending_event;
-  wire       release_slot;
+  reg  [3:0]  reserved;
+  reg  [15:0] pending;
+  reg  [1:0]  accept_number;
+  wire [1:0]  admit_number;
+  wire        room;
+  wire        data_event;
+  wire        deferred;
+  wire        pending_event;
+  wire        release_slot;
 
   // Reserved counts the events in the FIFO and on their way to it. A new
   // accept queues behind pending ones, and each pending accept becomes a no
-  // data event as soon as there is room, so events keep accept order.
+  // data event as soon as there is room, so events keep accept order. The
+  // pending count holds 65,535 accepts, 1.6 ms of a stalled stream at one
+  // accept per BX.
   assign room          = (reserved < 4'd8);
-  assign data_event    = accept & (pending == 10'd0) & room;
+  assign data_event    = accept & (pending == 16'd0) & room;
   assign deferred      = accept & ~data_event;
-  assign pending_event = (pending != 10'd0) & room;
+  assign pending_event = (pending != 16'd0) & room;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,13 +79,26 @@ module clct_readout (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending <= 10'd0;
-    end else if (deferred & ~pending_event & (pending != 10'd1023)) begin
-      pending <= pending + 10'd1;
+      pending <= 16'd0;
+    end else if (deferred & ~pending_event) begin
+      pending <= pending + 16'd1;
     end else if (pending_event & ~deferred) begin
-      pending <= pending - 10'd1;
+      pending <= pending - 16'd1;
     end
   end
+
+  // Every accept sampled since reset is numbered modulo 4, and its event
+  // carries that number. A data event takes the number of this accept; a
+  // pending event that of the oldest pending accept.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_number <= 2'd0;
+    end else if (accept) begin
+      accept_number <= accept_number + 2'd1;
+    end
+  end
+
+  assign admit_number = pending_event ? accept_number - pending[1:0] : accept_number;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,33 +128,42 @@ module clct_readout (
 
   // The address stage holds the SRAM read address, the array stage waits for
   // the read data and the decode stage holds the read register.
-  reg address_event;
-  reg address_no_data;
-  reg array_event;
-  reg array_no_data;
-  reg array_read;
-  reg decode_event;
-  reg decode_no_data;
+  reg       address_event;
+  reg       address_no_data;
+  reg [1:0] address_number;
+  reg       array_event;
+  reg       array_no_data;
+  reg [1:0] array_number;
+  reg       array_read;
+  reg       decode_event;
+  reg       decode_no_data;
+  reg [1:0] decode_number;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_event   <= 1'b0;
       address_no_data <= 1'b0;
+      address_number  <= 2'd0;
       read_enable     <= 1'b0;
       array_event     <= 1'b0;
       array_no_data   <= 1'b0;
+      array_number    <= 2'd0;
       array_read      <= 1'b0;
       decode_event    <= 1'b0;
       decode_no_data  <= 1'b0;
+      decode_number   <= 2'd0;
     end else begin
       address_event   <= data_event | pending_event;
       address_no_data <= pending_event | before_reset;
+      address_number  <= admit_number;
       read_enable     <= data_event & ~before_reset;
       array_event     <= address_event;
       array_no_data   <= address_no_data;
+      array_number    <= address_number;
       array_read      <= read_enable;
       decode_event    <= array_event;
       decode_no_data  <= array_no_data;
+      decode_number   <= array_number;
     end
   end
 
@@ -166,7 +192,7 @@ module clct_readout (
     read_word <= read_data;
   end
 
-  wire [111:0] fifo_in;
+  wire [113:0] fifo_in;
   wire [3:0]   corrected;
   wire [3:0]   failed;
 
@@ -186,6 +212,8 @@ module clct_readout (
       assign failed[k]           = (status == 2'd2);
     end
   endgenerate
+
+  assign fifo_in[113:112] = decode_number;
 
   // decode counters
   wire count_words;
@@ -212,7 +240,7 @@ module clct_readout (
   reg  [2:0]   write_pointer;
   reg  [2:0]   read_pointer;
   reg  [3:0]   fifo_count;
-  wire [111:0] fifo_entry [0:7];
+  wire [113:0] fifo_entry [0:7];
 
   // Each entry is written once per event, so it sits behind a clock gate
   // rather than a load mux.
@@ -220,7 +248,7 @@ module clct_readout (
     for (e = 0; e < 8; e = e + 1) begin : g_entry
       wire        entry_enable;
       wire        entry_clk;
-      reg [111:0] value;
+      reg [113:0] value;
 
       assign entry_enable = decode_event & (write_pointer == e);
 
@@ -244,8 +272,7 @@ module clct_readout (
   // ==========================================================================
 
   reg  [1:0]   word_index;
-  reg  [1:0]   event_number;
-  wire [111:0] head;
+  wire [113:0] head;
   wire [27:0]  head_word;
   wire         load;
 
@@ -272,17 +299,13 @@ module clct_readout (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rdo_data     <= 32'd0;
-      rdo_valid    <= 1'b0;
-      word_index   <= 2'd0;
-      event_number <= 2'd0;
+      rdo_data   <= 32'd0;
+      rdo_valid  <= 1'b0;
+      word_index <= 2'd0;
     end else if (load) begin
-      rdo_data     <= {event_number, head_word[27:26], word_index, head_word[25:0]};
-      rdo_valid    <= 1'b1;
-      word_index   <= word_index + 2'd1;
-      if (word_index == 2'd3) begin
-        event_number <= event_number + 2'd1;
-      end
+      rdo_data   <= {head[113:112], head_word[27:26], word_index, head_word[25:0]};
+      rdo_valid  <= 1'b1;
+      word_index <= word_index + 2'd1;
     end else if (rdo_ready) begin
       rdo_valid <= 1'b0;
     end

@@ -986,11 +986,13 @@ module clct_tb;
   // Wait for the pipeline to empty and every expected readout word to arrive
   task automatic drain();
     int waited;
+    int limit;
     accept_pct = 0;
     accept_hi = 0;
     wait_cycles(40);
     waited = 0;
-    while (expect_word.size() > 0 && waited < 4000) begin
+    limit = 4000 + 2 * expect_word.size();
+    while (expect_word.size() > 0 && waited < limit) begin
       @(cycle_done);
       waited++;
     end
@@ -1359,6 +1361,7 @@ module clct_tb;
   // --- L1 accept burst against a stalled stream, then back-pressure --------
   task automatic run_l1a_burst();
     int burst;
+    int words_before;
 
     load_case(traffic("dr1_two_tracks"));
     transform_case(2);
@@ -1391,6 +1394,27 @@ module clct_tb;
     // counters clear on any write
     apb_write(ADDR_DROPPED, 32'h1234);
     apb_check(ADDR_DROPPED, 0);
+    forced_drops = 0;
+
+    // more accepts than the pending count holds, one every BX, with rdo_ready low throughout
+    words_before = seen_words;
+    burst = 1100;
+    ready_mode = 1;
+    wait_cycles(4);
+    burst_data_left = 8;
+    accept_step = 1;
+    accept_lo = bx_count + 1;
+    accept_hi = accept_lo + burst;
+    wait_bx(burst + 30);
+    if (seen_words != words_before)
+      fail($sformatf("%0d words left while rdo_ready was low", seen_words - words_before));
+    ready_mode = 0;
+    drain();
+    if (seen_words - words_before != 4 * burst)
+      fail($sformatf("%0d words for %0d accepts", seen_words - words_before, burst));
+    burst_data_left = -1;
+    apb_check(ADDR_DROPPED, burst - 8);
+    apb_write(ADDR_DROPPED, 32'h0);
     forced_drops = 0;
 
     // random back-pressure with accepts that can overrun the FIFO
