@@ -84,9 +84,11 @@ The APB port follows the AMBA APB protocol without ``pprot`` and ``pstrb``.
 ``paddr[1:0]`` is ignored. Every access that is executed takes at least one
 wait state, and a refused access completes in its first access cycle. An
 access to an address that is not in the map, a write to a read-only register
-and a write of ``L1A_OFFSET`` outside 2 to 511 complete with ``pslverr`` and
-change nothing, and a read of an unmapped address returns 0. The registers are
-listed in the following table.
+and a write of ``L1A_OFFSET`` whose 32-bit value is outside 2 to 511 complete
+with ``pslverr`` and change nothing, and a read of an unmapped address returns
+0. These are executed, so they take at least one wait state. Bits outside a
+register's field read 0 and are ignored on write. The registers are listed in
+the following table.
 
 =============  ==========  ======  ============  ===========================================
 Address        Name        Access  Reset         Content
@@ -110,8 +112,7 @@ Address        Name        Access  Reset         Content
 
 In release 1.2 the address 0x01C is not in the map. The sorter's rule that
 uses ``DUP_WINDOW`` is given in Cathode LCT Segment Finder: Specification,
-section 6.2. The fields of the register are given in the following table. Its
-other bits read 0 and are ignored on write.
+section 6.2. The fields of the register are given in the following table.
 
 =====  ========  =====  ==============================================
 Bits   Field     Reset  Content
@@ -130,8 +131,8 @@ next word of that sector has been written with ``ERR_MASK`` XORed into it.
 ``APB_STATUS`` is served on the ``pclk`` side without the handshake, so it
 answers also while the ``clk`` domain is in reset. Writing 1 to ``CLK_RESET``
 clears it. Since the ``clk`` domain is reset at power-up, ``CLK_RESET`` reads
-1 after power-up unless ``presetn`` is released more than 16 ``clk`` cycles
-after ``rst_n``. The event field of the readout words counts every accept
+1 after power-up when ``presetn`` is released at most 60 ns after ``rst_n``,
+and 0 when it is released more than 125 ns after it. The event field of the readout words counts every accept
 sampled since reset from 0, including dropped accepts and those that reach
 back before the reset.
 
@@ -158,7 +159,7 @@ L1 accept and full FIFO                       the accept is counted as dropped a
 L1 accept while accepts are pending           the accept is pending too, so events stay in accept order
 Two L1 accepts in one BX                      impossible: ``l1a`` is sampled once per BX
 L1 accept and reset                           ignored while the ``clk`` domain is in reset
-L1 accept reaching before the reset           four "no data" words, not decoded, no counter changed
+L1 accept reaching before the reset           four "no data" words, not decoded, so CORRECTED and FAILED do not change
 ``rst_n`` during an APB access                completes with ``pslverr`` and is never executed later, or, if it
                                               was executed before the reset, completes normally; CLK_RESET set
 ``presetn`` during an APB access              executed once or not at all; the master abandons it

@@ -76,7 +76,8 @@ model takes the reading below.
 
 - A fit is on the sector's own strips when ``16 <= a < 272``, which runs from
   the lower edge of local strip 0 to the upper edge of local strip 7. The
-  two sectors at a boundary then meet without a gap.
+  two sectors at a boundary then have own-strip windows that meet without
+  a gap.
 - When overlap strip 8 and strip 7 carry equal charge above threshold, strip
   7 is a peak and strip 8 is an edge cluster, so the layer holds both.
 - The seed number counts only the seeds that exist. Numbering by fixed slot

@@ -273,7 +273,9 @@ group and the rest in the second. The truncation flag of the BX is set when
 there are more candidates than that.
 
 Any track that leaves four or more layers keeps one intact layer pair, so it
-always yields a seed of its own.
+always yields a seed of its own. At a sector boundary each sector sees one
+strip beyond its edge, so inclined tracks with missed layers can be lost by
+both sectors (known weaknesses).
 
 5.6 Fit engine
 --------------
@@ -410,7 +412,9 @@ has no ``DUP_WINDOW`` and uses fixed windows of 24 (3/4 strip) for the
 position and 16 for the slope, which are the register's reset values. The
 reset position window is that wide because a steep track that crosses a
 boundary is fitted by each sector with only one overlap strip, so the two fits
-can lie up to about 0.7 strip apart. Of
+lie up to about 0.7 strip apart for six-layer tracks, and up to 27/32 strip
+for five-layer tracks steeper than about 0.8 strip per layer, which the reset
+window sends twice. Of
 a duplicate pair the lower-ranked segment is dropped. Every pair is judged on
 the segments as they come from the sectors. Segments are ranked by layers,
 then by smaller quality field, then by lower sector. The best two remaining
@@ -433,7 +437,7 @@ is 1. While the ``clk`` domain is in reset both outputs are 0.
 ----------------
 
 Each sector's segment is extended by six check bits into one 32-bit word,
-data in bits 25:0 and check bits ``c0`` to ``c5`` in bits 31:26. The code is a
+data in bits 25:0 and check bit ``c[j]`` in bit 26 + j. The code is a
 Hsiao code (an odd-weight-column single-error-correcting, double-error-detecting
 code), a form of the error detection and correction codes that protect
 memories against single event upsets (Study and development of a VHDL
@@ -488,8 +492,8 @@ strip inputs reads address ``(m - 9 - l1a_offset) mod 512`` of all four SRAMs
 in the same cycle, which holds the segments of BX ``m - 9 - l1a_offset``.
 ``l1a_offset`` lies between 2 and 511, so the read never meets the write of
 the same address. When ``m - 9 - l1a_offset`` is negative the BX predates the
-reset: the accept then gives four "no data" words, which are not decoded and
-change no counter. While the ``clk`` domain is in reset ``l1a`` is ignored.
+reset: the accept then gives four "no data" words, which are not decoded, so
+CORRECTED and FAILED do not change. While the ``clk`` domain is in reset ``l1a`` is ignored.
 
 7.3 Event FIFO and stream
 -------------------------
@@ -497,8 +501,9 @@ change no counter. While the ``clk`` domain is in reset ``l1a`` is ignored.
 The read data is registered, decoded and corrected, and stored as one event
 of four words in an 8-event FIFO. An accept becomes a data event when, in the
 cycle in which it is sampled, fewer than 8 events are held in or on their way
-to the FIFO and no accept is pending. Otherwise it is counted as dropped and
-as pending. One "no data" event is placed in the FIFO for each pending accept
+to the FIFO and no accept is pending. An event stops counting as held when
+its fourth word is loaded onto ``rdo_data``. Otherwise the accept is counted
+as dropped and as pending. One "no data" event is placed in the FIFO for each pending accept
 as soon as there is room, ahead of any later accept, so events always leave in
 accept order. The pending count is 16 bits wide and holds 65,535 accepts,
 1.6 ms of a stalled stream at one accept per BX, so no accept loses its event

@@ -161,9 +161,30 @@ another run.
   enables reads up to -0.3 ns; both sign-off modes hold ``test_mode``.
 - The SRAMs have a typical view only, timed with a 10% derate, and each is
   counted at the specification's 5 mW.
-- Rounded fit weights can lose a five-layer track within about 0.005 strip
-  of a sector boundary in both sectors (146 of 37,863 points of a fine scan).
+- At a sector boundary each sector sees one strip beyond its edge, so an
+  inclined track with missed layers can leave neither sector four layers in
+  a road, or leave four layers only to the sector whose own-strip test
+  rejects the fit. No sector then sends a segment (for example mid-plane
+  7.35 strips, slope 1.0 strip per layer, layers 0, 2, 3, 4 and 5 hit). The
+  share lost is given in the following table, for tracks with their
+  mid-plane within half a strip of a boundary, an intact layer pair, every
+  hit inside the chamber, the reset thresholds and cut, and a peak of 300
+  counts.
+
+  ========================  =============  =============  =============
+  Slope (strip per layer)   6 layers lost  5 layers lost  4 layers lost
+  ========================  =============  =============  =============
+  0.25 and below            none           none           none
+  0.34                      none           none           0.2%
+  0.5                       none           none           0.1%
+  0.6                       none           none           4%
+  0.75                      none           none           25%
+  0.9                       none           2.5%           57%
+  1.0                       none           8%             65%
+  1.25                      none           30%            81%
+  ========================  =============  =============  =============
 - The chi-square clamp and saturation are never reached from real strips, so
   no test exercises them.
-- CLK_RESET reads 1 after power-up unless presetn is released more than 16
-  clk cycles after rst_n (Cathode LCT Segment Finder: Interface).
+- CLK_RESET reads 1 after power-up when presetn is released at most 60 ns
+  after rst_n, and 0 when it is released more than 125 ns after it (Cathode
+  LCT Segment Finder: Interface, section 3).
