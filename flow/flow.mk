@@ -26,9 +26,14 @@ SRAM_LIB   = $(SRAM_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
 SRAM_LEF   = $(SRAM_VIEWS)/$(SRAM_NAME).lef
 SRAM_GDS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
 
-# The top takes the routed partition's hand-off views.
-PARTITION_VIEWS = $(FLOW_BUILD)/clct_sector/handoff
-VIEW_CORNERS    = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# Both levels hand off timing views of both modes at every corner. The
+# top's layout reads the partition's views of the flow mode, which leaves the
+# scan controls free, so that its repairs see the arcs of both modes.
+PARTITION_VIEWS      = $(FLOW_BUILD)/clct_sector/handoff
+PARTITION_FLOW_VIEWS = $(FLOW_BUILD)/clct_sector/flow_views
+VIEW_CORNERS         = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES           = func shift
+FLOW_VIEW_CORNERS    = ss_100C_1v60 ff_n40C_1v95
 
 clct_sector_LIBS     =
 clct_sector_LEFS     =
@@ -36,7 +41,7 @@ clct_sector_PARAMS   = $(if $(FIT_ENGINES),FIT_ENGINES=$(FIT_ENGINES))
 clct_sector_BOXES    =
 clct_sector_GDS      =
 clct_sector_SETTINGS =
-clct_LIBS            = $(SRAM_LIB) $(PARTITION_VIEWS)/clct_sector_ss_100C_1v60.lib
+clct_LIBS            = $(SRAM_LIB) $(PARTITION_FLOW_VIEWS)/clct_sector_flow_ss_100C_1v60.lib
 clct_LEFS            = $(SRAM_LEF) $(PARTITION_VIEWS)/clct_sector.lef
 clct_PARAMS          =
 clct_BOXES           = clct_sector
@@ -46,7 +51,7 @@ clct_ECO             = hold
 # The anode bus's halves, which the global route hook holds to met5
 clct_ECO_LAYER_NETS  = anode_west_* anode_east_*
 clct_ECO_LAYERS      = met5
-clct_VIEWS           = $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/clct_sector_$(corner).lib)
+clct_VIEWS           = $(foreach corner,$(FLOW_VIEW_CORNERS),$(PARTITION_FLOW_VIEWS)/clct_sector_flow_$(corner).lib)
 
 level_sdc    = $(CLCT_ROOT)/constraints/$(1).sdc
 level_config = $(FLOW_DIR)/$(1)/config.mk
@@ -162,7 +167,8 @@ orfs_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                SYNTH_NETLIST_FILES=$(FLOW_BUILD)/$(1)/synth/$(1).v \
                CLCT_ROOT=$(CLCT_ROOT) CLCT_FLOW_DIR=$(FLOW_DIR) \
                SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) SRAM_GDS=$(SRAM_GDS) \
-               PARTITION_VIEWS=$(PARTITION_VIEWS) CLCT_TOOL_SETTINGS="$($(1)_SETTINGS)" \
+               PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_FLOW_VIEWS=$(PARTITION_FLOW_VIEWS) \
+               CLCT_TOOL_SETTINGS="$($(1)_SETTINGS)" \
                CLCT_HOLD_ARGS="$(PNR_HOLD_ARGS)"
 # Steps that are done are named with -o, or the flow's make would run them
 # again from the netlist.
@@ -300,7 +306,7 @@ ECO_FILL_CELLS  = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_h
 # The platform's barred cells: probes and the low-power flow's cells
 ECO_DONT_USE    = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 eco_libs = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(2).lib $(SRAM_LIB) \
-           $(PARTITION_VIEWS)/clct_sector_$(2).lib
+           $(PARTITION_FLOW_VIEWS)/clct_sector_flow_$(2).lib
 
 $(FLOW_BUILD)/%/eco.done: $(FLOW_BUILD)/%/eco.hash
 	$(call orfs_clear,$*,6_)
@@ -347,29 +353,37 @@ $(FLOW_BUILD)/%/views.done: $(FLOW_BUILD)/%/place.done $(FLOW_DIR)/common/write_
 	done
 	touch $@
 
-# The hand-off set of the routed partition: abstract, timing views and SPEF
-# of each corner, netlist, constraints and GDS.
+# The hand-off set of the routed partition: abstract, timing views of each
+# mode and SPEF of each corner, netlist, constraints and GDS. The flow mode's
+# views for the top's layout are written beside it.
 $(FLOW_BUILD)/%/handoff.done: $(FLOW_BUILD)/%/final.done $(FLOW_DIR)/common/write_routed_views.tcl \
                               $(FLOW_DIR)/common/write_abstract.tcl
-	rm -rf $(@D)/handoff
-	mkdir -p $(@D)/handoff
+	rm -rf $(@D)/handoff $(@D)/flow_views
+	mkdir -p $(@D)/handoff $(@D)/flow_views
 	CLCT_LEVEL=$* CLCT_VIEWS=$(@D)/handoff CLCT_ODB=$(call orfs_results,$*)/6_final.odb \
 	    $(PNR_RUN) $(FLOW_DIR)/common/write_abstract.tcl > $(@D)/handoff/abstract.log 2>&1 \
 	    || { tail -20 $(@D)/handoff/abstract.log; exit 1; }
 	grep -h "FLW-0941" $(@D)/handoff/abstract.log
 	for corner in $(VIEW_CORNERS); do \
-	    CLCT_LEVEL=$* CLCT_CORNER=$$corner CLCT_VIEWS=$(@D)/handoff \
-	    CLCT_ODB=$(call orfs_results,$*)/6_final.odb CLCT_SDC=$(call level_sdc,$*) \
-	        $(PNR_RUN) $(FLOW_DIR)/common/write_routed_views.tcl > $(@D)/handoff/$$corner.log 2>&1 \
-	        || { tail -20 $(@D)/handoff/$$corner.log; exit 1; }; \
+	    for mode in $(VIEW_MODES) $(if $(filter clct_sector,$*),flow); do \
+	        dir=$(@D)/handoff; [ $$mode = flow ] && dir=$(@D)/flow_views; \
+	        [ $$mode = flow ] && [ $$corner = tt_025C_1v80 ] && continue; \
+	        view=$*_$$corner; [ $$mode = func ] || view=$*_$${mode}_$$corner; \
+	        CLCT_LEVEL=$* CLCT_CORNER=$$corner CLCT_VIEW_MODE=$$mode CLCT_VIEW_NAME=$$view \
+	        CLCT_VIEWS=$$dir CLCT_SPEF_DIR=$(@D)/handoff \
+	        CLCT_ODB=$(call orfs_results,$*)/6_final.odb CLCT_SDC=$(call level_sdc,$*) \
+	            $(PNR_RUN) $(FLOW_DIR)/common/write_routed_views.tcl > $$dir/$$view.log 2>&1 \
+	            || { tail -20 $$dir/$$view.log; exit 1; }; \
+	    done; \
 	done
 	cp $(call orfs_results,$*)/6_final.v $(@D)/handoff/$*.v
 	cp $(call level_sdc,$*) $(@D)/handoff/$*.sdc
 	cp $(@D)/final.gds $(@D)/handoff/$*.gds
 	touch $@
 
-# The top's hand-off set: its abstract, and the timing view and SPEF of each
-# corner (read with the SRAM's view and the partition's view of that corner),
+# The top's hand-off set: its abstract, the timing views of each mode and
+# the SPEF of each corner (read with the SRAM's view and the partition's view
+# of that corner and mode),
 # the netlists of both levels and one file that holds both, constraints and
 # the GDS merged with the partition and the SRAMs.
 $(FLOW_BUILD)/clct/handoff.done: $(FLOW_BUILD)/clct/final.done $(FLOW_DIR)/clct/write_views.tcl \
@@ -381,10 +395,15 @@ $(FLOW_BUILD)/clct/handoff.done: $(FLOW_BUILD)/clct/final.done $(FLOW_DIR)/clct/
 	    || { tail -20 $(@D)/handoff/abstract.log; exit 1; }
 	grep -h "FLW-0941" $(@D)/handoff/abstract.log
 	for corner in $(VIEW_CORNERS); do \
-	    CLCT_CORNER=$$corner CLCT_VIEWS=$(@D)/handoff CLCT_ODB=$(call orfs_results,clct)/6_final.odb \
-	    CLCT_SDC=$(call level_sdc,clct) CLCT_EXTRA_LIBS="$(SRAM_LIB) $(PARTITION_VIEWS)/clct_sector_$$corner.lib" \
-	        $(PNR_RUN) $(FLOW_DIR)/clct/write_views.tcl > $(@D)/handoff/$$corner.log 2>&1 \
-	        || { tail -20 $(@D)/handoff/$$corner.log; exit 1; }; \
+	    for mode in $(VIEW_MODES); do \
+	        suffix=$$corner; [ $$mode = func ] || suffix=$${mode}_$$corner; \
+	        CLCT_CORNER=$$corner CLCT_VIEW_MODE=$$mode CLCT_VIEW_NAME=clct_$$suffix \
+	        CLCT_VIEWS=$(@D)/handoff CLCT_ODB=$(call orfs_results,clct)/6_final.odb \
+	        CLCT_SDC=$(call level_sdc,clct) \
+	        CLCT_EXTRA_LIBS="$(SRAM_LIB) $(PARTITION_VIEWS)/clct_sector_$$suffix.lib" \
+	            $(PNR_RUN) $(FLOW_DIR)/clct/write_views.tcl > $(@D)/handoff/clct_$$suffix.log 2>&1 \
+	            || { tail -20 $(@D)/handoff/clct_$$suffix.log; exit 1; }; \
+	    done; \
 	done
 	cp $(call orfs_results,clct)/6_final.v $(@D)/handoff/clct.v
 	cat $(PARTITION_VIEWS)/clct_sector.v $(@D)/handoff/clct.v > $(@D)/handoff/clct_full.v

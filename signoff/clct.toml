@@ -18,14 +18,43 @@ gds   = "build/clct/final.gds"
 # Modes
 # ------------------------------------------------------------------------------
 
-# The constraints pick their mode from SIGNOFF_MODE.
+# The constraints pick their mode from SIGNOFF_MODE. Each mode has corners
+# of its own, so that it reads the partition's views of that mode.
 [[mode]]
-name = "func"
-sdc  = ["constraints/clct.sdc"]
+name    = "func"
+sdc     = ["constraints/clct.sdc"]
+corners = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 
 [[mode]]
-name = "shift"
-sdc  = ["constraints/clct.sdc"]
+name    = "shift"
+sdc     = ["constraints/clct.sdc"]
+corners = ["shift_ss_100C_1v60", "shift_ff_n40C_1v95"]
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+[[corner]]
+name = "ss_100C_1v60"
+
+[[corner]]
+name = "tt_025C_1v80"
+
+[[corner]]
+name = "ff_n40C_1v95"
+
+# The kit's slow and fast cells again, for the partition's shift views
+[[corner]]
+name = "shift_ss_100C_1v60"
+role = "slow"
+rc   = "max"
+lib  = "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
+
+[[corner]]
+name = "shift_ff_n40C_1v95"
+role = "fast"
+rc   = "min"
+lib  = "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -40,12 +69,18 @@ lib   = { typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sr
 gds   = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
 model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
-# The routed partition's hand-off views, as the layout used them
+# The routed partition's hand-off views, by corner and mode
 [[macro]]
 name = "clct_sector"
 lef  = "build/clct_sector/handoff/clct_sector.lef"
 gds  = "build/clct_sector/handoff/clct_sector.gds"
-lib  = { slow = "build/clct_sector/handoff/clct_sector_ss_100C_1v60.lib", typical = "build/clct_sector/handoff/clct_sector_tt_025C_1v80.lib", fast = "build/clct_sector/handoff/clct_sector_ff_n40C_1v95.lib" }
+
+[macro.lib]
+ss_100C_1v60       = "build/clct_sector/handoff/clct_sector_ss_100C_1v60.lib"
+tt_025C_1v80       = "build/clct_sector/handoff/clct_sector_tt_025C_1v80.lib"
+ff_n40C_1v95       = "build/clct_sector/handoff/clct_sector_ff_n40C_1v95.lib"
+shift_ss_100C_1v60 = "build/clct_sector/handoff/clct_sector_shift_ss_100C_1v60.lib"
+shift_ff_n40C_1v95 = "build/clct_sector/handoff/clct_sector_shift_ff_n40C_1v95.lib"
 
 # ------------------------------------------------------------------------------
 # Port budgets beyond the specification's

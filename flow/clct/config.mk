@@ -11,20 +11,21 @@ export PLATFORM        = sky130hd
 # Inputs
 # ------------------------------------------------------------------------------
 
-# SYNTH_NETLIST_FILES, OPENROAD_EXE, SRAM_LIB, SRAM_LEF, SRAM_GDS and
-# PARTITION_VIEWS come from flow.mk.
+# SYNTH_NETLIST_FILES, OPENROAD_EXE, SRAM_LIB, SRAM_LEF, SRAM_GDS,
+# PARTITION_VIEWS and PARTITION_FLOW_VIEWS come from flow.mk.
 export SDC_FILE      = $(CLCT_ROOT)/constraints/clct.sdc
 export CLCT_SDC      = $(SDC_FILE)
 export CLCT_SDC_MODE = flow
 
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(PARTITION_VIEWS)/clct_sector.lef
 
-# The SRAM has a typical view only, which serves at both corners.
+# The SRAM has a typical view only, which serves at both corners. The
+# partition's flow-mode views carry the arcs of both modes.
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-                        $(SRAM_LIB) $(PARTITION_VIEWS)/clct_sector_ss_100C_1v60.lib
+                        $(SRAM_LIB) $(PARTITION_FLOW_VIEWS)/clct_sector_flow_ss_100C_1v60.lib
 export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
-                        $(SRAM_LIB) $(PARTITION_VIEWS)/clct_sector_ff_n40C_1v95.lib
+                        $(SRAM_LIB) $(PARTITION_FLOW_VIEWS)/clct_sector_flow_ff_n40C_1v95.lib
 
 # ------------------------------------------------------------------------------
 # Floorplan
