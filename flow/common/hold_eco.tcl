@@ -1,6 +1,6 @@
 # ==============================================================================
 # hold_eco.tcl
-# Hold repair on the routed database, timed on its own extraction
+# Setup and hold repair on the routed database, on its own extraction
 # ==============================================================================
 
 # The repairs before detailed routing time hold on estimated wires and against
@@ -97,8 +97,21 @@ set worst_hold [worst_slack -min]
 utl::info FLW 973 [format "hold_eco: hold WNS %.3f ns against the %.3f ns margin" \
                        $worst_hold $::env(CLCT_HOLD_MARGIN)]
 
+set worst_setup [worst_slack -max]
+utl::info FLW 981 [format "hold_eco: setup WNS %.3f ns against the %.3f ns margin" \
+                       $worst_setup $::env(CLCT_SETUP_MARGIN)]
+
 remove_fillers
 global_route -start_incremental
+
+# The sorter's duplicate compare takes the partitions' segments across the
+# die. On the routed top of release 2.0 with the readout's accept numbering
+# it read -0.09 ns here and in flat timing, and +0.027 ns in sign-off, whose
+# partition view leaves out the partition's own clock skew. Setup is
+# repaired first, so that the hold cells are added against the final paths.
+if {$worst_setup < $::env(CLCT_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(CLCT_SETUP_MARGIN) -verbose
+}
 if {$worst_hold < $::env(CLCT_HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(CLCT_HOLD_MARGIN) {*}$::env(CLCT_HOLD_ARGS) -verbose
 }
