@@ -125,7 +125,7 @@ $(FLOW_BUILD)/%/route.hash: $(FLOW_BUILD)/%/groute.done FORCE
 	$(call update_hash,$(call route_inputs,$*),$(ROUTE_GATE_WNS) $(ROUTE_GATE_OVERFLOW_$*))
 
 $(FLOW_BUILD)/%/eco.hash: $(FLOW_BUILD)/%/route.done FORCE
-	$(call update_hash,$(call eco_inputs,$*),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(PNR_HOLD_ARGS) $(ECO_SLEW_MARGIN) \
+	$(call update_hash,$(call eco_inputs,$*),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SCAN_CONTROLS) $(PNR_HOLD_ARGS) $(ECO_SLEW_MARGIN) \
 	    $(ECO_CAP_MARGIN) $($*_ECO_LAYER_NETS) $($*_ECO_LAYERS))
 
 $(FLOW_BUILD)/%/final.hash: $(FLOW_BUILD)/%/route.done FORCE
@@ -297,11 +297,13 @@ $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/route.hash
 # partitions' registers arrive earlier. The margin covers the difference,
 # which was 0.068 ns at ff_n40C_1v95 on the strip inputs of run 11.
 ECO_HOLD_MARGIN ?= 0.10
-# Setup is repaired to this margin at the slow corner, which covers flat
-# timing's reading of the partitions' own clock skew (0.12 ns on the
-# sorter's duplicate compare of the first build of the readout's accept
-# numbering).
-ECO_SETUP_MARGIN ?= 0.10
+# Setup is repaired in func to this margin at the slow corner. The
+# partitions' segment outputs leave the top 10.2 ns to the sorter, and on
+# the first build of the readout's accept numbering the top's side took up
+# to 0.196 ns more, while the repair's session read the same paths 0.12 ns
+# below sign-off. The margin keeps 0.10 ns of the budget beyond both.
+ECO_SETUP_MARGIN ?= 0.40
+ECO_SCAN_CONTROLS = scan_en test_mode
 # Slew and load are repaired this many percent inside their limits, on the
 # extracted wires of the routed database.
 ECO_SLEW_MARGIN ?= 5
@@ -318,7 +320,7 @@ $(FLOW_BUILD)/%/eco.done: $(FLOW_BUILD)/%/eco.hash
 	mkdir -p $(@D)/eco
 	CLCT_ODB=$(call orfs_results,$*)/5_3_fillcell.odb CLCT_ECO_ODB=$(call orfs_results,$*)/5_route.odb \
 	CLCT_ECO_DIR=$(@D)/eco CLCT_SDC=$(call level_sdc,$*) CLCT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	CLCT_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	CLCT_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CLCT_SCAN_CONTROLS="$(ECO_SCAN_CONTROLS)" \
 	CLCT_SLOW_LIBS="$(call eco_libs,$*,ss_100C_1v60)" CLCT_FAST_LIBS="$(call eco_libs,$*,ff_n40C_1v95)" \
 	CLCT_FILL_CELLS="$(ECO_FILL_CELLS)" CLCT_DONT_USE="$(ECO_DONT_USE)" CLCT_HOLD_ARGS="$(PNR_HOLD_ARGS)" \
 	CLCT_TOOL_SETTINGS="$($*_SETTINGS)" CLCT_ECO_LAYER_NETS="$($*_ECO_LAYER_NETS)" \

@@ -108,10 +108,18 @@ global_route -start_incremental
 # die. On the routed top of release 2.0 with the readout's accept numbering
 # it read -0.09 ns here and in flat timing, and +0.027 ns in sign-off, whose
 # partition view leaves out the partition's own clock skew. Setup is
-# repaired first, so that the hold cells are added against the final paths.
-if {$worst_setup < $::env(CLCT_SETUP_MARGIN)} {
+# repaired first, so that the hold cells are added against the final paths,
+# and with the scan controls held at 0 as in func: left free, they drew 532
+# buffers onto the scan enable's paths, which the shift clock times at
+# 40 ns.
+set controls [get_ports $::env(CLCT_SCAN_CONTROLS)]
+set_case_analysis 0 $controls
+set worst_func [worst_slack -max]
+utl::info FLW 982 [format "hold_eco: setup WNS %.3f ns in func" $worst_func]
+if {$worst_func < $::env(CLCT_SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(CLCT_SETUP_MARGIN) -verbose
 }
+unset_case_analysis $controls
 if {$worst_hold < $::env(CLCT_HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(CLCT_HOLD_MARGIN) {*}$::env(CLCT_HOLD_ARGS) -verbose
 }
