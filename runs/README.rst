@@ -106,6 +106,13 @@ No.  Record                               Level       Stage reached     WNS (ns)
 25   release_2_0 (trial 25c)              sector      partial sign-off  +0.247      0         +0.138  1         0      n/a
 25   release_2_0                          sector      sign-off          +0.251      0         +0.138  2         0      224,887
 25   release_2_0                          top         sign-off          +0.237      0         +0.110  n/a       0      344,404
+26   release_2_1 (trial 26a)              sector      sign-off          +0.251      0         +0.138  1         0      224,887
+26   release_2_1 (trial 26a)              top         sign-off          +0.027      0         +0.105  n/a       0      346,110
+26   release_2_1 (trial 26a)              top         sign-off          +0.166      0         +0.109  n/a       0      346,133
+26   release_2_1 (trial 26b)              both        sign-off          +0.166      0         +0.109  1         0      346,133
+26   release_2_1 (repair try)             top         hold repair       n/a         n/a       n/a     n/a       57     n/a
+26   release_2_1                          sector      sign-off          +0.251      0         +0.138  1         0      224,887
+26   release_2_1                          top         sign-off          +0.502      0         +0.103  n/a       0      346,236
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.
@@ -118,17 +125,22 @@ routes (the route gate's method), not a route gate's log.
 Known weaknesses
 ================
 
-The weaknesses below stand at release 2.0 (run 25) unless a line names
+The weaknesses below stand at release 2.1 (run 26) unless a line names
 another run.
 
-- The partition's global route ends two gcell edges over its adjusted
-  capacity, each by one track on met3 beside the met4 strap column at
-  x = 220.8 um in the lowest rows. The route gate takes two such edges;
-  detailed routing ended with no violation. Each change of the netlist or
-  placement moved the count between 1 and 3 in the trials of run 25.
-- The top's clkbuf tree spreads the clock arrival at the port registers
-  beyond 300 ps: six ``u_trigger_link`` ``trig_data`` registers sit behind
-  one slow leaf (trial 25a: 0.947 ns against 0.284 ns for the other 1,297).
+- The partition's global route ends one gcell edge over its adjusted
+  capacity, by one track, over the peak finder of layer 1. The route gate
+  takes up to two such edges; detailed routing ended with no violation.
+  Each change of the netlist or placement moved the count between 1 and 3
+  in the trials of run 25.
+- The top's clkbuf tree spreads the clock arrival at the port registers of
+  ``clk`` over 0.316 ns and at the four partitions' clock pins over
+  0.314 ns, against 300 ps each, at a mean insertion delay of 4.41 ns
+  against about 3.5 ns.
+- The top's side of the path from ``u_sector3``'s ``sec_segment[15]`` to the
+  sorter takes 0.005 ns more than the partition's output budget leaves it.
+- The routed repair's report of hold cells (``make hold-cells``) also counts
+  the cells that its setup pass resized.
 - By the partition's own bench alone, which binds at a release, 13 of 20
   control mutants are caught. Rows 103, 104, 105 and 109 (the enumerator's
   ``issue`` and ``valid_next``) are proved not to change an output by ``make

@@ -10,91 +10,82 @@ link, keeps every segment with SEC-DED check bits in four 512x32 SRAMs for the
 L1 latency, and ships the four words of a BX on a readout stream for each L1
 accept. A 128-bit anode bus passes through in exactly three clocks. It is
 built in sky130hd at 80.16 MHz, as a top level `clct` and a hardened sector
-partition `clct_sector` placed four times. This is release 2.0: revision 2
-(the DUP_WINDOW register of the sorter's duplicate rule) built from its RTL,
-with clock gating for power, a clkbuf top clock tree, spare cells at both
-levels and the partition's reset synchronizer beside its pin.
+partition `clct_sector` placed four times. This is release 2.1: revision 2
+(the DUP_WINDOW register of the sorter's duplicate rule) with clock gating,
+a clkbuf top clock tree and spare cells, a readout that keeps the event of
+every accept, and timing views of both modes at both levels.
 
 ![Top level routed: partition row with the anode corridor, SRAM row, anode stations in the margins](doc/pictures/clct_routed.png)
 
 ## Targets and measured results
 
-The targets are the specification's. Release 2.0's figures come from run 25,
-one `make signoff` of commit `907ded6` from a clean checkout (the top's
-sign-off run again on the same build, see Status), release 1.2's from run 16
-(commit `96cf593`) and revision 2's from run 24 (release 1.3, the ECO
-database). The records are in [runs/](runs/README.rst), and the following
-table gives the targets against the measured results.
+The targets are the specification's. Release 2.1's figures come from run
+26, one `make signoff` of commit `a91edc5` from a clean checkout, and
+release 2.0's from run 25 (commit `907ded6`). The records are in
+[runs/](runs/README.rst), and the following table gives the targets against
+the measured results.
 
-| Target | Limit | Release 1.2 (run 16) | Revision 2 (run 24) | Release 2.0 (run 25) |
-|---|---|---|---|---|
-| Strip to trigger latency | at most 22 clocks | 20 | 20 | 20 |
-| Anode latency | exactly 3 clocks | 3 | 3 | 3 |
-| Throughput | at least 500 BX per 1000 clocks | 500 | 500 | 500 |
-| Sector cells | about 17,000 | 19,437 synthesized | 19,437 | 19,495 synthesized, 22,237 placed (240 spare) |
-| Top cells | about 15,000 | 14,649 synthesized | 14,805 | 14,580 synthesized, 27,186 placed (300 spare) |
-| Cells, all levels | about 83,000 | 92,366 | 92,522 | 92,529 |
-| Spare cell groups | 24 in the partition, about 30 at the top | none | none | 24 (farthest point 99.3 um), 30 (215.2 um) |
-| Partition utilization | 48 to 52% final | 50.35% | 50.35% | 51.83% (spares included) |
-| Partition global route | no gcell edge over capacity | 0 | 0 | **2 edges, one track each** (listed) |
-| Sector setup / hold | slack >= 0 | +0.386 / +0.132 ns | the same | +0.251 / +0.138 ns |
-| Sector shift setup (rst_n bound) | slack >= 0 | +0.735 ns | the same | +2.568 ns |
-| Top setup / hold | slack >= 0 | +0.717 / +0.082 ns | +0.547 / +0.087 ns | +0.237 (func), +0.036 (shift) / +0.110 ns |
-| Flat timing setup / hold | slack >= 0 | +0.235 / +0.052 ns | +0.235 / +0.055 ns | +0.106 ns func, **-0.328 ns shift** (listed) / +0.131 ns |
-| Segment output budget margin | at least 0.10 ns, four copies | n/a | +0.004 ns (u_sector3) | +0.675 ns (u_sector0) or more |
-| Top clock insertion at ss | about 3.5 ns | 4.49 ns | 4.51 ns | **4.81 ns** |
-| Clock skew, port registers / partition pins | at most 300 ps | n/a | n/a | **0.406 ns** (listed) / 0.090 ns |
-| Static IR drop | 1.0% partition, 2.0% top | 0.132%, 1.561% | 0.132%, 1.561% | 0.116%, 1.354% |
-| Power, partition | at most 24.5 mW | 26.69 mW | 26.69 mW | 23.15 mW |
-| Power, top with macros (SRAMs at 5 mW) | at most 147.0 mW | 158.5 mW | 158.8 mW | 143.9 mW |
-| Mutants, partition | 26 of 30, 14 of 20 control | 29, **12** | 29, **12** | 29, 16 (own bench alone: 13, 65%) |
-| Mutants, top | 26 of 30, 14 of 20 control | 27, 20 | 27, 20 | 26, 20 |
-| Coverage, lines / branches | 90% | 99.8 / 98.0% | 99.8 / 98.0% | 99.8 / 98.0% |
-| Sign-off, partition | SIGNOFF PASS | OPEN (mutants) | OPEN | **PASS** (release run: FAIL on mutants) |
-| Sign-off, top | SIGNOFF PASS | OPEN (levels) | OPEN (levels) | **PASS** (release run: FAIL on levels, LVS inside the partition and record, after the partition's) |
+| Target | Limit | Release 2.0 (run 25) | Release 2.1 (run 26) |
+|---|---|---|---|
+| Strip to trigger latency | at most 22 clocks | 20 | 20 |
+| Anode latency | exactly 3 clocks | 3 | 3 |
+| Throughput | at least 500 BX per 1000 clocks | 500 | 500 |
+| Events of accepts with the stream stalled | four words for every accept | lost beyond 1023 pending | all, to 65,535 pending (1,100 tested) |
+| Sector cells | about 17,000 | 19,495 synthesized, 22,237 placed (240 spare) | the same partition |
+| Top cells | about 15,000 | 14,580 synthesized, 27,186 placed (300 spare) | 14,767 synthesized, 27,862 placed (300 spare) |
+| Cells, all levels | about 83,000 | 92,529 | 92,716 |
+| Spare cell groups | 24 in the partition, about 30 at the top | 24 (farthest point 99.3 um), 30 (215.2 um) | 24 (99.3 um), 30 (215.8 um) |
+| Partition utilization | 48 to 52% final | 51.83% (spares included) | 51.83% |
+| Partition global route | no gcell edge over capacity | **2 edges, one track each** (listed) | **1 edge, one track** (listed) |
+| Sector setup / hold | slack >= 0 | +0.251 / +0.138 ns | +0.251 / +0.138 ns |
+| Sector shift recovery (rst_n bound) | slack >= 0 | +2.568 ns | +2.568 ns |
+| Top setup func / shift, hold | slack >= 0 | +0.237 / +0.036, +0.110 ns (shift on func views) | +0.502 / +2.338, +0.103 ns (shift on shift views) |
+| Flat timing setup func / shift, hold | slack >= 0 | +0.106 / **-0.328**, +0.131 ns | +0.106 / +2.639, +0.087 ns |
+| Segment output budget margin | at least 0.10 ns, four copies | +0.675 ns (u_sector0) or more | **-0.005 ns** (u_sector3, listed), +0.091 ns (u_sector0) or more |
+| Top clock insertion at ss | about 3.5 ns | **4.81 ns** | **4.41 ns** |
+| Clock skew, port registers / partition pins | at most 300 ps | **0.406** / 0.090 ns | **0.316 / 0.314 ns** (listed) |
+| Static IR drop | 1.0% partition, 2.0% top | 0.116%, 1.354% | 0.116%, 1.354% |
+| Power, partition | at most 24.5 mW | 23.15 mW | 23.15 mW |
+| Power, top with macros (SRAMs at 5 mW) | at most 147.0 mW | 143.9 mW | 143.0 mW |
+| Mutants, partition | 26 of 30, 14 of 20 control | 29, 16 (own bench alone: 13, 65%) | 29, 16 (own bench alone: 13, 65%) |
+| Mutants, top | 26 of 30, 14 of 20 control | 26, 20 | 26, 20 |
+| Coverage, lines / branches | 90% | 99.8 / 98.0% | 99.8 / 98.0% |
+| Sign-off, partition | SIGNOFF PASS | **PASS** (release run: FAIL on mutants) | **PASS** (release run of trial 26b: FAIL on mutants) |
+| Sign-off, top | SIGNOFF PASS | **PASS** (release run: FAIL on levels, LVS inside the partition and record) | **PASS** (release run: PASS, 31 checks, its levels check on the partition's normal sign-off) |
 
 ## Status
 
-The partition and the top each gave **SIGNOFF PASS** in run 25, the first
-such verdict of either level. Both are **not released**: `signoff run
---release` fails the partition on its control mutants (by the partition's
-own bench alone, which binds at a release, 13 of 20 are caught against 14),
-and the top on its levels check, which follows the partition's release
-verdict. Release 2.0's build is the one of run 25 all the same, with these
-items open.
+The partition and the top each gave **SIGNOFF PASS** in run 26, the top's
+shift mode now on the partition's shift views. Of the project's own steps
+14 passed and 3 stand open in `signoff/pending`:
 
-The top's first sign-off in run 25 read the partition's release report,
-which ran beside it, and failed its levels check on it; it was run again on
-the same build with the partition's normal report and passed (30 checks).
-Of the own steps, 9 passed, 2 stand open in `signoff/pending` and 3 failed:
-
-- Open: the partition's global route ends 2 gcell edges over its adjusted
-  capacity, one track each (the route gate takes 2), and the top's port
-  registers of `clk` spread over 0.406 ns against 300 ps (`make
+- The partition's global route ends one gcell edge over its adjusted
+  capacity, by one track (the route gate takes two); detailed routing left
+  no violation.
+- The top's port registers of `clk` spread over 0.316 ns and the four
+  partitions' clock pins over 0.314 ns, against 300 ps each (`make
   clock-skew`).
-- Failed: flat timing in shift at ss_100C_1v60, -0.328 ns from `rst_n` to
-  `u_sector0/u_best_select/segment` under the top's 12 ns bound, since the
-  partition's reset synchronizer now stands at the south edge and its
-  bypass feeds the north rows through the reset tree.
-- Failed and mended after the run: the partition's equivalence self-test
-  (its first NAND, in a fit engine, left the proof without a verdict) and
-  the top's scan self-test (its first scan inputs were spare flops'). Both
-  self-tests, with the mended rules of the head, fail as they must on run
-  25's netlists. The top's own equivalence proof on its final netlist did
-  not run; the sign-off's own equivalence check passed.
+- The top's side of the path from `u_sector3`'s `sec_segment[15]` to the
+  sorter takes 0.005 ns more than the partition's output budget leaves it
+  (`make partition-budgets`); flat timing itself passes in both modes.
 
-The top's clkbuf tree reached 3.46 ns of insertion at ss in trial 25a, on
-revision 2's RTL, and 4.81 ns in run 25 with the gated RTL; the cause was
-not traced. The plan's share of 29.0 mW for the top's own logic is missed
-(31.28 mW, revision 2: 32.04 mW), while the top's goal of 147.0 mW is met.
-The records of the runs are "Run 25: release 2.0, make signoff of commit
-907ded6" and the earlier ones in [runs/](runs/README.rst), which also lists
-the known weaknesses.
+`signoff run --release` passes the top (31 checks), whose levels check
+reads the partition's normal sign-off report, and fails the partition on
+its control mutants alone (by its own bench alone 13 of 20 are caught,
+against 14). The partition is therefore **not released**, and the top's
+release verdict stands on a partition that is not. The release runs' last
+lines are in the run record. The plan's share of 29.0 mW for the top's own logic is still
+missed, while the top's goal of 147.0 mW is met. The records are "Run 26:
+release 2.1, make signoff of commit a91edc5" and the earlier ones in
+[runs/](runs/README.rst), which also lists the known weaknesses.
 
 ## Releases
 
 Each release is rebuilt by `make signoff` or `make handoff` from its commit.
-The releases are listed in the following table.
+The releases are listed in the following table. The patches, scripts and
+configurations of release 1.3's functional ECO stand in `eco/release_1_3`,
+outside the build and the continuous integration, and run at commit
+`36c9ab5`.
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
@@ -103,6 +94,7 @@ The releases are listed in the following table.
 | 1.2 | `96cf593` | run 16 ("Run 16: strap-column blockages, make signoff of commit 96cf593") | the partition's global route with no edge over its adjusted capacity |
 | 1.3 | `36c9ab5` | run 24 ("Runs 18 to 24: functional ECO of revision 2, release 1.3") | revision 2 (DUP_WINDOW) as an all-layer ECO on release 1.2's routed top |
 | 2.0 | `907ded6` | run 25 ("Run 25: release 2.0, make signoff of commit 907ded6") | revision 2 from its RTL, clock gating, clkbuf top tree, spare cells, reset synchronizer at its pin |
+| 2.1 | `a91edc5` | run 26 ("Run 26: release 2.1, make signoff of commit a91edc5") | readout pending count of 16 bits with each event numbered by its own accept, timing views of both modes, the top's shift mode on the partition's shift views, setup repair on the routed top |
 
 ## Tools
 
@@ -124,7 +116,7 @@ given in the following table.
 | Command | Result |
 |---|---|
 | `make signoff` | both levels from the sources to GDS, the sign-off command on each with `--record`, then the own checks on the final netlists and layouts (logs in `build/signoff_all`) |
-| `make handoff` | the hand-off sets of both levels in `build/LEVEL/handoff/`: GDS, abstract LEF, Liberty and SPEF for each corner, netlists, SDC of the modes |
+| `make handoff` | the hand-off sets of both levels in `build/LEVEL/handoff/`: GDS, abstract LEF, Liberty of both modes and SPEF for each corner, netlists, SDC of the modes |
 | `make LEVEL-final`, `make LEVEL-handoff` | a level through clock tree, routing, fill and GDS, and its hand-off views |
 | `make LEVEL-check` | the floorplan check, spare cells included |
 | `make LEVEL-equiv`, `make LEVEL-scan` | equivalence with the RTL and scan shift through every chain (`EQUIV_STAGE=final`, `SCAN_STAGE=final` for the final netlist) |
