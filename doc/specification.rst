@@ -407,24 +407,23 @@ The sorter takes the four sector segments of one BX. Two valid segments of
 adjacent sectors ``k`` and ``k+1`` are boundary duplicates when the enable of
 ``DUP_WINDOW`` (Cathode LCT Segment Finder: Interface, section 3) is 1, their
 positions differ by at most its position window and their slopes by at most
-its slope window. With the enable at 0 no pair is a duplicate. Release 1.2
-has no ``DUP_WINDOW`` and uses fixed windows of 24 (3/4 strip) for the
-position and 16 for the slope, which are the register's reset values. The
-reset position window is that wide because a steep track that crosses a
-boundary is fitted by each sector with only one overlap strip, so the two fits
-lie up to about 0.7 strip apart for six-layer tracks, and up to 27/32 strip
-for five-layer tracks steeper than about 0.8 strip per layer, which the reset
-window sends twice. Of
-a duplicate pair the lower-ranked segment is dropped. Every pair is judged on
-the segments as they come from the sectors. Segments are ranked by layers,
-then by smaller quality field, then by lower sector. The best two remaining
-valid segments are sent, and a missing one is sent as 26 zero bits. Because
-only the lower-ranked segment of a pair is dropped, the best valid segment is
-always sent first, and the windows can change only the second segment.
-In revision 2 the duplicate flags of a BX are registered in its cycle 18,
-from the segments and windows of that cycle, and the second segment is
-chosen with them in cycle 19, while the segments are held. The window compare
-so has a cycle of its own, and the latency does not change.
+its slope window. With the enable at 0 no pair is a duplicate. Release 1.2 has
+no ``DUP_WINDOW`` and uses fixed windows of 24 (3/4 strip) for the position
+and 16 for the slope, which are the register's reset values. The reset
+position window is that wide because a steep track that crosses a boundary is
+fitted by each sector with only one overlap strip, so the two fits of a
+six-layer track lie up to 24/32 strip apart. The fits of a four- or five-layer
+track can lie up to 31/32 strip apart, and the reset window then sends both
+(known weaknesses). Of a duplicate pair the lower-ranked segment is dropped.
+Every pair is judged on the segments as they come from the sectors. Segments
+are ranked by layers, then by smaller quality field, then by lower sector. The
+best two remaining valid segments are sent, and a missing one is sent as 26
+zero bits. Because only the lower-ranked segment of a pair is dropped, the
+best valid segment is always sent first, and the windows can change only the
+second segment. In revision 2 the duplicate flags of a BX are registered in
+its cycle 18, from the segments and windows of that cycle, and the second
+segment is chosen with them in cycle 19, while the segments are held. The
+window compare so has a cycle of its own, and the latency does not change.
 
 6.3 Trigger link
 ----------------
@@ -498,16 +497,17 @@ CORRECTED and FAILED do not change. While the ``clk`` domain is in reset ``l1a``
 7.3 Event FIFO and stream
 -------------------------
 
-The read data is registered, decoded and corrected, and stored as one event
-of four words in an 8-event FIFO. An accept becomes a data event when, in the
+The read data is registered, decoded and corrected, and stored as one event of
+four words in an 8-event FIFO. An accept becomes a data event when, in the
 cycle in which it is sampled, fewer than 8 events are held in or on their way
-to the FIFO and no accept is pending. An event stops counting as held when
-its fourth word is loaded onto ``rdo_data``. Otherwise the accept is counted
-as dropped and as pending. One "no data" event is placed in the FIFO for each pending accept
-as soon as there is room, ahead of any later accept, so events always leave in
-accept order. The pending count is 16 bits wide and holds 65,535 accepts,
-1.6 ms of a stalled stream at one accept per BX, so no accept loses its event
-in operation. Each event carries the number of its own accept.
+to the FIFO and no accept is pending. Otherwise the accept is counted as
+dropped and as pending. An event stops counting as held when its fourth word
+is loaded onto ``rdo_data``. One "no data" event is placed in the FIFO for
+each pending accept as soon as there is room, ahead of any later accept, so
+events always leave in accept order. The pending count is 16 bits wide and
+holds 65,535 accepts, 1.6 ms of a stalled stream at one accept per BX, so no
+accept loses its event in operation. Each event carries the number of its own
+accept.
 
 The stream sends exactly four words for every accept, in accept order and
 sector 0 first, on ``rdo_data`` with ``rdo_valid``. A word is transferred in a

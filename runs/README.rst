@@ -178,23 +178,29 @@ another run.
   a road, or leave four layers only to the sector whose own-strip test
   rejects the fit. No sector then sends a segment (for example mid-plane
   7.35 strips, slope 1.0 strip per layer, layers 0, 2, 3, 4 and 5 hit). The
-  share lost is given in the following table, for tracks with their
-  mid-plane within half a strip of a boundary, an intact layer pair, every
-  hit inside the chamber, the reset thresholds and cut, and a peak of 300
-  counts.
+  rounded fit weights can also put the two sectors' fits of a five-layer
+  track one unit apart across the meeting point of their own-strip windows,
+  within 0.03 strip of a boundary (for example mid-plane 7.485 strips, slope
+  0.1, layers 0 to 4 hit). The largest share lost at any slope in a range is
+  given in the following table, for tracks with their mid-plane within half a
+  strip of a boundary, every hit inside the chamber, the reset thresholds and
+  cut, and a peak of 300 counts.
 
-  ========================  =============  =============  =============
-  Slope (strip per layer)   6 layers lost  5 layers lost  4 layers lost
-  ========================  =============  =============  =============
-  0.25 and below            none           none           none
-  0.34                      none           none           0.2%
-  0.5                       none           none           0.1%
-  0.6                       none           none           4%
-  0.75                      none           none           25%
-  0.9                       none           2.5%           57%
-  1.0                       none           8%             65%
-  1.25                      none           30%            81%
-  ========================  =============  =============  =============
+  ========================  ======================  ======================  ======================
+  Slope (strip per layer)   Six-layer tracks lost   Five-layer tracks lost  Four-layer tracks lost
+  ========================  ======================  ======================  ======================
+  0 to 0.25                 none                    1%                      none
+  above 0.25 to 0.5         none                    none                    0.3%
+  above 0.5 to 0.75         none                    none                    25%
+  above 0.75 to 1.0         none                    8.5%                    66%
+  above 1.0 to 1.25         none                    30%                     81%
+  ========================  ======================  ======================  ======================
+- The two fits of a four- or five-layer track at a boundary can lie up to
+  31/32 strip apart, beyond the reset position window of 24. Both are then
+  sent, for some five-layer tracks at about 0.77 to 0.84 and 0.92 to 1.12
+  strip per layer (up to 14% of the tracks of one slope) and for some
+  four-layer tracks at about 0.62 to 0.67 strip per layer (up to 1%), for
+  tracks as in the table above.
 - The chi-square clamp and saturation are never reached from real strips, so
   no test exercises them.
 - CLK_RESET reads 1 after power-up when presetn is released at most 60 ns
