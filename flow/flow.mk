@@ -48,6 +48,8 @@ clct_BOXES           = clct_sector
 clct_GDS             = $(PARTITION_VIEWS)/clct_sector.gds $(SRAM_GDS)
 clct_SETTINGS        = $(PNR_LATE_SETTINGS)
 clct_ECO             = hold
+# Constraints that the routed repair adds to the level's own
+clct_ECO_SDC         = $(CLCT_ROOT)/constraints/clct_eco.sdc
 # The anode bus's halves, which the global route hook holds to met5
 clct_ECO_LAYER_NETS  = anode_west_* anode_east_*
 clct_ECO_LAYERS      = met5
@@ -73,7 +75,8 @@ place_inputs = $(FLOW_BUILD)/$(1)/pdn.hash $(FLOW_DIR)/common/scan_stitch.tcl \
 legal_inputs = $(FLOW_BUILD)/$(1)/place.hash $(FLOW_DIR)/common/fix_placed.tcl
 cts_inputs   = $(FLOW_BUILD)/$(1)/legal.hash $(FLOW_DIR)/common/place_padding.tcl \
                $(wildcard $(FLOW_DIR)/$(1)/place_padding.tcl) \
-               $(FLOW_DIR)/common/clock_tree_repair.tcl $(wildcard $(FLOW_DIR)/$(1)/clock_tree.tcl) \
+               $(FLOW_DIR)/common/clock_tree_repair.tcl \
+               $(wildcard $(FLOW_DIR)/$(1)/clock_tree.tcl $(FLOW_DIR)/$(1)/partition_clock.tcl) \
                $($(1)_SETTINGS)
 groute_inputs = $(FLOW_BUILD)/$(1)/cts.hash $(FLOW_DIR)/common/place_padding.tcl \
                 $(FLOW_DIR)/common/global_route_repair.tcl \
@@ -81,7 +84,7 @@ groute_inputs = $(FLOW_BUILD)/$(1)/cts.hash $(FLOW_DIR)/common/place_padding.tcl
                 $(FLOW_DIR)/common/antenna_repair.tcl \
                 $(wildcard $(FLOW_DIR)/$(1)/global_route.tcl $(FLOW_DIR)/$(1)/post_global_route.tcl)
 route_inputs = $(FLOW_BUILD)/$(1)/groute.hash $(FLOW_DIR)/common/route_gate.tcl
-eco_inputs   = $(FLOW_BUILD)/$(1)/route.hash $(FLOW_DIR)/common/hold_eco.tcl $($(1)_SETTINGS)
+eco_inputs   = $(FLOW_BUILD)/$(1)/route.hash $(FLOW_DIR)/common/hold_eco.tcl $($(1)_SETTINGS) $($(1)_ECO_SDC)
 final_inputs = $(FLOW_BUILD)/$(1)/$(if $($(1)_ECO),eco,route).hash $(FLOW_DIR)/common/gds_pins.py $($(1)_GDS)
 
 # ------------------------------------------------------------------------------
@@ -319,7 +322,8 @@ $(FLOW_BUILD)/%/eco.done: $(FLOW_BUILD)/%/eco.hash
 	$(call orfs_clear,$*,6_)
 	mkdir -p $(@D)/eco
 	CLCT_ODB=$(call orfs_results,$*)/5_3_fillcell.odb CLCT_ECO_ODB=$(call orfs_results,$*)/5_route.odb \
-	CLCT_ECO_DIR=$(@D)/eco CLCT_SDC=$(call level_sdc,$*) CLCT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	CLCT_ECO_DIR=$(@D)/eco CLCT_SDC=$(call level_sdc,$*) CLCT_ECO_SDC="$($*_ECO_SDC)" \
+	CLCT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	CLCT_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CLCT_SCAN_CONTROLS="$(ECO_SCAN_CONTROLS)" \
 	CLCT_SLOW_LIBS="$(call eco_libs,$*,ss_100C_1v60)" CLCT_FAST_LIBS="$(call eco_libs,$*,ff_n40C_1v95)" \
 	CLCT_FILL_CELLS="$(ECO_FILL_CELLS)" CLCT_DONT_USE="$(ECO_DONT_USE)" CLCT_HOLD_ARGS="$(PNR_HOLD_ARGS)" \

@@ -93,6 +93,17 @@ export PRE_CTS_TCL            = $(CLCT_FLOW_DIR)/clct/clock_tree.tcl
 export POST_CTS_TCL           = $(CLCT_FLOW_DIR)/common/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# The partitions' clock pins are then taken onto a balanced branch of their
+# own (partition_clock.tcl), which the pins reach this long before the mean
+# arrival at the top's registers at the slow corner: the partition's own
+# insertion delay, 1.78 ns from its pin to the mean of its registers in the
+# flat timing of run 26, and a lead of 0.45 ns. The lead leaves the segment
+# outputs, which give the top 10.2 ns to the sorter, more of the cycle, and
+# the partition inputs, whose budgets had 0.5 ns and more to spare in run 26,
+# less of it.
+export CLCT_TREE_HOOK              = $(CLCT_FLOW_DIR)/clct/partition_clock.tcl
+export CLCT_PARTITION_CLOCK_OFFSET = 2.23
+
 export HOLD_SLACK_MARGIN = 0.15
 
 # ------------------------------------------------------------------------------

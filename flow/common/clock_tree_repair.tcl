@@ -11,6 +11,12 @@ read_sdc $::env(CLCT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A level's own work on the built tree, ahead of repair (the top's branch of
+# partition clock pins)
+if {[info exists ::env(CLCT_TREE_HOOK)] && $::env(CLCT_TREE_HOOK) ne ""} {
+    source $::env(CLCT_TREE_HOOK)
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------

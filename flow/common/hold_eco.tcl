@@ -49,6 +49,9 @@ if {$::env(CLCT_ECO_LAYER_NETS) ne ""} {
 set ::env(CLCT_SDC_MODE) flow
 set ::clock_tree_built 1
 read_sdc $::env(CLCT_SDC)
+if {$::env(CLCT_ECO_SDC) ne ""} {
+    read_sdc $::env(CLCT_ECO_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
@@ -104,14 +107,10 @@ utl::info FLW 981 [format "hold_eco: setup WNS %.3f ns against the %.3f ns margi
 remove_fillers
 global_route -start_incremental
 
-# The sorter's duplicate compare takes the partitions' segments across the
-# die. On the routed top of release 2.0 with the readout's accept numbering
-# it read -0.09 ns here and in flat timing, and +0.027 ns in sign-off, whose
-# partition view leaves out the partition's own clock skew. Setup is
-# repaired first, so that the hold cells are added against the final paths,
-# and with the scan controls held at 0 as in func: left free, they drew 532
-# buffers onto the scan enable's paths, which the shift clock times at
-# 40 ns.
+# Setup is repaired first, so that the hold cells are added against the
+# final paths, and with the scan controls held at 0 as in func: left free,
+# they draw the repair onto the scan enable's paths, which the shift clock
+# times at 40 ns.
 set controls [get_ports $::env(CLCT_SCAN_CONTROLS)]
 set_case_analysis 0 $controls
 set worst_func [worst_slack -max]
