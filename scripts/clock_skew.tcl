@@ -22,6 +22,9 @@ set block [ord::get_db_block]
 if {[info exists ::env(CLCT_SKEW_SELFTEST)] && $::env(CLCT_SKEW_SELFTEST)} {
     set pin [$block findITerm u_sector3/clk]
     set net [$pin getNet]
+    # The partitions' clock branch is kept from repairs by dont_touch, which
+    # also bars the pin from being taken off its net.
+    $net setDoNotTouch 0
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1] selftest_delay]
     set late [odb::dbNet_create $block selftest_clock]
     $pin disconnect
