@@ -113,6 +113,12 @@ No.  Record                               Level       Stage reached     WNS (ns)
 26   release_2_1 (repair try)             top         hold repair       n/a         n/a       n/a     n/a       57     n/a
 26   release_2_1                          sector      sign-off          +0.251      0         +0.138  1         0      224,887
 26   release_2_1                          top         sign-off          +0.502      0         +0.103  n/a       0      346,236
+27   release_2_2 (trial 27a)              top         global route      -0.041      -0.058    n/a     n/a       n/a    n/a
+27   release_2_2 (trial 27b)              top         global route      +0.374      0         n/a     n/a       n/a    n/a
+27   release_2_2 (trial 27c)              top         global route      +0.018      0         n/a     n/a       n/a    n/a
+27   release_2_2 (trial 27e)              both        sign-off          +0.495      0         +0.135  1         0      343,411
+27   release_2_2                          sector      sign-off          +0.251      0         +0.138  1         0      224,887
+27   release_2_2                          top         sign-off          +0.495      0         +0.135  n/a       0      343,411
 ===  ===================================  ==========  ================  ==========  ========  ======  ========  =====  ============
 
 The top's areas include its four SRAMs and the four partitions as boxes.
@@ -125,7 +131,7 @@ routes (the route gate's method), not a route gate's log.
 Known weaknesses
 ================
 
-The weaknesses below stand at release 2.1 (run 26) unless a line names
+The weaknesses below stand at release 2.2 (run 27) unless a line names
 another run.
 
 - The partition's global route ends one gcell edge over its adjusted
@@ -133,12 +139,20 @@ another run.
   takes up to two such edges; detailed routing ended with no violation.
   Each change of the netlist or placement moved the count between 1 and 3
   in the trials of run 25.
-- The top's clkbuf tree spreads the clock arrival at the port registers of
-  ``clk`` over 0.316 ns and at the four partitions' clock pins over
-  0.314 ns, against 300 ps each, at a mean insertion delay of 4.41 ns
-  against about 3.5 ns.
-- The top's side of the path from ``u_sector3``'s ``sec_segment[15]`` to the
-  sorter takes 0.005 ns more than the partition's output budget leaves it.
+- The top's mean clock insertion delay is 4.34 ns at ss_100C_1v60, against
+  the plan's 3.5 ns.
+- The spread of the clock arrival at the top's port registers follows the
+  tree builder's clustering, which changes with any change ahead of it: in
+  trials 27a to 27c (27b with another placement, 27c with another form of
+  the partitions' branch) it read 0.270, 0.413 and 0.421 ns, against
+  0.244 ns in run 27 and the specification's 300 ps. Nothing in the flow
+  bounds it beyond the tree builder's own skew limit.
+- The sorter's duplicate window compare is a ripple of nine full adders,
+  which takes about 8.4 ns (flat timing of run 26) of the 10.2 ns that the
+  partition's segment budget leaves the top. The budget's margin, +0.173 ns
+  or more in run 27, rests on the partitions' clock lead of about 0.45 ns
+  before the top's registers; in trial 27c, with another form of the
+  branch, it read -0.009 ns on ``u_sector3``.
 - The routed repair's report of hold cells (``make hold-cells``) also counts
   the cells that its setup pass resized.
 - By the partition's own bench alone, which binds at a release, 13 of 20

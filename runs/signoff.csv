@@ -5,19 +5,19 @@ clct,bench_cycles,9895
 clct,bench_trigger_latency_cycles,20
 clct,bench_workload_end_ns,108878
 clct,bench_workload_start_ns,71076
-clct,cell_area_um2,346236
+clct,cell_area_um2,343411
 clct,core_area_um2,4.83135e+06
 clct,die_area_um2,4.9114e+06
-clct,excepted_endpoints,9376
+clct,excepted_endpoints,9368
 clct,exceptions,16
-clct,hold_slack_ns,0.103429
+clct,hold_slack_ns,0.135116
 clct,max_delays_ns,12
 clct,period_ns,12.475
-clct,power_mw,142.975
-clct,setup_slack_ns,0.502228
+clct,power_mw,143.074
+clct,setup_slack_ns,0.494932
 clct,synth_cells,14767
-clct,timed_endpoints,36620
-clct,wire_length_um,2.53528e+06
+clct,timed_endpoints,36616
+clct,wire_length_um,2.53743e+06
 clct_sector,bench_bx_per_kcycle,494
 clct_sector,bench_cycles,2053
 clct_sector,bench_segments_per_kcycle,400

@@ -10,74 +10,68 @@ link, keeps every segment with SEC-DED check bits in four 512x32 SRAMs for the
 L1 latency, and ships the four words of a BX on a readout stream for each L1
 accept. A 128-bit anode bus passes through in exactly three clocks. It is
 built in sky130hd at 80.16 MHz, as a top level `clct` and a hardened sector
-partition `clct_sector` placed four times. This is release 2.1: revision 2
+partition `clct_sector` placed four times. This is release 2.2: revision 2
 (the DUP_WINDOW register of the sorter's duplicate rule) with clock gating,
-a clkbuf top clock tree and spare cells, a readout that keeps the event of
-every accept, and timing views of both modes at both levels.
+a clkbuf top clock tree whose partition clock pins hang on a balanced branch
+of their own, spare cells, a readout that keeps the event of every accept,
+and timing views of both modes at both levels.
 
 ![Top level routed: partition row with the anode corridor, SRAM row, anode stations in the margins](doc/pictures/clct_routed.png)
 
 ## Targets and measured results
 
-The targets are the specification's. Release 2.1's figures come from run
-26, one `make signoff` of commit `a91edc5` from a clean checkout, and
-release 2.0's from run 25 (commit `907ded6`). The records are in
+The targets are the specification's. Release 2.2's figures come from run
+27, one `make signoff` of commit `ea257d8` from a clean checkout, and
+release 2.1's from run 26 (commit `a91edc5`). The records are in
 [runs/](runs/README.rst), and the following table gives the targets against
 the measured results.
 
-| Target | Limit | Release 2.0 (run 25) | Release 2.1 (run 26) |
+| Target | Limit | Release 2.1 (run 26) | Release 2.2 (run 27) |
 |---|---|---|---|
 | Strip to trigger latency | at most 22 clocks | 20 | 20 |
 | Anode latency | exactly 3 clocks | 3 | 3 |
 | Throughput | at least 500 BX per 1000 clocks | 500 | 500 |
-| Events of accepts with the stream stalled | four words for every accept | lost beyond 1023 pending | all, to 65,535 pending (1,100 tested) |
+| Events of accepts with the stream stalled | four words for every accept | all, to 65,535 pending (1,100 tested) | the same RTL |
 | Sector cells | about 17,000 | 19,495 synthesized, 22,237 placed (240 spare) | the same partition |
-| Top cells | about 15,000 | 14,580 synthesized, 27,186 placed (300 spare) | 14,767 synthesized, 27,862 placed (300 spare) |
-| Cells, all levels | about 83,000 | 92,529 | 92,716 |
-| Spare cell groups | 24 in the partition, about 30 at the top | 24 (farthest point 99.3 um), 30 (215.2 um) | 24 (99.3 um), 30 (215.8 um) |
+| Top cells | about 15,000 | 14,767 synthesized, 27,862 placed (300 spare) | 14,767 synthesized, 27,036 placed (300 spare) |
+| Cells, all levels | about 83,000 | 92,716 | 92,716 |
+| Spare cell groups | 24 in the partition, about 30 at the top | 24 (farthest point 99.3 um), 30 (215.8 um) | the same placement |
 | Partition utilization | 48 to 52% final | 51.83% (spares included) | 51.83% |
-| Partition global route | no gcell edge over capacity | **2 edges, one track each** (listed) | **1 edge, one track** (listed) |
+| Partition global route | no gcell edge over capacity | **1 edge, one track** (listed) | **1 edge, one track** (listed) |
 | Sector setup / hold | slack >= 0 | +0.251 / +0.138 ns | +0.251 / +0.138 ns |
 | Sector shift recovery (rst_n bound) | slack >= 0 | +2.568 ns | +2.568 ns |
-| Top setup func / shift, hold | slack >= 0 | +0.237 / +0.036, +0.110 ns (shift on func views) | +0.502 / +2.338, +0.103 ns (shift on shift views) |
-| Flat timing setup func / shift, hold | slack >= 0 | +0.106 / **-0.328**, +0.131 ns | +0.106 / +2.639, +0.087 ns |
-| Segment output budget margin | at least 0.10 ns, four copies | +0.675 ns (u_sector0) or more | **-0.005 ns** (u_sector3, listed), +0.091 ns (u_sector0) or more |
-| Top clock insertion at ss | about 3.5 ns | **4.81 ns** | **4.41 ns** |
-| Clock skew, port registers / partition pins | at most 300 ps | **0.406** / 0.090 ns | **0.316 / 0.314 ns** (listed) |
+| Top setup func / shift, hold | slack >= 0 | +0.502 / +2.338, +0.103 ns | +0.495 / +1.833, +0.135 ns |
+| Flat timing setup func / shift, hold | slack >= 0 | +0.106 / +2.639, +0.087 ns | +0.106 / +2.221, +0.058 ns |
+| Segment output budget margin | at least 0.10 ns, four copies | **-0.005 ns** (u_sector3, listed) | setup +0.173 ns (u_sector0), hold +0.144 ns (u_sector1) or more |
+| Top clock insertion at ss | about 3.5 ns | **4.41 ns** | **4.34 ns** |
+| Clock skew, port registers / partition pins | at most 300 ps | **0.316 / 0.314 ns** (listed) | 0.244 / 0.046 ns |
 | Static IR drop | 1.0% partition, 2.0% top | 0.116%, 1.354% | 0.116%, 1.354% |
 | Power, partition | at most 24.5 mW | 23.15 mW | 23.15 mW |
-| Power, top with macros (SRAMs at 5 mW) | at most 147.0 mW | 143.9 mW | 143.0 mW |
+| Power, top with macros (SRAMs at 5 mW) | at most 147.0 mW | 143.0 mW | 143.1 mW |
 | Mutants, partition | 26 of 30, 14 of 20 control | 29, 16 (own bench alone: 13, 65%) | 29, 16 (own bench alone: 13, 65%) |
 | Mutants, top | 26 of 30, 14 of 20 control | 26, 20 | 26, 20 |
 | Coverage, lines / branches | 90% | 99.8 / 98.0% | 99.8 / 98.0% |
-| Sign-off, partition | SIGNOFF PASS | **PASS** (release run: FAIL on mutants) | **PASS** (release run of trial 26b: FAIL on mutants) |
-| Sign-off, top | SIGNOFF PASS | **PASS** (release run: FAIL on levels, LVS inside the partition and record) | **PASS** (release run: PASS, 31 checks, its levels check on the partition's normal sign-off) |
+| Sign-off, partition | SIGNOFF PASS | **PASS** (release run of trial 26b: FAIL on mutants) | **PASS** (release run: FAIL on mutants) |
+| Sign-off, top | SIGNOFF PASS | **PASS** (release run: PASS, 31 checks, its levels check on the partition's normal sign-off) | **PASS** (release run: FAIL on levels alone, after the partition's release run) |
 
 ## Status
 
-The partition and the top each gave **SIGNOFF PASS** in run 26, the top's
-shift mode now on the partition's shift views. Of the project's own steps
-14 passed and 3 stand open in `signoff/pending`:
+The partition and the top each gave **SIGNOFF PASS** in run 27. Of the
+project's own steps 16 passed and 1 stands open in `signoff/pending`:
+the partition's global route ends one gcell edge over its adjusted
+capacity, by one track (the route gate takes two); detailed routing left no
+violation.
 
-- The partition's global route ends one gcell edge over its adjusted
-  capacity, by one track (the route gate takes two); detailed routing left
-  no violation.
-- The top's port registers of `clk` spread over 0.316 ns and the four
-  partitions' clock pins over 0.314 ns, against 300 ps each (`make
-  clock-skew`).
-- The top's side of the path from `u_sector3`'s `sec_segment[15]` to the
-  sorter takes 0.005 ns more than the partition's output budget leaves it
-  (`make partition-budgets`); flat timing itself passes in both modes.
-
-`signoff run --release` passes the top (31 checks), whose levels check
-reads the partition's normal sign-off report, and fails the partition on
-its control mutants alone (by its own bench alone 13 of 20 are caught,
-against 14). The partition is therefore **not released**, and the top's
-release verdict stands on a partition that is not. The release runs' last
-lines are in the run record. The plan's share of 29.0 mW for the top's own logic is still
-missed, while the top's goal of 147.0 mW is met. The records are "Run 26:
-release 2.1, make signoff of commit a91edc5" and the earlier ones in
-[runs/](runs/README.rst), which also lists the known weaknesses.
+`signoff run --release` fails the partition on its control mutants alone
+(by its own bench alone 13 of 20 are caught, against 14). The partition is
+therefore **not released**. The top's release run passes 30 checks and
+fails on its levels check alone, which reads the partition's release
+report, so the top is not released either. The release runs' last lines
+are in the run record. The top's mean clock insertion of 4.34 ns misses
+the plan's 3.5 ns. The plan's share of 29.0 mW for the top's own logic
+is still missed, while the top's goal of 147.0 mW is met. The records are
+"Run 27: release 2.2, make signoff of commit ea257d8" and the earlier ones
+in [runs/](runs/README.rst), which also lists the known weaknesses.
 
 ## Releases
 
@@ -95,6 +89,7 @@ outside the build and the continuous integration, and run at commit
 | 1.3 | `36c9ab5` | run 24 ("Runs 18 to 24: functional ECO of revision 2, release 1.3") | revision 2 (DUP_WINDOW) as an all-layer ECO on release 1.2's routed top |
 | 2.0 | `907ded6` | run 25 ("Run 25: release 2.0, make signoff of commit 907ded6") | revision 2 from its RTL, clock gating, clkbuf top tree, spare cells, reset synchronizer at its pin |
 | 2.1 | `a91edc5` | run 26 ("Run 26: release 2.1, make signoff of commit a91edc5") | readout pending count of 16 bits with each event numbered by its own accept, timing views of both modes, the top's shift mode on the partition's shift views, setup repair on the routed top |
+| 2.2 | `ea257d8` | run 27 ("Run 27: release 2.2, make signoff of commit ea257d8") | the partitions' clock pins on a balanced branch of their own, the routed repair holding the partition outputs to their hold budget |
 
 ## Tools
 
