@@ -301,10 +301,9 @@ $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/route.hash
 # which was 0.068 ns at ff_n40C_1v95 on the strip inputs of run 11.
 ECO_HOLD_MARGIN ?= 0.10
 # Setup is repaired in func to this margin at the slow corner. The
-# partitions' segment outputs leave the top 10.2 ns to the sorter, and on
-# the first build of the readout's accept numbering the top's side took up
-# to 0.196 ns more, while the repair's session read the same paths 0.12 ns
-# below sign-off. The margin keeps 0.10 ns of the budget beyond both.
+# partitions' segment outputs leave the top 10.2 ns to the sorter, the
+# repair's session reads these paths up to 0.12 ns below sign-off (run 26),
+# and the budget asks 0.10 ns of margin.
 ECO_SETUP_MARGIN ?= 0.40
 ECO_SCAN_CONTROLS = scan_en test_mode
 # Slew and load are repaired this many percent inside their limits, on the
